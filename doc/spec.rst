@@ -1,0 +1,414 @@
+PPI scan converter specification
+================================
+
+The scan converter keeps afterglow persistence for up to eight 4K views of one
+marine radar. It takes the radar's spoke stream, holds the latest 32 spokes in
+line banks, and sweeps every enabled view tile by tile once per frame. For each
+pixel it computes range and bearing, interpolates the four nearest samples, and
+writes the larger of the decayed old pixel and the new sample back to frame
+memory over an AXI4 master.
+
+The block is ``psc_top``. It holds four copies of the hardened slice
+``psc_slice`` and one hardened tile manager ``psc_tile_mgr``. Everything runs on
+one clock, ``clk``, at 841.7 ps (1.188 GHz, twice the 594 MHz pixel clock of
+the display engine). Port tables are in the interface description; this page
+gives the behaviour behind them.
+
+Radar and views
+---------------
+
+The radar turns at 24 rpm and sends 4,096 spokes a turn, so a spoke lasts
+610 us, or about 725,000 cycles. A spoke has 512 range cells of eight bits.
+Spoke ``a`` lies exactly at bearing ``a`` (in spokes, 4,096 a turn, 0 north,
+increasing clockwise) and range cell ``c`` lies exactly at range ``c``.
+
+A view is 3,840 x 2,176 pixels: 60 x 68 tiles of 64 x 32 pixels. The bottom
+tile row holds 16 padding rows below the 2,160 visible ones, which frame memory
+keeps like any other. Pixel ``(x, y)`` has ``x`` to the east and ``y`` to the
+south. A view holds its radar origin in pixels, its range scale in range cells
+per pixel, its decay step, its frame base address and an enable bit.
+
+Packets
+-------
+
+The spoke stream carries 64-bit words. A packet is a header word and its
+payload, and ``spoke_last`` marks its last word. The header's type is in bits
+63 to 60.
+
+.. list-table:: Packet types
+   :header-rows: 1
+
+   * - type
+     - name
+     - words
+     - header fields
+   * - 1
+     - spoke
+     - 65
+     - azimuth in bits 11:0
+   * - 2
+     - view configuration
+     - 3
+     - view in bits 2:0
+   * - 3
+     - global settings
+     - 2
+     - none
+
+The 64 payload words of a spoke carry range cells ``8w`` to ``8w + 7`` in word
+``w``, cell ``8w + k`` in bits ``8k + 7`` to ``8k``.
+
+.. list-table:: View configuration payload
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - 1
+     - 13:0
+     - origin x, signed pixels (-8,192 to 8,191)
+   * - 1
+     - 29:16
+     - origin y, signed pixels (-8,192 to 8,191)
+   * - 1
+     - 47:32
+     - range scale, range cells per pixel, unsigned with 12 fraction bits
+   * - 1
+     - 55:48
+     - decay step
+   * - 1
+     - 56
+     - enable
+   * - 2
+     - 31:0
+     - frame base address; bits 10:0 are taken as zero
+
+.. list-table:: Global settings payload
+   :header-rows: 1
+
+   * - bits
+     - field
+     - reset value
+   * - 15:0
+     - pace, cycles per tile (0: unpaced)
+     - 480
+   * - 31:16
+     - spoke expiry, in units of 65,536 cycles
+     - 343
+
+Other bits of every header and payload word are ignored.
+
+Ingest
+------
+
+``spoke_ready`` is high whenever the block is out of reset, because line-bank
+writes take priority over reads and the broadcast never stalls. The ingest
+checks each packet's type and length. A packet of another type, or whose
+``spoke_last`` comes on any word but the last of its type, is dropped and
+counted in ``status_dropped``. After reset, and after a dropped packet, the
+ingest discards words up to and including the next ``spoke_last``, and counts
+nothing more for them. A packet that is longer than its type is dropped at the
+word where ``spoke_last`` was due.
+
+The payload of a configuration or settings packet is held in the ingest and
+committed in one step after its correct ``spoke_last``. The top then passes
+the committed packet to the tile manager as a sequence of writes, one field a
+cycle, with ``cfg_last`` on the last one.
+
+.. list-table:: Configuration writes
+   :header-rows: 1
+
+   * - ``cfg_field``
+     - ``cfg_data``
+   * - 0, position
+     - origin y in 29:16, origin x in 13:0
+   * - 1, rendering
+     - enable in 24, decay step in 23:16, range scale in 15:0
+   * - 2, base
+     - frame base address
+   * - 3, global
+     - spoke expiry in 31:16, pace in 15:0
+
+A view packet gives writes 0, 1 and 2 (``cfg_last`` on 2) and a settings
+packet gives write 3 alone (with ``cfg_last``). Writes of one packet are never
+interleaved with those of another. The tile manager stages writes and applies
+them all at ``cfg_last``, so a view never holds half of a packet.
+
+Spoke words are broadcast to every slice on ``bc_*``: the header word with
+``bc_first``, then the payload words, the last with ``bc_last``. A spoke packet
+is broadcast as it arrives, before its length is known. A spoke packet that is
+cut short or runs long is therefore seen in part by the slices, which accept a
+spoke only when exactly 64 payload words follow the header and the last
+carries ``bc_last``. Words of other packets and discarded words are not
+broadcast.
+
+A spoke word crosses five registers: the ingest register at the pins, the
+parse register, the broadcast register beside each slice, the slice's input
+register and the line bank's pin register. The line bank captures it at the
+fifth rising edge after the edge that transferred it at ``spoke_*``, in every
+slice. That is the specification's limit of five cycles, met exactly.
+
+Line banks and the spoke window
+-------------------------------
+
+A slice keeps the latest 32 spokes in eight line banks of 256 x 64 bits. Spoke
+``a`` occupies slot ``a[4:0]``. Payload word ``w`` of spoke ``a`` lies in bank
+``{a[1:0], w[0]}`` at address ``{a[4:2], w[5:1]}``.
+
+A tag table holds each slot's azimuth and a complete bit. When a spoke header
+reaches the slice's input register, its slot's tag takes the new azimuth and
+its complete bit is cleared. That happens at least one cycle before the
+spoke's first write. The bit is set after exactly 64 payload words, the last
+with ``bc_last``. A header that arrives before that leaves the slot
+incomplete. Words beyond the 64th, and words that follow a cut-short spoke,
+are ignored up to the next header.
+
+A pixel's bearing ``b`` (integer part) selects spokes ``b`` and ``b + 1``
+(modulo 4,096). The pixel is inside the window when both slots hold complete
+spokes of exactly those azimuths. The test is made against the tags of the
+cycle in which the pixel's reads are issued, and made again whenever a read
+slips to a later cycle. A read therefore never returns a spoke that is newer
+than the one tested.
+
+Slots expire. When no spoke header has reached the slice for the spoke expiry
+time (in units of 65,536 cycles, from the latest tile header; 343 units, or
+18.9 ms, after reset), every complete bit is cleared. The default exceeds the
+31 spoke periods for which a bearing stays in the window, so every spoke pair
+is readable until every tile has been visited once after it arrived, and a
+stopped radar's wedge decays from about one frame later.
+
+Polar arithmetic
+----------------
+
+A tile header gives the tile's first-pixel offset from the radar origin,
+``dx0 = 64 tx - ox`` and ``dy0 = 32 ty - oy``, and the view's range scale
+``s``. Pixel ``(i, j)`` of the tile, column ``i`` from 0 to 63 and row ``j``
+from 0 to 31, has ``dx = dx0 + i`` and ``dy = dy0 + j``. With the origin in its
+field's range, both fit 15-bit signed integers.
+
+Range ``R`` and bearing ``T`` are unsigned with 6 fraction bits in 18 bits.
+``R`` saturates at its largest value and ``T`` wraps modulo 4,096.
+
+Exact point
+~~~~~~~~~~~
+
+``P(dx, dy)`` is computed by a vectoring CORDIC with 16 steps, all integer
+operations exact and ``>>>`` an arithmetic shift right:
+
+#. ``X = -dy * 64`` and ``Y = dx * 64``, 23-bit signed, and ``Z = 0``, 20-bit
+   unsigned (bearing with 8 fraction bits).
+#. If ``X < 0``: ``X = -X``, ``Y = -Y``, ``Z = 2^19``.
+#. For ``i`` from 0 to 15: if ``Y >= 0``, then ``X' = X + (Y >>> i)``,
+   ``Y' = Y - (X >>> i)``, ``Z' = Z + A[i]``; otherwise ``X' = X - (Y >>> i)``,
+   ``Y' = Y + (X >>> i)``, ``Z' = Z - A[i]``. ``Z`` is taken modulo ``2^20``.
+#. ``T = Z >> 2``.
+#. ``D = (X * 39797) >> 16`` (distance in pixels with 6 fraction bits, the
+   constant being the CORDIC gain's inverse with 16 fraction bits).
+#. ``R = min((D * s) >> 12, 2^18 - 1)``.
+
+``A[i] = round(atan(2^-i) * 2^20 / (2 pi))``: 131072, 77376, 40884, 20753,
+10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20, 10, 5.
+
+Seeds and steps
+~~~~~~~~~~~~~~~
+
+Each row has seeds at columns 0, 4, 8, and so on to 64, where column 64 is the
+next tile's first column. Segment ``m`` covers columns ``4m`` to ``4m + 3``.
+Pixel ``4m + k`` (``k`` from 0 to 3) of a normal segment takes
+
+* ``R = Ra + ((k * (Rb - Ra)) >>> 2)``
+* ``T = (Ta + ((k * d) >>> 2)) mod 2^18``, where ``d`` is ``Tb - Ta`` modulo
+  ``2^18`` read as a signed 18-bit number,
+
+with ``(Ra, Ta)`` and ``(Rb, Tb)`` the seeds at columns ``4m`` and ``4m + 4``.
+A segment is exact when ``-8 <= dy <= 8`` and its columns reach within 8 pixels
+of the origin's column, that is ``-12 <= dx0 + 4m <= 8``. Each pixel of an
+exact segment takes ``P(dx, dy)`` of its own. Within 8 pixels of the origin,
+the straight line between two seeds can cross the origin, where bearing jumps
+by half a turn, and would draw a wrong wedge.
+
+The seed unit starts one point a cycle, so a row costs 17 points, and 32 at
+most when it crosses the exact region. At two lanes a row lasts 32 cycles and
+at three lanes 22, so the seed unit keeps up with the lanes outside the exact
+region and costs at most ten cycles on a few rows inside it.
+
+Accuracy
+~~~~~~~~
+
+Against exact geometry (``s * sqrt(dx^2 + dy^2)`` and ``atan2(dx, -dy)``),
+the position error of every pixel is below 1 pixel. The reference model's
+accuracy test measures it on random tiles and origins, and states the figure.
+
+Samples and interpolation
+-------------------------
+
+The integer range cell is ``c = R[17:6]`` and the range fraction
+``fr = R[5:2]``. The integer bearing is ``b = T[17:6]`` and the bearing fraction
+``ft = T[5:2]``. A pixel gets a new sample only when ``c <= 510`` and it is
+inside the spoke window; otherwise its new sample is 0.
+
+The four samples are ``S00 = (b, c)``, ``S01 = (b, c + 1)``,
+``S10 = (b + 1, c)`` and ``S11 = (b + 1, c + 1)``, with ``(z, q)`` range cell
+``q`` of spoke ``z``.
+
+* ``h0 = S00 * (16 - fr) + S01 * fr``
+* ``h1 = S10 * (16 - fr) + S11 * fr``
+* ``new = (h0 * (16 - ft) + h1 * ft + 128) >> 8``
+
+Decay and merge
+---------------
+
+Each pixel is decayed once per sweep and merged with its new sample:
+``out = max(old - decay, new)``, with the subtraction saturating at 0.
+
+Walk, lanes and banks
+---------------------
+
+A slice walks its tile row by row, ``LANES`` adjacent pixels a cycle, in
+groups that never cross a row. A row is ``ceil(64 / LANES)`` groups, and at
+three lanes its last group holds one pixel. ``LANES`` is set in ``psc_pkg``
+(2 in this design) and the RTL works at 2 and 3.
+
+A lane needs spokes ``b`` and ``b + 1``, which lie in different banks
+because they differ in ``azimuth[1:0]``, and range words ``c >> 3`` and
+``(c + 1) >> 3``, which differ in ``word[0]`` when the lane straddles a word.
+One lane never conflicts with itself. Two lanes that need one bank at
+different addresses conflict, and the later lanes of the group issue one cycle
+later. Requests to one bank and address are shared. A spoke write takes its
+bank first: the slice announces the bank one cycle ahead, and no read issues
+to it in that cycle. The pixels that a conflict or a write delays see the
+window of the cycle in which their reads finally issue.
+
+Tile buffer
+-----------
+
+A tile is 256 words of 64 bits, row-major, eight pixels a word, pixel
+``8n + k`` of a row in bits ``8k + 7`` to ``8k`` of word ``8 * row + n``. The
+tile buffer holds two tiles in two 256 x 64 banks. One side is merged while
+the other sends the previous merged tile up (256 reads) and loads the next old
+tile from the down link (256 writes), interleaved word by word.
+
+The merge reads each tile word once, merges every lane group into it in the
+cycle that the group arrives, decay included, and writes the word back once
+when the walk leaves it. When a group needs the word that is in the write
+register, the merge takes that register rather than the stale read.
+
+Tile links
+----------
+
+The down link carries a header beat and 128 data beats (``dn_last`` on the
+last), each data beat two tile words, word ``2n`` in bits 63:0 and word
+``2n + 1`` in bits 127:64. A slice raises ``dn_ready`` for the header only
+when it has a free tile-buffer side.
+
+.. list-table:: Tile header beat
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 2:0
+     - view
+   * - 8:3
+     - tile column ``tx``
+   * - 15:9
+     - tile row ``ty``
+   * - 31:16
+     - ``dx0``, signed
+   * - 47:32
+     - ``dy0``, signed
+   * - 63:48
+     - range scale
+   * - 71:64
+     - decay step
+   * - 87:72
+     - spoke expiry
+   * - 127:88
+     - zero
+
+The up link carries 128 beats in the same format, ``up_last`` on the last.
+A slice returns tiles in the order that it got them.
+
+Tile manager
+------------
+
+Sweep
+~~~~~
+
+On ``frame_tick`` the tile manager copies the committed registers of all
+views and the global settings to its working set and starts a sweep. The
+sweep visits the tile positions row by row, ``ty`` from 0 to 67 and ``tx``
+from 0 to 59, and at each position every enabled view in order 0 to 7, so the
+views' traffic is interleaved from the first tiles on. A tick that arrives during a
+sweep counts in ``status_overrun`` and is deferred. The next sweep then starts
+once the current one has dealt its last tile, so the working set never
+changes under a sweep. Further ticks during the same sweep count but do not
+queue.
+
+Sweep tile ``k`` (counted from 0 over all enabled views) is dealt no earlier
+than ``k * pace`` cycles after the sweep starts. A tile that is dealt at or
+after its successor's slot, ``(k + 1) * pace`` cycles after the start, counts
+in ``status_late``. When two sweeps start at ``t1`` and ``t2`` and neither
+deals a tile late, every tile is revisited after between ``t2 - t1 - pace`` and
+``t2 - t1 + pace`` cycles. At the default pace of 480, eight views take
+13.2 ms of the 16.7 ms frame, and a bearing stays in the 32-spoke window for
+18.9 ms, so every spoke pair reaches every tile.
+
+Dealing
+~~~~~~~
+
+Each slice has a read staging region and a write staging region of 1 KB, each
+two halves of 512 B. The manager deals the next tile to a slice whose read
+region is free, the lowest-numbered one on a tie. It reads the tile's old
+pixels with four 16-beat bursts, each into a half that is free, sends the
+header beat and the data beats down the slice's link as they arrive, takes the
+merged tile back into the write region, and writes it with four 16-beat
+bursts. Each burst is issued only when its 16 beats are staged. A tile's
+frame-memory address is ``base + 2048 * (60 ty + tx)``, and it travels with
+the tile from read to write, as do its view's range scale, decay step and
+origin. A read of a tile whose write is still outstanding (issued and not yet
+answered on B) waits for the answer.
+
+Frame-memory port
+~~~~~~~~~~~~~~~~~
+
+Bursts are INCR, 32 bytes a beat (``axsize = 5``), 16 beats (``axlen = 15``),
+with the slice number as ID. Write strobes are all ones. Read data of
+different IDs may interleave. A response other than OKAY sets
+``status_axi_error``, and the data is used as it came.
+
+Each R or W beat takes two accesses of a 128-bit staging macro. ``rready`` is
+raised at most every other cycle, and R writes take priority over down-link
+reads. W is paced the same way against up-link writes. A half is requested
+only when it is free, so an accepted R beat always has a place and ``rready``
+never waits on a slice.
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low. It is also the frame-memory port's
+``ARESETn``. A synchronizer of two flip-flops asserts at once and releases on
+the second rising edge. Its output forces ``spoke_ready``, ``m_axi_awvalid``,
+``m_axi_wvalid``, ``m_axi_arvalid``, ``m_axi_rready`` and ``m_axi_bready`` low
+at once, so no port accepts or offers a transfer from the moment ``rst_n``
+falls. The synchronous reset then passes two more registers to every leaf: one
+in the top beside each partition and one at the partition's pin, and two in
+the top for its own logic. All five partitions and the top's own logic enter
+and leave reset on the same edge.
+
+``rst_n`` must stay low for at least 8 rising edges of ``clk``. The
+synchronizer and two stages take 3 edges, and the remaining edges let every
+synchronous reset act while clock gates are held open. The first transfer
+after reset can come on the first rising edge at which ``spoke_ready`` (or the
+AXI handshake signal) is high. After reset the view registers are zero (every
+view disabled), pace is 480, spoke expiry 343, every tag incomplete, every
+status counter 0 and no sweep runs.
+
+Test
+----
+
+Mode ``func`` runs ``clk`` at 841.7 ps with ``scan_mode`` and ``scan_en`` at 0.
+Mode ``shift`` runs it at 5.0 ns with both at 1. Every flip-flop but the two
+of the reset synchronizer is a scan flip-flop. Each slice and the tile manager
+have four chains, and the top four of its own, so the top has
+``scan_in[23:0]`` and ``scan_out[23:0]``. Clock gates are ``psc_clock_gate``
+instances, open while their reset is asserted and forced open by ``scan_en``.

@@ -1,0 +1,26 @@
+# PPI scan converter tile manager: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 38000
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.8417
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.025]
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+macro_mw = { fakeram_256x128 = 10.0 }
