@@ -105,10 +105,15 @@ Ingest
 writes take priority over reads and the broadcast never stalls. The ingest
 checks each packet's type and length. A packet of another type, or whose
 ``spoke_last`` comes on any word but the last of its type, is dropped and
-counted in ``status_dropped``. After reset, and after a dropped packet, the
-ingest discards words up to and including the next ``spoke_last``, and counts
-nothing more for them. A packet that is longer than its type is dropped at the
-word where ``spoke_last`` was due.
+counted in ``status_dropped``. A packet that is longer than its type is
+dropped at the word where ``spoke_last`` was due, and its remaining words are
+discarded up to and including its own ``spoke_last``, without further
+counting. The word after a ``spoke_last`` is always taken as a header.
+
+After reset the ingest also discards words up to and including the first
+``spoke_last``, because the source may resume in the middle of a packet. The
+first packet after reset is therefore lost even when it starts cleanly. Every
+status counter stops at 65,535 and is cleared only by reset.
 
 The payload of a configuration or settings packet is held in the ingest and
 committed in one step after its correct ``spoke_last``. The top then passes
@@ -130,7 +135,8 @@ cycle, with ``cfg_last`` on the last one.
      - spoke expiry in 31:16, pace in 15:0
 
 A view packet gives writes 0, 1 and 2 (``cfg_last`` on 2) and a settings
-packet gives write 3 alone (with ``cfg_last``). Writes of one packet are never
+packet gives write 3 alone (with ``cfg_last``). The tile manager ignores field
+values 4 to 7. Writes of one packet are never
 interleaved with those of another. The tile manager stages writes and applies
 them all at ``cfg_last``, so a view never holds half of a packet.
 
@@ -334,7 +340,8 @@ Tile manager
 Sweep
 ~~~~~
 
-On ``frame_tick`` the tile manager copies the committed registers of all
+Every cycle in which ``frame_tick`` is high is one tick. On a tick the tile
+manager copies the committed registers of all
 views and the global settings to its working set and starts a sweep. The
 sweep visits the tile positions row by row, ``ty`` from 0 to 67 and ``tx``
 from 0 to 59, and at each position every enabled view in order 0 to 7, so the
@@ -349,7 +356,16 @@ than ``k * pace`` cycles after the sweep starts. A tile that is dealt at or
 after its successor's slot, ``(k + 1) * pace`` cycles after the start, counts
 in ``status_late``. When two sweeps start at ``t1`` and ``t2`` and neither
 deals a tile late, every tile is revisited after between ``t2 - t1 - pace`` and
-``t2 - t1 + pace`` cycles. At the default pace of 480, eight views take
+``t2 - t1 + pace`` cycles. While pace is 0 no tile counts as late.
+``status_busy`` is high from the start of a sweep until it has dealt its last
+tile, and stays high when a deferred sweep follows at once. A tick in the
+cycle in which a sweep deals its last tile is either counted and deferred or
+starts the next sweep at once.
+
+A configuration packet whose ``spoke_last`` is transferred within 16 cycles
+before a tick may apply from that tick's sweep or from the next one. Any
+earlier packet applies from that tick's sweep, and any later one from the
+next. At the default pace of 480, eight views take
 13.2 ms of the 16.7 ms frame, and a bearing stays in the 32-spoke window for
 18.9 ms, so every spoke pair reaches every tile.
 
@@ -365,8 +381,10 @@ merged tile back into the write region, and writes it with four 16-beat
 bursts. Each burst is issued only when its 16 beats are staged. A tile's
 frame-memory address is ``base + 2048 * (60 ty + tx)``, and it travels with
 the tile from read to write, as do its view's range scale, decay step and
-origin. A read of a tile whose write is still outstanding (issued and not yet
-answered on B) waits for the answer.
+origin. Addresses are taken modulo ``2^32``. A read of a tile whose write is
+outstanding (AW issued and B not yet received) waits for the answer. Views
+must not share frame memory. If they do, their tiles are not ordered and the
+later write wins.
 
 Frame-memory port
 ~~~~~~~~~~~~~~~~~
@@ -376,9 +394,11 @@ with the slice number as ID. Write strobes are all ones. Read data of
 different IDs may interleave. A response other than OKAY sets
 ``status_axi_error``, and the data is used as it came.
 
-Each R or W beat takes two accesses of a 128-bit staging macro. ``rready`` is
-raised at most every other cycle, and R writes take priority over down-link
-reads. W is paced the same way against up-link writes. A half is requested
+Each R or W beat takes two accesses of a 128-bit staging macro. After an R
+transfer ``m_axi_rready`` is low in the next cycle, and R writes take
+priority over down-link reads. After a W transfer ``m_axi_wvalid`` is low in
+the next cycle, and W reads take priority over up-link writes. ``m_axi_rlast``
+is not checked, since the manager counts beats. A half is requested
 only when it is free, so an accepted R beat always has a place and ``rready``
 never waits on a slice.
 

@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed before design work started, by readers who had no part
+in writing it and were given only the requirements and the plan. Each reader
+looked for one kind of failure (ordinary operation, limits and mode changes,
+or budgets), and one more reading had no set kind. They worked concrete cases
+through the plan step by step, recomputed its budgets, and reported only
+faults that they could show with a failing case.
+
+The plan was fixed for every finding except DR-16. A second reading of the
+corrected plan found R2-1 and R2-2, which were fixed in the specification.
+Every later change to the architecture gets the same review, and its findings
+are added to this table.
+
+In the last column, a plain name is a run of the testbench (its ``+test``
+value).
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Clock gates are closed in reset, so view registers, tags and lane
+       valids keep their power-up state. A view can come up enabled with a
+       random base, and the first sweep writes 8.4 MB there.
+     - high
+     - Every clock gate is open while its reset is asserted.
+     - resets (random start, no configuration, no AXI transfer), four-state
+       reset check (Icarus), signoff gatesim
+   * - DR-2
+     - Reset falls in mid-spoke and the radar source, which is not reset,
+       resumes. A payload word is parsed as a header, so echo data can
+       enable a view. A wrong ``spoke_last`` shifts the framing for good.
+     - high
+     - Framing by ``spoke_last``, discard to the next ``spoke_last`` after
+       reset and after a drop, commit only at a correct ``spoke_last``, and a
+       slot completes only on 64 words ending with ``bc_last``.
+     - resets, malformed
+   * - DR-3
+     - The ports keep valid and ready high for three edges after ``rst_n``
+       falls, and the memory still owes beats of a burst that reset cut.
+     - high
+     - ``rst_n`` is also ``ARESETn``. The synchronizer output forces
+       ``spoke_ready`` and the AXI valids and readies low at once.
+     - resets
+   * - DR-4
+     - No range bound. Past cell 511 the word field wraps and draws rings,
+       and a row through an on-screen origin goes negative.
+     - high
+     - New sample only for range cells 0 to 510, a signed accumulator, and
+       no bank address outside the bound.
+     - geometry
+   * - DR-5
+     - A tick between the fields of a packet copies half of it. A tick during
+       an overrunning sweep changes the base under the remaining tiles.
+     - medium
+     - Fields committed together, working set copied only at sweep start, a
+       tick during a sweep counted and deferred, and each tile carries its
+       own address.
+     - config_tick
+   * - DR-6
+     - At three lanes a group straddles two tile words and a row leaves a
+       one-pixel tail, but the merge held one word.
+     - medium
+     - Groups never cross a row, the last group may be partial, and the
+       merge holds two words. The 2.0 pixels per cycle cap of the staging
+       macros is stated.
+     - workload, geometry
+   * - DR-7
+     - A stopped or blanked radar leaves 32 complete slots, so every sweep
+       redraws the same wedge at full brightness.
+     - medium
+     - Slots expire after a set time without a spoke header (see R2-1).
+     - radar_stop
+   * - DR-8
+     - A lane passes the window test, slips for a conflict and a spoke write,
+       and reads spoke a + 32 as spoke a, 2.8 degrees away.
+     - medium
+     - The slot is invalidated when the header reaches the slice's input
+       register, and the window test is repeated at every read issue.
+     - window_overwrite
+   * - DR-9
+     - A 256-bit R beat needs two writes of the 128-bit staging macro, so a
+       back-to-back burst loses data. W has the same problem.
+     - medium
+     - ``rready`` at most every other cycle with a holding register, R
+       writes before down-link reads, and W paced alike.
+     - workload
+   * - DR-10
+     - Sending up and then loading down with two serial 1 KB reads costs
+       704 + 2L cycles a tile, 0.97 pixels per cycle at L = 700.
+     - medium
+     - Next tile dealt when the read region is free, 512 B halves with
+       16-beat bursts, and up and down interleaved word by word.
+     - workload (``slice_pixels_per_cycle`` at a 256-cycle read latency)
+   * - DR-11
+     - An unpaced sweep that is fast in one frame and slow in the next
+       revisits a tile after 23.7 ms, past the 18.9 ms window.
+     - high
+     - Tile k dealt no earlier than k x pace cycles after the sweep start,
+       revisit bound stated, and late tiles counted.
+     - paced_sweep
+   * - DR-12
+     - Partition IR runs fed along whole M5 straps miss the drop between the
+       top's M6 crossings (7 to 31 mV). The grids were sized for 3 W/mm2,
+       but a 256x64 macro draws 8.5 W/mm2.
+     - medium
+     - Partition IR fed at the M6 crossings, M6 pitch of 10 um or less over
+       the partitions, M7 feeds 20 um apart or less, and M5 straps sized from
+       the macro density.
+     - signoff ir at every level, IR share script
+   * - DR-13
+     - The west slices' links reach the tile manager over 165 um of
+       unbuffered M6 and M7 (about 130 ps) and the east slices' over 10 um,
+       so its link ports had two contexts.
+     - low
+     - A second top stage beside the tile manager for the west slices'
+       links.
+     - flat timing
+   * - DR-14
+     - The top's own logic left reset one edge before the partitions.
+     - low
+     - The top's own logic also gets two stages after the synchronizer.
+     - resets (access in the first cycle after release)
+   * - DR-15
+     - With ``scan_en`` set by case analysis in the flow, shift hold (QN to
+       SI) is repaired nowhere before sign-off.
+     - low
+     - The flow's constraints leave ``scan_en`` and ``scan_mode`` free, and
+       only the sign-off modes set them.
+     - signoff timing in mode shift, scan shift simulation
+   * - DR-16
+     - A spoke's 64 writes alternate between two banks and stall a lane that
+       straddles a word for up to 64 cycles.
+     - low
+     - None. It happens once a spoke period (725,000 cycles) and costs less
+       than 0.01% of throughput.
+     - workload
+   * - DR-17
+     - The staging pair blocks the tile manager's west edge from about
+       y = 83 to 167 um.
+     - low
+     - The north slices' link pins above the pair, the south slices' below
+       it.
+     - floorplan check
+   * - R2-1
+     - Expiry after about two spoke periods clears the last echoes before a
+       blanked sector before their tiles come round, because a tile is
+       revisited only every 16.7 ms (27 spoke periods).
+     - medium
+     - Programmable expiry, by default 343 x 65,536 cycles (18.9 ms, 31
+       spoke periods).
+     - radar_stop
+   * - R2-2
+     - A tick between the configuration writes of one packet copies half of
+       it into the working set.
+     - medium
+     - ``cfg_last`` added, and the tile manager stages the writes until it.
+     - config_tick
+
+Two points were left to the specification: the widths of ``cfg_field`` and
+``cfg_data``, and the seed unit's interval, rate and exact region near the
+origin, which must not hold a slice below 1.0 pixel per cycle.

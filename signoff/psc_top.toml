@@ -1,0 +1,42 @@
+include = "signoff/psc_top.limits.toml"
+design = "designs/psc_top.json"
+patience = 4
+
+[files]
+synth = "build/psc_top/1_synth.v"
+odb = "build/psc_top/6_final.odb"
+gds = "build/psc_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/psc_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/psc_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "psc_slice"
+lef = "build/psc_slice/psc_slice.lef"
+gds = "build/psc_slice/6_final.gds"
+lib = { slow = "build/psc_slice/psc_slice_ss.lib", typical = "build/psc_slice/psc_slice_tt.lib", fast = "build/psc_slice/psc_slice_ff.lib" }
+
+[[macro]]
+name = "psc_tile_mgr"
+lef = "build/psc_tile_mgr/psc_tile_mgr.lef"
+gds = "build/psc_tile_mgr/6_final.gds"
+lib = { slow = "build/psc_tile_mgr/psc_tile_mgr_ss.lib", typical = "build/psc_tile_mgr/psc_tile_mgr_tt.lib", fast = "build/psc_tile_mgr/psc_tile_mgr_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after floorplan and stitched by location after global placement"
