@@ -178,7 +178,8 @@ than the one tested.
 
 Slots expire. When no spoke header has reached the slice for the spoke expiry
 time (in units of 65,536 cycles, from the latest tile header; 343 units, or
-18.9 ms, after reset), every complete bit is cleared. The default exceeds the
+18.9 ms, after reset), every complete bit is cleared. An expiry of 0 keeps
+every slot out of the window. The default exceeds the
 31 spoke periods for which a bearing stays in the window, so every spoke pair
 is readable until every tile has been visited once after it arrived, and a
 stopped radar's wedge decays from about one frame later.
@@ -233,10 +234,12 @@ exact segment takes ``P(dx, dy)`` of its own. Within 8 pixels of the origin,
 the straight line between two seeds can cross the origin, where bearing jumps
 by half a turn, and would draw a wrong wedge.
 
-The seed unit starts one point a cycle, so a row costs 17 points, and 32 at
-most when it crosses the exact region. At two lanes a row lasts 32 cycles and
-at three lanes 22, so the seed unit keeps up with the lanes outside the exact
-region and costs at most ten cycles on a few rows inside it.
+The seed unit starts one point a cycle, so a row costs 17 points. Six
+segments of a row can be exact, which adds 18 points, so a row that crosses
+the exact region costs 35 at most. At two lanes a row lasts 32 cycles and at
+three lanes 22, so the seed unit keeps up with the lanes outside the exact
+region and costs a few cycles on the rows that pass within 8 pixels of the
+origin.
 
 Accuracy
 ~~~~~~~~
@@ -294,10 +297,12 @@ tile buffer holds two tiles in two 256 x 64 banks. One side is merged while
 the other sends the previous merged tile up (256 reads) and loads the next old
 tile from the down link (256 writes), interleaved word by word.
 
-The merge reads each tile word once, merges every lane group into it in the
-cycle that the group arrives, decay included, and writes the word back once
-when the walk leaves it. When a group needs the word that is in the write
-register, the merge takes that register rather than the stale read.
+The merge reads each tile word once, ahead of the walk, into a window of two
+held words. Every lane group merges into the held word in the cycle that it
+arrives, decay included, and the result is written back into the held word,
+where the next group takes it. The merge therefore always uses the word being
+written, never the stale read. A word is written back to the bank once, after
+the last group that touches it has left the window.
 
 Tile links
 ----------
