@@ -136,7 +136,7 @@ cycle, with ``cfg_last`` on the last one.
 
 A view packet gives writes 0, 1 and 2 (``cfg_last`` on 2) and a settings
 packet gives write 3 alone (with ``cfg_last``). The tile manager ignores field
-values 4 to 7. Writes of one packet are never
+values 4 to 7, ``cfg_view`` on field 3, and bits 10:0 of the base. Writes of one packet are never
 interleaved with those of another. The tile manager stages writes and applies
 them all at ``cfg_last``, so a view never holds half of a packet.
 
@@ -228,8 +228,9 @@ Pixel ``4m + k`` (``k`` from 0 to 3) of a normal segment takes
   ``2^18`` read as a signed 18-bit number,
 
 with ``(Ra, Ta)`` and ``(Rb, Tb)`` the seeds at columns ``4m`` and ``4m + 4``.
-A segment is exact when ``-8 <= dy <= 8`` and its columns reach within 8 pixels
-of the origin's column, that is ``-12 <= dx0 + 4m <= 8``. Each pixel of an
+A segment is exact when ``-8 <= dy <= 8`` and its span up to the next seed,
+columns ``4m`` to ``4m + 4``, comes within 8 pixels of the origin's column,
+that is ``-12 <= dx0 + 4m <= 8``. Each pixel of an
 exact segment takes ``P(dx, dy)`` of its own. Within 8 pixels of the origin,
 the straight line between two seeds can cross the origin, where bearing jumps
 by half a turn, and would draw a wrong wedge.
@@ -245,8 +246,19 @@ Accuracy
 ~~~~~~~~
 
 Against exact geometry (``s * sqrt(dx^2 + dy^2)`` and ``atan2(dx, -dy)``),
-the position error of every pixel is below 1 pixel. The reference model's
-accuracy test measures it on random tiles and origins, and states the figure.
+the position error of every pixel within range cell 511 is below 0.9 pixel,
+for range scales of 0.05 cells a pixel (205 in the field) and above. The
+exhaustive run of the reference model at that scale (``psc_model.py --scan
+205``, every legal pixel offset and seed phase) found 0.880 pixel at most,
+and its random test found 0.663 pixel over 3,000 tiles. Two effects set the
+bounds. Below about 0.03 cells a pixel, one step of ``R`` (1/64 cell) is
+already half a pixel. Near the range limit a pixel can be stepped towards a
+saturated seed and come out short, which matters only beyond cell 511, where
+no sample is taken.
+
+The origin pixel itself has ``R = 0`` and ``T = 72731``, so it reads cell 0
+of spokes 1136 and 1137, which hold the same main-bang echo as every other
+spoke.
 
 Samples and interpolation
 -------------------------
@@ -384,7 +396,9 @@ pixels with four 16-beat bursts, each into a half that is free, sends the
 header beat and the data beats down the slice's link as they arrive, takes the
 merged tile back into the write region, and writes it with four 16-beat
 bursts. Each burst is issued only when its 16 beats are staged. A tile's
-frame-memory address is ``base + 2048 * (60 ty + tx)``, and it travels with
+frame-memory address is ``base + 2048 * (60 ty + tx)``. Pixel ``(i, j)`` of
+the tile is the byte at offset ``64 j + i``, little-endian within each 32-byte
+beat, so a tile word is 8 consecutive bytes and a beat 32. The address travels with
 the tile from read to write, as do its view's range scale, decay step and
 origin. Addresses are taken modulo ``2^32``. A read of a tile whose write is
 outstanding (AW issued and B not yet received) waits for the answer. Views
