@@ -61,7 +61,16 @@
     "seconds": 40,
     "instance": "dut.u_tile_mgr",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency700",
+      "+test=paced",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=malformed",
+      "+test=range",
+      "+test=overwrite",
+      "+test=expiry",
+      "+test=cfgtick",
+      "+test=stalls"
     ]
   },
   "spec": "doc/spec.rst",

@@ -60,7 +60,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency700",
+      "+test=paced",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=malformed",
+      "+test=range",
+      "+test=overwrite",
+      "+test=expiry",
+      "+test=cfgtick",
+      "+test=stalls"
     ]
   },
   "spec": "doc/spec.rst",

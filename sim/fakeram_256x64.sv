@@ -16,6 +16,7 @@ module fakeram_256x64 (
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
+        psc_probe::note_write(wd_in);
       end
       rd_out <= mem[addr_in];
     end else begin

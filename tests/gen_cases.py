@@ -1,0 +1,730 @@
+#!/usr/bin/env python3
+# Testbench case generator
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+import psc_model as model  # noqa: E402
+
+# script commands, as decoded by tb/psc_tb.sv
+WORD = 0x01
+TICK = 0x02
+IDLE = 0x03
+WAIT_TILES = 0x04
+LATENCY = 0x05
+STALLS = 0x06
+ERRORS = 0x07
+INTERLEAVE = 0x08
+RESET = 0x09
+RESET_ARM = 0x0A
+WAIT_RESET = 0x0B
+CHECK = 0x0C
+VIEW = 0x0D
+NO_AXI = 0x0E
+MARK = 0x0F
+PACE_CHECK = 0x10
+WAIT_AR = 0x11
+LATE_CHECK = 0x12
+MEASURE = 0x13
+LIMIT = 0x14
+NOTE = 0x15
+WAIT_DONE = 0x16
+WAIT_BUSY = 0x17
+END = 0x1F
+
+# word flags
+LAST = 1
+WATCH = 2
+
+# entry flags
+SECOND = 1
+MEASURED = 2
+OPTIONAL = 4
+
+# status fields
+DROPPED = 0
+OVERRUN = 1
+LATE = 2
+AXI_ERROR = 3
+BUSY = 4
+
+# reset channels
+SPOKE_CHANNEL = 0
+AR_CHANNEL = 1
+R_CHANNEL = 2
+AW_CHANNEL = 3
+W_CHANNEL = 4
+B_CHANNEL = 5
+
+# Tiles whose sweep index is within this many tiles of the write-back count at
+# which a spoke is sent may see the window before or after it.
+MARGIN = 24
+
+
+def region_base(region):
+    """Return the frame base of a 16 MB region."""
+    return region << 24
+
+
+class Case:
+    """Script, expected tiles and spoke window of one bench run."""
+
+    def __init__(self, name, seed, limit):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.lines = []
+        self.entries = []
+        self.blocks = []
+        self.slots = {}
+        self.words_seen = set()
+        self.cache = {}
+        self.block_index = {}
+        self.command(LIMIT, argument=limit)
+
+    # script
+
+    def command(self, op, flags=0, argument=0):
+        self.lines.append((op, flags, argument & 0xFFFF_FFFF_FFFF_FFFF))
+
+    def word(self, data, last=False, watch=False):
+        flags = (LAST if last else 0) | (WATCH if watch else 0)
+        self.command(WORD, flags, data)
+
+    def packet(self, words, last_at=None, watch=False):
+        """Send words with spoke_last on word last_at, by default the final one, and on none for -1."""
+        if last_at is None:
+            last_at = len(words) - 1
+        for index, data in enumerate(words):
+            self.word(data, last=index == last_at, watch=watch and index > 0)
+
+    def sync(self):
+        """Send the lone word that ends the discard after reset."""
+        self.word(0, last=True)
+
+    def view(self, view, config):
+        self.packet(model.view_packet(view, config))
+        self.declare(config)
+
+    def declare(self, config):
+        """Tell the bench the base and decay step of a view that may write frame memory."""
+        self.command(VIEW, argument=((config.base >> 24) << 56) | (config.decay << 48) | config.base)
+
+    def reset(self, edges=8):
+        self.command(RESET, argument=edges)
+        self.slots.clear()
+
+    def arm_reset(self, channel, count, edges=8):
+        """Assert rst_n in the cycle of the count-th transfer on a channel from now."""
+        self.command(RESET_ARM, argument=(channel << 56) | (count << 32) | edges)
+
+    def wait_reset(self):
+        self.command(WAIT_RESET)
+        self.slots.clear()
+
+    def settings(self, pace=model.PACE_RESET, expiry=model.EXPIRY_RESET):
+        self.packet(model.global_packet(pace, expiry))
+
+    def dropped(self, count):
+        """Check status_dropped once the last packet has passed the ingest."""
+        self.idle(4)
+        self.check(DROPPED, count)
+
+    def check(self, field, value):
+        self.command(CHECK, argument=(field << 56) | value)
+
+    def tick(self, settle=20):
+        """Pulse frame_tick, after enough cycles for a packet just sent to apply."""
+        if settle:
+            self.idle(settle)
+        self.command(TICK)
+
+    def idle(self, cycles):
+        self.command(IDLE, argument=cycles)
+
+    def mark(self):
+        self.command(MARK)
+
+    def wait_tiles(self, count):
+        self.command(WAIT_TILES, argument=count)
+
+    def note(self, step):
+        self.command(NOTE, argument=step)
+
+    def end(self):
+        self.command(END)
+
+    # spokes
+
+    def samples(self):
+        """Return 512 random samples whose eight-byte words are new to this case."""
+        while True:
+            data = self.rng.integers(0, 256, model.SPOKE_CELLS, dtype=np.uint8).tobytes()
+            words = {data[8 * w:8 * w + 8] for w in range(model.SPOKE_WORDS)}
+            if len(words) == model.SPOKE_WORDS and not words & self.words_seen:
+                self.words_seen |= words
+                return data
+
+    def spoke(self, azimuth, watch=True):
+        """Send a well-formed spoke of new samples and record it in the window."""
+        data = self.samples()
+        self.packet(model.spoke_packet(azimuth, data), watch=watch)
+        self.slots[azimuth % model.WINDOW_SLOTS] = (azimuth % model.SPOKES, True, data)
+
+    def invalidate(self, azimuth):
+        """Record that a spoke header reached the slices without a complete spoke."""
+        self.slots[azimuth % model.WINDOW_SLOTS] = (azimuth % model.SPOKES, False,
+                                                     bytes(model.SPOKE_CELLS))
+
+    def window(self):
+        """Return a snapshot of the spoke window."""
+        window = model.empty_window()
+        for slot, entry in self.slots.items():
+            window[slot] = entry
+        return window
+
+    # expected tiles
+
+    def expect(self, config, view, tx, ty, windows, occurrence=0, measured=False, optional=True):
+        """Add the new samples of a tile under each possible window; return each window's inside count."""
+        header = model.tile_header(view, tx, ty, config)
+        news = []
+        inside_counts = []
+        for window in windows:
+            key = (header, id(window))
+            if key not in self.cache:
+                new, inside = model.tile_samples(header, window)
+                self.cache[key] = (new.astype(np.uint8).reshape(-1).tobytes(), int(inside.sum()), window)
+            news.append(self.cache[key][0])
+            inside_counts.append(self.cache[key][1])
+        distinct = list(dict.fromkeys(news))
+        assert len(distinct) <= 2, f"{self.name}: tile ({tx}, {ty}) has more than two outcomes"
+        assert not measured or len(distinct) == 1, f"{self.name}: measured tile ({tx}, {ty}) is not fixed"
+        if not measured and not any(any(new) for new in distinct):
+            return inside_counts
+        flags = (SECOND if len(distinct) == 2 else 0) | (MEASURED if measured else 0)
+        flags |= OPTIONAL if optional else 0
+        address = model.tile_address(config.base, tx, ty)
+        block = self.block_of(distinct[0])
+        if len(distinct) == 2:
+            block = len(self.blocks)
+            self.blocks.extend(distinct)
+        self.entries.append((occurrence, flags, block, address))
+        return inside_counts
+
+    def block_of(self, data):
+        """Return the index of a block of new samples, shared between equal tiles."""
+        if data not in self.block_index:
+            self.block_index[data] = len(self.blocks)
+            self.blocks.append(data)
+        return self.block_index[data]
+
+    # files
+
+    def write(self, directory):
+        stem = os.path.join(directory, self.name)
+        with open(stem + ".script", "w") as file:
+            for op, flags, argument in self.lines:
+                file.write(f"{op:02x}{flags:02x}{argument:016x}\n")
+        with open(stem + ".tiles", "w") as file:
+            file.write(f"{len(self.entries):016x}\n")
+            for occurrence, flags, block, address in self.entries:
+                file.write(f"{occurrence:02x}{flags:02x}{block:04x}{address:08x}\n")
+        with open(stem + ".samples", "w") as file:
+            for block in self.blocks:
+                data = bytes(block)
+                for beat in range(64):
+                    file.write(data[32 * beat:32 * beat + 32][::-1].hex() + "\n")
+        print(f"gen_cases: {self.name}: {len(self.lines)} script lines, {len(self.entries)} expected tiles")
+
+
+def windows_around(changes, k):
+    """Return the windows that tile k may see, from (position, window) changes in order."""
+    early = None
+    late = None
+    for position, window in changes:
+        if position + 1 <= k - MARGIN:
+            early = window
+        if position <= k + MARGIN:
+            late = window
+    return [early, late] if late is not early else [early]
+
+
+# workload: eight views, unpaced, 256-cycle reads, every measured pixel inside the window
+
+def workload(name="workload", latency=256):
+    case = Case(name, seed=11, limit=120000)
+    case.sync()
+    case.command(LATENCY, argument=latency)
+    case.settings(pace=0)
+
+    # Eight origins about 8,000 pixels south, so tiles 0 to 4 of row 0 lie
+    # within bearings -14 to 13, inside spokes 4082 to 14.
+    views = []
+    for view in range(8):
+        config = model.ViewConfig(origin_x=152 + 2 * view, origin_y=7900 + 30 * view,
+                                  scale=200 + 7 * view, decay=(0, 1, 7, 16, 40, 80, 128, 255)[view],
+                                  enable=1, base=region_base(view + 1) | (0x7FF if view == 3 else 0))
+        views.append(config)
+        case.view(view, config)
+    for azimuth in list(range(4080, 4096)) + list(range(16)):
+        case.spoke(azimuth)
+    start = case.window()
+
+    # spokes during the measured tiles, into slots that they do not read
+    case.tick()
+    case.mark()
+    changes = [(-1000, start)]
+    for position, azimuth in ((8, 16), (16, 17), (24, 4079)):
+        case.wait_tiles(position)
+        case.spoke(azimuth)
+        changes.append((position, case.window()))
+
+    # the measured tiles and those that follow them
+    measured = 40
+    for k, header, _ in model.sweep(views):
+        if k >= measured + 32:
+            break
+        config = views[header.view]
+        if k < measured:
+            inside = case.expect(config, header.view, header.tx, header.ty, [start, case.window()],
+                                 measured=True, optional=False)
+            assert min(inside) == model.TILE_BYTES, f"workload tile {k} has pixels outside the window"
+        else:
+            case.expect(config, header.view, header.tx, header.ty, windows_around(changes, k))
+    case.command(MEASURE, argument=0 if latency == 256 else latency)
+    case.command(WAIT_DONE)
+    for field in (DROPPED, OVERRUN, LATE, AXI_ERROR):
+        case.check(field, 0)
+    case.end()
+    return case
+
+
+# paced sweep: one view, a whole sweep, a tick during it, and part of the deferred sweep
+
+def paced():
+    case = Case("paced", seed=12, limit=2_000_000)
+    case.sync()
+    config = model.ViewConfig(origin_x=1000, origin_y=-600, scale=3000, decay=9, enable=1,
+                              base=region_base(1))
+    case.view(0, config)
+    pace = 400
+    case.settings(pace=pace)
+    for azimuth in range(2030, 2062):
+        case.spoke(azimuth, watch=False)
+    window = case.window()
+    case.command(LATENCY, argument=64)
+    case.command(PACE_CHECK, argument=(1 << 48) | (pace << 32) | config.base)
+
+    # first sweep, with a tick near its end that defers the second
+    case.tick()
+    case.mark()
+    case.command(WAIT_BUSY, argument=1)
+    case.wait_tiles(4000)
+    case.tick(settle=0)
+    case.idle(4)
+    case.check(OVERRUN, 1)
+    case.check(BUSY, 1)
+
+    # second sweep at a longer read latency
+    case.command(WAIT_AR, argument=config.base)
+    case.command(LATENCY, argument=256)
+    case.mark()
+    case.wait_tiles(200)
+    case.check(LATE, 0)
+    case.check(OVERRUN, 1)
+    for occurrence in range(2):
+        for k, header, _ in model.sweep([config]):
+            if occurrence == 1 and k >= 200 + 64:
+                break
+            case.expect(config, 0, header.tx, header.ty, [window], occurrence=occurrence,
+                        optional=occurrence == 1)
+    case.end()
+    return case
+
+
+# resets: random start, no configuration, reset at each kind of transfer, access right after release
+
+def resets():
+    case = Case("resets", seed=13, limit=200000)
+
+    # no configuration: a tick must start no frame-memory traffic
+    case.command(NO_AXI, argument=1)
+    case.tick()
+    case.idle(3000)
+    case.command(NO_AXI, argument=0)
+    for field in (DROPPED, OVERRUN, LATE, AXI_ERROR, BUSY):
+        case.check(field, 0)
+
+    # Spokes lie west of every view origin, so the tiles near it only decay.
+    case.command(LATENCY, argument=32)
+    episodes = ((AR_CHANNEL, 1), (R_CHANNEL, 5), (AW_CHANNEL, 2), (W_CHANNEL, 7), (B_CHANNEL, 1),
+                (SPOKE_CHANNEL, 21), (R_CHANNEL, 40), (W_CHANNEL, 16))
+    for episode, (channel, count) in enumerate(episodes):
+        region = episode + 1
+        config = model.ViewConfig(origin_x=0, origin_y=0, scale=4096, decay=3 + episode, enable=1,
+                                  base=region_base(region))
+        case.note(episode)
+
+        # first word in the first cycle after release ends the discard
+        case.sync()
+        case.view(0, config)
+        case.settings(pace=0)
+        case.spoke(3000 + episode, watch=False)
+        case.tick()
+        case.mark()
+        case.arm_reset(channel, count, edges=8 if episode % 2 == 0 else 13)
+        if channel == SPOKE_CHANNEL:
+
+            # The source holds word 21 through the reset and resumes there; the
+            # ingest must discard up to that packet's spoke_last.
+            words = model.spoke_packet(3100, case.samples())
+            words[count - 1] = model.packet_header(model.PKT_VIEW, 5)
+            words[count] = model.view_packet(5, model.ViewConfig(0, 0, 4096, 0, 1, region_base(99)))[1]
+            words[count + 1] = region_base(99)
+            case.packet(words)
+        case.wait_reset()
+        for field in (DROPPED, OVERRUN, LATE, AXI_ERROR):
+            case.check(field, 0)
+
+    # last episode runs to written tiles after an access in the first cycle
+    config = model.ViewConfig(origin_x=0, origin_y=0, scale=4096, decay=20, enable=1, base=region_base(40))
+    case.note(len(episodes))
+    case.sync()
+    case.view(0, config)
+    case.settings(pace=0)
+    case.tick()
+    case.mark()
+    case.wait_tiles(8)
+    case.reset()
+    case.check(BUSY, 0)
+    case.end()
+    return case
+
+
+# malformed packets: early, late and missing spoke_last, unknown types, reset in mid-packet
+
+def malformed():
+    case = Case("malformed", seed=14, limit=150000)
+
+    # reset while word 21 of a spoke waits; the rest looks like a view packet
+    case.sync()
+    case.arm_reset(SPOKE_CHANNEL, 21)
+    words = model.spoke_packet(12, case.samples())
+    words[20] = model.packet_header(model.PKT_VIEW, 4)
+    words[21] = model.view_packet(4, model.ViewConfig(0, 0, 4096, 0, 1, region_base(77)))[1]
+    words[22] = region_base(77)
+    case.packet(words)
+    case.wait_reset()
+    case.check(DROPPED, 0)
+
+    # a view, pace 0, and the window; the spoke's own last word ended the discard
+    config = model.ViewConfig(origin_x=160, origin_y=8000, scale=250, decay=5, enable=1, base=region_base(1))
+    case.view(0, config)
+    case.settings(pace=0)
+    for azimuth in list(range(4080, 4096)) + list(range(16)):
+        case.spoke(azimuth)
+    dropped = 0
+
+    # early spoke_last on payload word 30
+    words = model.spoke_packet(4090, case.samples())
+    case.packet(words[:31])
+    case.invalidate(4090)
+    dropped += 1
+    case.dropped(dropped)
+
+    # late: no spoke_last on word 64, one more word with it
+    words = model.spoke_packet(5, case.samples())
+    case.packet(words + [0x1234], last_at=65)
+    case.invalidate(5)
+    dropped += 1
+    case.dropped(dropped)
+
+    # missing: the view packet that follows is discarded with it
+    words = model.spoke_packet(9, case.samples())
+    case.packet(words, last_at=-1)
+    case.invalidate(9)
+    moved = config._replace(origin_x=3000, base=region_base(66))
+    case.packet(model.view_packet(0, moved))
+    dropped += 1
+    case.dropped(dropped)
+
+    # unknown types
+    for packet in ([model.packet_header(0, 0), 1, 2], [model.packet_header(4, 0)],
+                   [model.packet_header(15, 7)] + list(range(69))):
+        case.packet(packet)
+        dropped += 1
+        case.dropped(dropped)
+
+    # view and settings packets of the wrong length
+    for packet in (model.view_packet(0, moved)[:2], model.view_packet(0, moved) + [5],
+                   model.global_packet(pace=5000) + [0]):
+        case.packet(packet)
+        dropped += 1
+        case.dropped(dropped)
+
+    # a good spoke after all of it
+    case.spoke(4081)
+    case.tick()
+    case.mark()
+    for k, header, _ in model.sweep([config]):
+        if k >= 24:
+            break
+        case.expect(config, 0, header.tx, header.ty, [case.window()], optional=k >= 6)
+    case.command(WAIT_DONE)
+    case.check(DROPPED, dropped)
+    case.end()
+    return case
+
+
+# range and origin cases
+
+def range_cases():
+    case = Case("range", seed=15, limit=150000)
+    case.sync()
+    views = [
+
+        # centre origin, cell 510 falls inside row 0 above it, corners far beyond
+        model.ViewConfig(origin_x=1920, origin_y=1088, scale=1949, decay=2, enable=1, base=region_base(1)),
+
+        # origin inside tile (1, 0), where exact segments are used
+        model.ViewConfig(origin_x=100, origin_y=10, scale=3000, decay=4, enable=1, base=region_base(2)),
+
+        # origin off screen to the south-west, row 0 in range
+        model.ViewConfig(origin_x=-8192, origin_y=8191, scale=170, decay=6, enable=1, base=region_base(3)),
+
+        # origin off screen, every pixel far beyond cell 510
+        model.ViewConfig(origin_x=1950, origin_y=8191, scale=0xFFFF, decay=8, enable=1, base=region_base(4)),
+    ]
+    for view, config in enumerate(views):
+        case.view(view, config)
+    case.settings(pace=0)
+
+    # three groups of spokes: north, towards the corner, and north-east
+    groups = list(range(4092, 4096)) + list(range(8)) + list(range(3400, 3412)) + list(range(532, 540))
+    assert len({azimuth % 32 for azimuth in groups}) == 32
+    for azimuth in groups:
+        case.spoke(azimuth, watch=False)
+    window = case.window()
+    case.tick()
+    case.mark()
+    count = 4 * 34
+    inside = 0
+    for k, header, _ in model.sweep(views):
+        if k >= count + 16:
+            break
+        inside += case.expect(views[header.view], header.view, header.tx, header.ty, [window],
+                              optional=k >= count)[0]
+    print(f"gen_cases: range: {inside} inside pixels in the first {count} tiles")
+    case.command(WAIT_DONE)
+    case.end()
+    return case
+
+
+# spokes overwriting the oldest slots while lanes read them, with forced bank conflicts
+
+def overwrite():
+    case = Case("overwrite", seed=16, limit=100000)
+    case.sync()
+
+    # Four far views put one tile of each position on every slice at once,
+    # and their tiles 4 and 5 need spokes 8 to 15. Near the fifth view's
+    # origin a pixel step crosses four or more spokes, so its two lanes need
+    # one bank at different addresses.
+    views = [model.ViewConfig(origin_x=160 + 3 * view, origin_y=8000 - 20 * view, scale=250,
+                              decay=4 * view + 1, enable=1, base=region_base(view + 1)) for view in range(4)]
+    views.append(model.ViewConfig(origin_x=96, origin_y=150, scale=13500, decay=10, enable=1,
+                                  base=region_base(5)))
+    for view, config in enumerate(views):
+        case.view(view, config)
+    case.settings(pace=0)
+
+    # slots 8 to 15 start with spokes that no pixel reads
+    for azimuth in list(range(4072, 4096)) + list(range(8)):
+        case.spoke(azimuth, watch=False)
+    start = case.window()
+    case.tick()
+    case.mark()
+
+    # overwrite them one by one while the slices walk positions 4 and 5
+    case.wait_tiles(16)
+    for azimuth in range(8, 16):
+        case.spoke(azimuth, watch=False)
+        case.idle(100)
+    final = case.window()
+    count = 5 * 9
+    for k, header, _ in model.sweep(views):
+        if k >= count + 20:
+            break
+        windows = [start] if k < 12 else [start, final]
+        case.expect(views[header.view], header.view, header.tx, header.ty, windows, optional=k >= count)
+    case.command(WAIT_DONE)
+    case.end()
+    return case
+
+
+# the radar stops: after a short expiry the wedge only decays
+
+def expiry():
+    case = Case("expiry", seed=17, limit=150000)
+    case.sync()
+    config = model.ViewConfig(origin_x=100, origin_y=-1500, scale=566, decay=12, enable=1, base=region_base(1))
+    case.view(0, config)
+    pace = 300
+    case.settings(pace=pace, expiry=1)
+    for azimuth in range(2032, 2064):
+        case.spoke(azimuth, watch=False)
+    window = case.window()
+
+    # The last header reaches the slices about 70 cycles before the tick, so
+    # the slots expire about 65,466 cycles after it. A tile merges within
+    # about 3,000 cycles of its pace slot.
+    case.tick()
+    case.mark()
+    expire = 65536 - 70
+    empty = model.empty_window()
+    count = 5 * 60 + 4
+    for k, header, _ in model.sweep([config]):
+        if k >= count + 16:
+            break
+        start = k * pace
+        if start + 3000 < expire:
+            windows = [window]
+        elif start > expire + 500:
+            windows = [empty]
+        else:
+            windows = [window, empty]
+        case.expect(config, 0, header.tx, header.ty, windows, optional=k >= count)
+    case.command(WAIT_DONE)
+    case.end()
+    return case
+
+
+# configuration packets across a tick, and ticks during a sweep
+
+def cfgtick():
+    case = Case("cfgtick", seed=18, limit=120000)
+    case.command(LATENCY, argument=32)
+
+    # Tick offsets from the B packet's spoke_last: negative ticks come before it
+    # (old view), up to 16 cycles after it either, later the new view.
+    trials = (-2, -1, 1, 4, 16, 17, 30)
+    for trial, offset in enumerate(trials):
+        old = model.ViewConfig(origin_x=160, origin_y=8000, scale=250, decay=3, enable=1,
+                               base=region_base(2 * trial + 1))
+        new = model.ViewConfig(origin_x=180, origin_y=7000, scale=280, decay=9, enable=1,
+                               base=region_base(2 * trial + 2))
+        third = new._replace(base=region_base(99))
+        case.note(trial)
+        case.reset()
+        case.sync()
+        case.packet(model.view_packet(0, old))
+        case.settings(pace=0)
+        for azimuth in list(range(4080, 4096)) + list(range(16)):
+            case.spoke(azimuth, watch=False)
+        words = model.view_packet(0, new)
+        if offset < 0:
+            case.word(words[0])
+            if offset == -2:
+                case.tick(settle=0)
+            case.word(words[1])
+            if offset == -1:
+                case.tick(settle=0)
+            case.word(words[2], last=True)
+        else:
+            case.packet(words)
+            if offset > 1:
+                case.idle(offset - 1)
+            case.tick(settle=0)
+        use_old = offset < 0
+        use_new = offset > 16
+        if not use_new:
+            case.declare(old)
+        if not use_old:
+            case.declare(new)
+        case.mark()
+        case.wait_tiles(4)
+
+        # A third configuration and two ticks in mid-sweep count as overruns
+        # and leave the sweep's view alone.
+        case.packet(model.view_packet(0, third))
+        case.tick()
+        case.idle(4)
+        case.check(OVERRUN, 1)
+        case.tick(settle=4)
+        case.idle(4)
+        case.check(OVERRUN, 2)
+        case.check(BUSY, 1)
+        case.wait_tiles(12)
+        window = case.window()
+        for config in (old, new):
+            for k, header, _ in model.sweep([config]):
+                if k >= 28:
+                    break
+                case.expect(config, 0, header.tx, header.ty, [window])
+    case.end()
+    return case
+
+
+# frame-memory stalls, interleaved read data and error responses
+
+def stalls():
+    case = Case("stalls", seed=19, limit=120000)
+    case.sync()
+    case.command(LATENCY, argument=100)
+    case.command(STALLS, argument=30)
+    case.command(INTERLEAVE, argument=1)
+    case.command(ERRORS, argument=23)
+    views = [model.ViewConfig(origin_x=150 + 5 * view, origin_y=7950, scale=240, decay=20 * view + 1,
+                              enable=1, base=region_base(view + 1)) for view in range(2)]
+    for view, config in enumerate(views):
+        case.view(view, config)
+    case.settings(pace=2)
+    for azimuth in list(range(4080, 4096)) + list(range(16)):
+        case.spoke(azimuth)
+    case.tick()
+    case.mark()
+    count = 24
+    for k, header, _ in model.sweep(views):
+        if k >= count + 16:
+            break
+        case.expect(views[header.view], header.view, header.tx, header.ty, [case.window()],
+                    optional=k >= count)
+    case.command(WAIT_DONE)
+    case.check(AXI_ERROR, 1)
+    case.command(LATE_CHECK, argument=12)
+    case.end()
+    return case
+
+
+CASES = {
+    "workload": workload,
+    "latency700": lambda: workload("latency700", latency=700),
+    "paced": paced,
+    "resets": resets,
+    "malformed": malformed,
+    "range": range_cases,
+    "overwrite": overwrite,
+    "expiry": expiry,
+    "cfgtick": cfgtick,
+    "stalls": stalls,
+}
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the testbench cases into tests/cases")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases"))
+    arguments = parser.parse_args(argv)
+    os.makedirs(arguments.out, exist_ok=True)
+    for name in arguments.names or CASES:
+        print(f"gen_cases: writing {name}")
+        CASES[name]().write(arguments.out)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
