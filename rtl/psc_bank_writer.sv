@@ -138,7 +138,7 @@ module psc_bank_writer
       if (prescale == 16'hffff) begin
         units <= units + 16'd1;
       end
-      if (units == expiry) begin
+      if (units >= expiry) begin
         expired <= 1'b1;
       end
     end
