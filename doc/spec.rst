@@ -90,8 +90,8 @@ The 64 payload words of a spoke carry range cells ``8w`` to ``8w + 7`` in word
      - field
      - reset value
    * - 15:0
-     - pace, cycles per tile (0: unpaced)
-     - 480
+     - pace, cycles per tile position (0: unpaced)
+     - 3,840
    * - 31:16
      - spoke expiry, in units of 65,536 cycles
      - 343
@@ -363,28 +363,46 @@ views and the global settings to its working set and starts a sweep. The
 sweep visits the tile positions row by row, ``ty`` from 0 to 67 and ``tx``
 from 0 to 59, and at each position every enabled view in order 0 to 7, so the
 views' traffic is interleaved from the first tiles on. A tick that arrives during a
-sweep counts in ``status_overrun`` and is deferred. The next sweep then starts
-once the current one has dealt its last tile, so the working set never
+sweep, while it is still dealing tiles, counts in ``status_overrun`` and is
+deferred. The next sweep then starts once the current one has dealt its last
+tile, so the working set never
 changes under a sweep. Further ticks during the same sweep count but do not
 queue.
 
-Sweep tile ``k`` (counted from 0 over all enabled views) is dealt no earlier
-than ``k * pace`` cycles after the sweep starts. A tile that is dealt at or
-after its successor's slot, ``(k + 1) * pace`` cycles after the start, counts
-in ``status_late``. When two sweeps start at ``t1`` and ``t2`` and neither
-deals a tile late, every tile is revisited after between ``t2 - t1 - pace`` and
-``t2 - t1 + pace`` cycles. While pace is 0 no tile counts as late.
-``status_busy`` is high from the start of a sweep until it has dealt its last
-tile, and stays high when a deferred sweep follows at once. A tick in the
-cycle in which a sweep deals its last tile is either counted and deferred or
-starts the next sweep at once.
+Pace counts tile positions, not tiles, so that when a tile is dealt does not
+depend on which views are enabled. The tiles of position ``p = 60 ty + tx``
+are dealt no earlier than ``p * pace`` cycles after the sweep starts. A tile
+that is dealt at or after the next position's slot, ``(p + 1) * pace`` cycles
+after the start, counts in ``status_late``. The moment a tile is dealt is the
+moment it is assigned to a slice; its first read request follows within a few
+cycles when its read region is free.
 
-A configuration packet whose ``spoke_last`` is transferred within 16 cycles
-before a tick may apply from that tick's sweep or from the next one. Any
-earlier packet applies from that tick's sweep, and any later one from the
-next. At the default pace of 480, eight views take
-13.2 ms of the 16.7 ms frame, and a bearing stays in the 32-spoke window for
-18.9 ms, so every spoke pair reaches every tile.
+When pace is not 0, two sweeps start at ``t1`` and ``t2`` with the same pace,
+and neither deals a tile late, every tile is revisited after between
+``t2 - t1 - pace`` and ``t2 - t1 + pace`` cycles, whichever views are enabled.
+A change of pace by ``d`` moves position ``p`` by ``p * d`` for one sweep, so
+a change of more than 656 cycles between two sweeps can push the last tile row
+past the 2.2 ms margin below. While pace is 0 no tile counts as late and no
+revisit bound holds.
+``status_busy`` is high from the start of a sweep until every tile that it
+dealt has been written and answered on B, and stays high when the next sweep
+starts before that. A tick counts in ``status_overrun`` and is deferred only
+while the sweep is still dealing tiles. A tick in the cycle in which a sweep
+deals its last tile is either counted and deferred or starts the next sweep
+at once.
+
+A configuration packet applies from the first sweep that starts after it is
+committed. The commit follows the packet's ``spoke_last`` by at most 8 cycles,
+and a sweep starts at most 2 cycles after the tick that starts it, so a packet
+whose ``spoke_last`` is transferred more than 16 cycles before a tick applies
+from the sweep that the tick starts. A packet within those 16 cycles may
+apply from that sweep or the next, and a packet transferred after a sweep has
+started applies from a later one.
+
+At the default pace of 3,840 cycles a position, a sweep takes 13.2 ms of the
+16.7 ms frame whatever views are enabled, and with eight views it asks 1.07
+pixels per cycle of each slice. A bearing stays in the 32-spoke window for
+18.9 ms, so every spoke pair reaches every tile with 2.2 ms to spare.
 
 Dealing
 ~~~~~~~
@@ -438,8 +456,11 @@ and leave reset on the same edge.
 synchronizer and two stages take 3 edges, and the remaining edges let every
 synchronous reset act while clock gates are held open. The first transfer
 after reset can come on the first rising edge at which ``spoke_ready`` (or the
-AXI handshake signal) is high. After reset the view registers are zero (every
-view disabled), pace is 480, spoke expiry 343, every tag incomplete, every
+AXI handshake signal) is high. Counted from the first rising edge of ``clk``
+after ``rst_n`` rises, ``frame_tick`` is taken from the fourth edge on and
+``spoke_ready`` is high from the fifth, so the first spoke word can transfer
+at the sixth. After reset the view registers are zero (every
+view disabled), pace is 3,840, spoke expiry 343, every tag incomplete, every
 status counter 0 and no sweep runs.
 
 Test
