@@ -10,6 +10,9 @@ faults that they could show with a failing case.
 
 The plan was fixed for every finding except DR-16. A second reading of the
 corrected plan found R2-1 and R2-2, which were fixed in the specification.
+A review of the specification's changes to the plan (configuration staging,
+programmable expiry, the interleaved sweep order, the settings packet, the
+seed unit and its exact region, and the staging pacing) found R3-1 to R3-7.
 Every later change to the architecture gets the same review, and its findings
 are added to this table.
 
@@ -55,7 +58,7 @@ value).
      - high
      - New sample only for range cells 0 to 510, a signed accumulator, and
        no bank address outside the bound.
-     - geometry
+     - range
    * - DR-5
      - A tick between the fields of a packet copies half of it. A tick during
        an overrunning sweep changes the base under the remaining tiles.
@@ -63,7 +66,7 @@ value).
      - Fields committed together, working set copied only at sweep start, a
        tick during a sweep counted and deferred, and each tile carries its
        own address.
-     - config_tick
+     - cfgtick
    * - DR-6
      - At three lanes a group straddles two tile words and a row leaves a
        one-pixel tail, but the merge held one word.
@@ -71,20 +74,20 @@ value).
      - Groups never cross a row, the last group may be partial, and the
        merge holds two words. The 2.0 pixels per cycle cap of the staging
        macros is stated.
-     - workload, geometry
+     - workload, range
    * - DR-7
      - A stopped or blanked radar leaves 32 complete slots, so every sweep
        redraws the same wedge at full brightness.
      - medium
      - Slots expire after a set time without a spoke header (see R2-1).
-     - radar_stop
+     - expiry
    * - DR-8
      - A lane passes the window test, slips for a conflict and a spoke write,
        and reads spoke a + 32 as spoke a, 2.8 degrees away.
      - medium
      - The slot is invalidated when the header reaches the slice's input
        register, and the window test is repeated at every read issue.
-     - window_overwrite
+     - overwrite
    * - DR-9
      - A 256-bit R beat needs two writes of the 128-bit staging macro, so a
        back-to-back burst loses data. W has the same problem.
@@ -105,7 +108,7 @@ value).
      - high
      - Tile k dealt no earlier than k x pace cycles after the sweep start,
        revisit bound stated, and late tiles counted.
-     - paced_sweep
+     - paced
    * - DR-12
      - Partition IR runs fed along whole M5 straps miss the drop between the
        top's M6 crossings (7 to 31 mV). The grids were sized for 3 W/mm2,
@@ -156,13 +159,65 @@ value).
      - medium
      - Programmable expiry, by default 343 x 65,536 cycles (18.9 ms, 31
        spoke periods).
-     - radar_stop
+     - expiry
    * - R2-2
      - A tick between the configuration writes of one packet copies half of
        it into the working set.
      - medium
      - ``cfg_last`` added, and the tile manager stages the writes until it.
-     - config_tick
+     - cfgtick
+   * - R3-1
+     - With pace counted per tile over all enabled views, enabling seven more
+       views between two ticks moves tile (59, 67) from 1.96 M to 15.7 M
+       cycles into the sweep, so it is revisited after 28.2 ms and about 15
+       spoke pairs never reach it.
+     - medium
+     - Pace counts tile positions, so a tile's slot does not depend on which
+       views are enabled. The reset value is 3,840 (8 x 480), and a pace
+       change of more than 656 cycles between sweeps is stated to break the
+       bound for one sweep.
+     - paced
+   * - R3-2
+     - At pace 0 no tile is late, so the revisit bound read as exact, which
+       an unpaced sweep cannot keep.
+     - low
+     - The bound is stated for pace above 0 only.
+     - none (text)
+   * - R3-3
+     - The specification and the interface description defined
+       ``status_busy`` differently, by 1,300 cycles or more at the end of a
+       sweep.
+     - medium
+     - Both now say busy lasts until every dealt tile is answered on B, as
+       the tile manager does.
+     - paced, cfgtick
+   * - R3-4
+     - A packet committed after a deferred tick applies from that tick's
+       sweep, where the text said "the next".
+     - low
+     - A packet applies from the first sweep that starts after its commit.
+     - cfgtick
+   * - R3-5
+     - The first edge after reset at which ``frame_tick`` is taken was not
+       stated, and ticks at edges 1 to 3 are lost.
+     - low
+     - Stated: ``frame_tick`` from the fourth edge, ``spoke_ready`` from the
+       fifth.
+     - resets
+   * - R3-6
+     - The default pace asks 1.07 pixels per cycle of each slice, above the
+       1.0 that the requirement guarantees.
+     - low
+     - None. The workload measures 1.86 pixels per cycle, and a slower
+       design would count late tiles in ``status_late``.
+     - workload, paced
+   * - R3-7
+     - A slice sets its expiry only when the count equals the limit, so a
+       limit lowered below the running count waits about 3.6 s for the
+       count to wrap.
+     - low
+     - The slice compares with "at or above".
+     - expiry
 
 Two points were left to the specification: the widths of ``cfg_field`` and
 ``cfg_data``, and the seed unit's interval, rate and exact region near the

@@ -337,11 +337,12 @@ A global settings packet writes both fields at once.
      - Meaning
    * - pace
      - 16
-     - 480
+     - 3,840
      - 1, 15:0
      - 3, 15:0
-     - Cycles per tile. Sweep tile ``k`` is dealt no earlier than
-       ``k * pace`` cycles after the sweep starts. 0 leaves the sweep unpaced.
+     - Cycles per tile position. The tiles of position ``p = 60 ty + tx``
+       are dealt no earlier than ``p * pace`` cycles after the sweep starts,
+       whichever views are enabled. 0 leaves the sweep unpaced.
    * - spoke expiry
      - 16
      - 343
@@ -356,8 +357,9 @@ reaches a slice with the first tile of the next sweep. The reset value
 bearing stays in the spoke window at 24 rpm. A shorter expiry erases the
 last echoes before a blanked sector before their tiles are revisited.
 
-At the default pace, eight views take 13.2 ms of the 16.7 ms frame, and
-each slice must merge a tile every 4 x 480 cycles (1.07 pixels per cycle).
+At the default pace a sweep takes 13.2 ms of the 16.7 ms frame whatever
+views are enabled. With eight views each slice must merge two tiles every
+3,840 cycles (1.07 pixels per cycle).
 At a smaller pace, tiles that the slices cannot take in time count in
 ``status_late``, and the revisit bound (PPI scan converter specification,
 section Sweep) does not hold for them.
@@ -390,7 +392,7 @@ never cleared otherwise. The counters stop at 65,535.
      - Ticks that arrived while a sweep was dealing tiles, one count a tick
    * - ``status_late``
      - 16
-     - Tiles dealt at or after their successor's slot, ``(k + 1) * pace``
+     - Tiles dealt at or after the next position's slot, ``(p + 1) * pace``
        cycles after the sweep start. Nothing is counted while pace is 0.
    * - ``status_axi_error``
      - 1
@@ -710,7 +712,8 @@ for a header only when it has a free tile buffer side, and it can lower
 The up link carries each merged tile as 128 beats in the same format, with
 ``up_last`` on the last, and no header. A slice returns tiles in the order in
 which it took their headers. The tile manager lowers ``up_ready`` when the
-slice's write staging region has no free half.
+slice's write staging region has no free half, and for one cycle after each
+beat that it takes.
 
 Configuration writes
 ~~~~~~~~~~~~~~~~~~~~
@@ -720,8 +723,9 @@ consecutive cycles with ``cfg_valid`` high, one field a cycle, and
 ``cfg_last`` on the last. A view packet gives fields 0, 1 and 2 in that order,
 and a settings packet gives field 3 alone. Writes of two packets never
 interleave. The tile manager takes a write in every cycle, stages it, and
-applies all staged writes to the committed registers at the edge that takes
-the write with ``cfg_last``. The top issues no other field value.
+applies all staged writes to the committed registers two edges after the
+write with ``cfg_last`` reaches its pins. The top issues no other field
+value.
 
 Where requests meet
 -------------------
@@ -861,8 +865,11 @@ reset at the same edge. A link therefore never has one side in reset.
      - Not affected
 
 A source that restarts with the block therefore loses its first packet, and
-a packet in flight when ``rst_n`` falls is discarded to its end. After
-release the view registers are 0 (every view disabled), pace is 480, spoke
+a packet in flight when ``rst_n`` falls is discarded to its end. Counted from
+the first rising edge after ``rst_n`` rises, ``frame_tick`` is taken from the
+fourth edge on, and ``spoke_ready`` is high from the fifth, so the first
+spoke word can transfer at the sixth. After
+release the view registers are 0 (every view disabled), pace is 3,840, spoke
 expiry is 343, every slot is incomplete, every status output is 0 and no
 sweep runs.
 
