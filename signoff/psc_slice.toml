@@ -6,6 +6,18 @@ synth = "build/psc_slice/1_synth.v"
 odb = "build/psc_slice/6_final.odb"
 gds = "build/psc_slice/6_final.gds"
 
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.15]
+output_ns = [-0.04, 0.15]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 0.4]
+output_ns = [-0.04, 0.4]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/psc_slice_func.sdc"]

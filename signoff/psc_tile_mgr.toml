@@ -6,6 +6,23 @@ synth = "build/psc_tile_mgr/1_synth.v"
 odb = "build/psc_tile_mgr/6_final.odb"
 gds = "build/psc_tile_mgr/6_final.gds"
 
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.15]
+output_ns = [-0.04, 0.15]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["m_axi_*", "scan_in*", "scan_out*"]
+input_ns = [0.0, 0.4]
+output_ns = [-0.04, 0.4]
+
+[[timing.port]]
+name = ["frame_tick", "status_*"]
+input_ns = [0.0, 0.44]
+output_ns = [-0.04, 0.44]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/psc_tile_mgr_func.sdc"]

@@ -1,0 +1,130 @@
+# Scan converter build
+
+SHELL := /bin/bash
+LEVEL ?= psc_slice
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+PROJECT_DIR := $(abspath .)
+BUILD_DIR := $(PROJECT_DIR)/build/$(LEVEL)
+
+include flow/$(LEVEL)/config.mk
+
+ORFS_WORK := $(BUILD_DIR)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(LEVEL)/base
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+export LEVEL THREADS FLOW_HOME BUILD_DIR DONT_USE
+
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+SDC := constraints/$(LEVEL).sdc
+LEVEL_SCRIPTS := $(wildcard flow/$(LEVEL)/*.tcl) flow/scripts/common.tcl
+
+.PHONY: synth floorplan macros pins taps pdn scan_swap global_place scan_stitch resize detail_place place check_floorplan image clean
+
+# Synthesis by ORFS at the slow corner
+# DONT_USE_CELLS goes on the command line because the platform overwrites it.
+synth: $(BUILD_DIR)/1_synth.v
+
+$(BUILD_DIR)/1_synth.v: $(VERILOG_FILES) $(SDC) flow/$(LEVEL)/config.mk
+	mkdir -p $(BUILD_DIR)/logs
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(LEVEL)/config.mk \
+	  WORK_HOME=$(ORFS_WORK) DONT_USE_CELLS="$(DONT_USE)" synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD_DIR)/1_synth.v
+	cp $(ORFS_WORK)/reports/asap7/$(LEVEL)/base/synth_stat.txt $(BUILD_DIR)/synth_stat.txt
+
+# Own stages, each from the previous database
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/1_synth.v flow/scripts/floorplan.tcl $(LEVEL_SCRIPTS) $(SDC)
+	$(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/floorplan.log; exit $${PIPESTATUS[0]}
+
+$(BUILD_DIR)/macros.odb: $(BUILD_DIR)/floorplan.odb flow/scripts/macros.tcl
+	$(OPENROAD) flow/scripts/macros.tcl 2>&1 | tee $(BUILD_DIR)/logs/macros.log; exit $${PIPESTATUS[0]}
+
+$(BUILD_DIR)/pins.odb: $(BUILD_DIR)/macros.odb flow/scripts/pins.tcl
+	$(OPENROAD) flow/scripts/pins.tcl 2>&1 | tee $(BUILD_DIR)/logs/pins.log; exit $${PIPESTATUS[0]}
+
+$(BUILD_DIR)/taps.odb: $(BUILD_DIR)/pins.odb flow/scripts/taps.tcl
+	$(OPENROAD) flow/scripts/taps.tcl 2>&1 | tee $(BUILD_DIR)/logs/taps.log; exit $${PIPESTATUS[0]}
+
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/taps.odb flow/scripts/pdn.tcl
+	$(OPENROAD) flow/scripts/pdn.tcl 2>&1 | tee $(BUILD_DIR)/logs/pdn.log; exit $${PIPESTATUS[0]}
+
+$(BUILD_DIR)/scan_swap.odb: $(BUILD_DIR)/pdn.odb flow/scripts/scan_swap.tcl
+	$(OPENROAD) flow/scripts/scan_swap.tcl 2>&1 | tee $(BUILD_DIR)/logs/scan_swap.log; exit $${PIPESTATUS[0]}
+
+$(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/scan_swap.odb flow/scripts/global_place.tcl
+	$(OPENROAD) flow/scripts/global_place.tcl 2>&1 | tee $(BUILD_DIR)/logs/global_place.log; exit $${PIPESTATUS[0]}
+
+$(BUILD_DIR)/scan_stitch.odb: $(BUILD_DIR)/global_place.odb flow/scripts/scan_stitch.tcl
+	$(OPENROAD) flow/scripts/scan_stitch.tcl 2>&1 | tee $(BUILD_DIR)/logs/scan_stitch.log; exit $${PIPESTATUS[0]}
+
+$(BUILD_DIR)/resize.odb: $(BUILD_DIR)/scan_stitch.odb flow/scripts/resize.tcl
+	$(OPENROAD) flow/scripts/resize.tcl 2>&1 | tee $(BUILD_DIR)/logs/resize.log; exit $${PIPESTATUS[0]}
+
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/resize.odb flow/scripts/detail_place.tcl
+	$(OPENROAD) flow/scripts/detail_place.tcl 2>&1 | tee $(BUILD_DIR)/logs/detail_place.log; exit $${PIPESTATUS[0]}
+
+floorplan: $(BUILD_DIR)/floorplan.odb
+macros: $(BUILD_DIR)/macros.odb
+pins: $(BUILD_DIR)/pins.odb
+taps: $(BUILD_DIR)/taps.odb
+pdn: $(BUILD_DIR)/pdn.odb
+scan_swap: $(BUILD_DIR)/scan_swap.odb
+global_place: $(BUILD_DIR)/global_place.odb
+scan_stitch: $(BUILD_DIR)/scan_stitch.odb
+resize: $(BUILD_DIR)/resize.odb
+detail_place: $(BUILD_DIR)/place.odb
+place: $(BUILD_DIR)/place.odb check_floorplan
+
+# Floorplan and scan targets on the placed database, then the same check on a
+# macro turned the wrong way, which it must fail
+check_floorplan: $(BUILD_DIR)/place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_floorplan.log; exit $${PIPESTATUS[0]}
+	! CHECK_FAULT=orientation $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/logs/check_floorplan_fault.log 2>&1
+	grep "^FAIL orientation" $(BUILD_DIR)/logs/check_floorplan_fault.log
+
+# Picture of the placed layout
+image: $(BUILD_DIR)/place.png
+
+$(BUILD_DIR)/place.png: $(BUILD_DIR)/place.odb flow/scripts/layout_boxes.tcl flow/scripts/layout_image.py
+	$(OPENROAD) flow/scripts/layout_boxes.tcl
+	$(PYTHON_EXE) flow/scripts/layout_image.py
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+# Placement-stage abstract of a partition: the LEF, then the Liberty view at
+# each corner, each in an openroad session of its own
+ABSTRACT_VIEWS := $(BUILD_DIR)/$(LEVEL).lef $(foreach corner,ss tt ff,$(BUILD_DIR)/$(LEVEL)_$(corner).lib)
+
+.PHONY: abstract
+abstract: $(ABSTRACT_VIEWS)
+
+$(BUILD_DIR)/$(LEVEL).lef: $(BUILD_DIR)/place.odb flow/scripts/abstract.tcl
+	ABSTRACT_VIEW=lef $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(BUILD_DIR)/logs/abstract_lef.log; exit $${PIPESTATUS[0]}
+
+$(BUILD_DIR)/$(LEVEL)_%.lib: $(BUILD_DIR)/place.odb flow/scripts/abstract.tcl $(SDC)
+	ABSTRACT_VIEW=$* $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(BUILD_DIR)/logs/abstract_$*.log; exit $${PIPESTATUS[0]}
+
+# Top: synthesis reads the partitions' abstracts, which their own levels build
+ifeq ($(LEVEL),psc_top)
+.PHONY: spoke_path power_sources
+
+$(BUILD_DIR)/1_synth.v: $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
+
+$(ABSTRACT_HOME)/psc_slice/psc_slice%:
+	$(MAKE) abstract LEVEL=psc_slice
+
+$(ABSTRACT_HOME)/psc_tile_mgr/psc_tile_mgr%:
+	$(MAKE) abstract LEVEL=psc_tile_mgr
+
+# Register hops of the spoke path on the placed top, each of which must meet timing
+spoke_path: $(BUILD_DIR)/place.odb
+	$(OPENROAD) flow/psc_top/spoke_path.tcl 2>&1 | tee $(BUILD_DIR)/logs/spoke_path.log; exit $${PIPESTATUS[0]}
+
+# Feed points of the grid, as sign-off's [power] sources
+power_sources: $(BUILD_DIR)/power_sources.toml
+
+$(BUILD_DIR)/power_sources.toml: $(BUILD_DIR)/pdn.odb flow/psc_top/power_sources.tcl
+	$(OPENROAD) flow/psc_top/power_sources.tcl 2>&1 | tee $(BUILD_DIR)/logs/power_sources.log; exit $${PIPESTATUS[0]}
+endif

@@ -1,0 +1,38 @@
+# Slice floorplan settings
+
+# Outline
+# The width holds two line-bank pairs and the tile-buffer pair along the north
+# edge with a 12 um pin channel in each, and a 13 um strip for the port
+# escape. The height follows from the utilization target.
+set die_width 152.064
+set core_margin 1.08
+set target_utilization 0.56
+set scan_flop_growth 1.25
+set tap_share 0.012
+
+# Macros
+set macro_master fakeram_256x64
+set tile_buffer_pattern {*tile*}
+set pin_channel 12.0
+set macro_halo 2.0
+
+# Power grid
+# The straps carry a line bank's 8.5 W/mm2, fed every 10 um by the top's M6:
+# 0.216 um at 5.4 um drop about 1.7 mV along a strap at 0.7 V.
+set strap_width 0.216
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 1.2
+
+# Placement
+set place_density 0.60
+set max_fanout 24
+
+# Scan
+set scan_chains 4
+set scan_entry east
+
+# Pin zones: port pattern, edge and span beside the macros, first match wins
+set pin_zones {
+  {* east any}
+}

@@ -1,0 +1,34 @@
+# Staging pair
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# Find the read and write staging macros
+set read_bank ""
+set write_bank ""
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne $macro_master} {
+    continue
+  }
+  set macro_width [expr {[$master getWidth] / double($dbu)}]
+  set macro_height [expr {[$master getHeight] / double($dbu)}]
+  if {[string match $read_bank_pattern [$inst getName]]} {
+    set read_bank [$inst getName]
+  } else {
+    set write_bank [$inst getName]
+  }
+}
+if {$read_bank eq "" || $write_bank eq ""} {
+  error "expected a read and a write staging macro"
+}
+
+# Facing pair at mid-height, read macro west, pins in the shared channel
+set y [expr {($core_bottom + $core_top - $macro_height) / 2}]
+place_macro -macro_name $read_bank -location [list $core_left $y] -orientation MY
+place_macro -macro_name $write_bank -location [list [expr {$core_left + $macro_width + $pin_channel}] $y] -orientation R0
+puts "Placed $read_bank (MY) and $write_bank (R0) at y = $y"
