@@ -40,7 +40,7 @@ package psc_pkg;
   localparam logic [2:0] CFG_GLOBAL = 3'd3;
 
   // reset values of the global settings
-  localparam logic [15:0] PACE_RESET = 16'd480;
+  localparam logic [15:0] PACE_RESET = 16'd3840;
   localparam logic [15:0] EXPIRY_RESET = 16'd343;
 
   // tile links

@@ -72,6 +72,7 @@ module psc_tile_sched
   logic [15:0]  slots_q;
   logic         eligible_q;
   logic         late_q;
+  logic         position_done;
   logic         slot_up;
   logic         slot_down;
   logic [15:0]  slots_above;
@@ -141,10 +142,11 @@ module psc_tile_sched
     end
   end
 
-  // Tile k may be dealt once k * pace cycles have passed since the sweep start,
-  // and is late when dealt at or after (k + 1) * pace. slots_q holds the number of
-  // pace periods passed minus the tiles dealt, plus one, and the two flags hold
-  // slots_q >= 1 and slots_q >= 2 so that the deal waits on no compare.
+  // The tiles of position p may be dealt once p * pace cycles have passed since
+  // the sweep start, and are late when dealt at or after (p + 1) * pace. slots_q
+  // holds the number of pace periods passed minus the positions finished, plus
+  // one, and the two flags hold slots_q >= 1 and slots_q >= 2 so that the deal
+  // waits on no compare.
   assign eligible = pace_zero_q | eligible_q;
   assign late = ~pace_zero_q & late_q;
 
@@ -300,19 +302,22 @@ module psc_tile_sched
     end
   end
 
-  // Count a deal one cycle late, from deal_valid, but not the last deal of
-  // the previous sweep when the next one starts in the same cycle.
+  // Count a position as finished one cycle late, from deal_valid on its last
+  // view, but not the last deal of the previous sweep when the next one starts
+  // in the same cycle. more_views_q still belongs to the dealt tile then.
   always_ff @(posedge clk) begin
     restart_q <= start;
   end
+
+  assign position_done = deal_valid & ~more_views_q & ~restart_q;
 
   // Form both neighbours as increments, since one shared adder with a
   // selected operand is a long carry chain behind the deal.
   assign slots_above = slots_q + 16'd1;
   assign slots_below = ~(~slots_q + 16'd1);
 
-  assign slot_up = slot_wrap & ~(deal_valid & ~restart_q) & (slots_q != '1);
-  assign slot_down = ~slot_wrap & deal_valid & ~restart_q;
+  assign slot_up = slot_wrap & ~position_done & (slots_q != '1);
+  assign slot_down = ~slot_wrap & position_done;
 
   always_ff @(posedge clk) begin
     if (start) begin
