@@ -106,8 +106,8 @@ value).
      - An unpaced sweep that is fast in one frame and slow in the next
        revisits a tile after 23.7 ms, past the 18.9 ms window.
      - high
-     - Tile k dealt no earlier than k x pace cycles after the sweep start,
-       revisit bound stated, and late tiles counted.
+     - The sweep is paced (per tile position since R3-1), the revisit bound
+       is stated, and late tiles are counted.
      - paced
    * - DR-12
      - Partition IR runs fed along whole M5 straps miss the drop between the
