@@ -362,7 +362,8 @@ manager copies the committed registers of all
 views and the global settings to its working set and starts a sweep. The
 sweep visits the tile positions row by row, ``ty`` from 0 to 67 and ``tx``
 from 0 to 59, and at each position every enabled view in order 0 to 7, so the
-views' traffic is interleaved from the first tiles on. A tick that arrives during a
+views' traffic is interleaved from the first tiles on. A sweep with no view
+enabled deals no tile and ends at once. A tick that arrives during a
 sweep, while it is still dealing tiles, counts in ``status_overrun`` and is
 deferred. The next sweep then starts once the current one has dealt its last
 tile, so the working set never

@@ -47,7 +47,7 @@ CFG_POSITION = 0
 CFG_RENDER = 1
 CFG_BASE = 2
 CFG_GLOBAL = 3
-PACE_RESET = 480
+PACE_RESET = 3840
 EXPIRY_RESET = 343
 ADDRESS_MASK = (1 << 32) - 1
 BASE_MASK = ADDRESS_MASK & ~0x7FF
@@ -499,30 +499,41 @@ def tile_header(view, tx, ty, config, expiry=EXPIRY_RESET):
                       expiry=expiry)
 
 
+def tile_position(tx, ty):
+    """Return the position index of a tile, which sets its pace slot."""
+    return VIEW_TILES_X * ty + tx
+
+
 def sweep(views, expiry=EXPIRY_RESET):
-    """Yield (k, TileHeader, address) for every tile of a sweep in dealing order."""
-    k = 0
+    """Yield (position, TileHeader, address) for every tile of a sweep in dealing order."""
     for ty in range(VIEW_TILES_Y):
         for tx in range(VIEW_TILES_X):
             for view, config in enumerate(views):
                 if config.enable:
-                    yield k, tile_header(view, tx, ty, config, expiry), tile_address(config.base, tx, ty)
-                    k += 1
+                    header = tile_header(view, tx, ty, config, expiry)
+                    yield tile_position(tx, ty), header, tile_address(config.base, tx, ty)
 
 
-def earliest_deal(k, pace):
-    """Return the first cycle after the sweep start at which tile k may be dealt."""
-    return k * pace
+def earliest_deal(position, pace):
+    """Return the first cycle after the sweep start at which tiles of a position may be dealt."""
+    return position * pace
 
 
-def is_late(k, dealt, pace):
-    """Return whether tile k dealt at cycle dealt counts in status_late."""
-    return pace != 0 and dealt >= (k + 1) * pace
+def is_late(position, dealt, pace):
+    """Return whether a tile of a position dealt at cycle dealt counts in status_late."""
+    return pace != 0 and dealt >= (position + 1) * pace
 
 
-def revisit_bounds(start1, start2, pace):
-    """Return the (least, greatest) revisit interval of two sweeps without late tiles."""
-    return start2 - start1 - pace, start2 - start1 + pace
+def revisit_bounds(start1, start2, pace, position=0, next_pace=None):
+    """Return the (least, greatest) revisit interval of a position over two sweeps without late tiles.
+
+    The first sweep runs at pace and the second at next_pace, by default the
+    same. A change of pace moves the position by position * (next_pace - pace).
+    """
+    if next_pace is None:
+        next_pace = pace
+    centre = start2 - start1 + position * (next_pace - pace)
+    return centre - pace, centre + next_pace
 
 
 # Accuracy against exact geometry

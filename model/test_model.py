@@ -319,21 +319,69 @@ def test_sweep_order():
     views[6] = model.ViewConfig(-5, 7, 2048, 1, 1, 0x2000000)
     tiles = list(model.sweep(views, expiry=99))
     assert len(tiles) == 2 * 60 * 68
-    k, header, address = tiles[0]
-    assert (k, header, address) == (0, model.TileHeader(1, 0, 0, -100, -200, 4096, 2, 99), 0x1000000)
+    position, header, address = tiles[0]
+    assert (position, header, address) == (0, model.TileHeader(1, 0, 0, -100, -200, 4096, 2, 99), 0x1000000)
+    assert tiles[1][0] == 0
     assert tiles[1][1].view == 6 and tiles[1][1].dx0 == 5 and tiles[1][1].dy0 == -7
-    assert tiles[2][1][:3] == (1, 1, 0)
-    assert tiles[120][1][:3] == (1, 0, 1)
-    assert tiles[-1][0] == 2 * 4080 - 1
+    assert tiles[2][0] == 1 and tiles[2][1][:3] == (1, 1, 0)
+    assert tiles[120][0] == 60 and tiles[120][1][:3] == (1, 0, 1)
+    assert tiles[-1][0] == 4079
     assert tiles[-1][2] == 0x2000000 + 2048 * 4079
 
 
 def test_pace_slots():
-    assert model.earliest_deal(10, 480) == 4800
-    assert not model.is_late(10, 5279, 480)
-    assert model.is_late(10, 5280, 480)
+    assert model.PACE_RESET == 3840
+    assert model.tile_position(7, 2) == 127
+    assert model.earliest_deal(10, 3840) == 38400
+    assert not model.is_late(10, 42239, 3840)
+    assert model.is_late(10, 42240, 3840)
     assert not model.is_late(10, 10 ** 9, 0)
     assert model.revisit_bounds(1000, 20000, 480) == (18520, 19480)
+    assert model.revisit_bounds(1000, 20000, 400, position=10, next_pace=3840) == (53000, 57240)
+
+
+def paced_deals(views, pace, start, service):
+    """Return {(view, position): cycle} of a sweep whose slices take service cycles a tile."""
+    deals = {}
+    free = start
+    for position, header, _ in model.sweep(views):
+        dealt = max(start + model.earliest_deal(position, pace), free)
+        deals[(header.view, position)] = dealt
+        free = dealt + service
+    return deals
+
+
+def test_revisit_views_change():
+    # one view in the first sweep, seven more enabled before the next tick
+    one = [model.ViewConfig(0, 0, 4096, 1, 1, 0x1000000)] + [model.ViewConfig()] * 7
+    eight = [one[0]._replace(base=0x1000000 * (view + 1)) for view in range(8)]
+    pace = model.PACE_RESET
+    start1 = 0
+    start2 = 4080 * pace + 100
+    first = paced_deals(one, pace, start1, service=300)
+    second = paced_deals(eight, pace, start2, service=300)
+    for (view, position), dealt in second.items():
+        assert not model.is_late(position, dealt - start2, pace), f"view {view} position {position} late"
+    for position in range(4080):
+        least, greatest = model.revisit_bounds(start1, start2, pace, position)
+        interval = second[(0, position)] - first[(0, position)]
+        assert least < interval < greatest, f"position {position} revisited after {interval}"
+
+    # a slot per tile would deal view 0 of position 100 as tile 800
+    position = 100
+    least, greatest = model.revisit_bounds(start1, start2, pace, position)
+    assert start2 + 8 * position * pace - position * pace > greatest
+
+
+def test_revisit_pace_change():
+    config = model.ViewConfig(0, 0, 4096, 1, 1, 0x1000000)
+    start2 = 4080 * 400 + 37
+    first = paced_deals([config], 400, 0, service=250)
+    second = paced_deals([config] * 8, 3840, start2, service=250)
+    for position in (0, 1, 59, 60, 63):
+        least, greatest = model.revisit_bounds(0, start2, 400, position, next_pace=3840)
+        interval = second[(0, position)] - first[(0, position)]
+        assert least < interval < greatest
 
 
 # Accuracy

@@ -29,6 +29,8 @@ module psc_tb;
   localparam logic [7:0] CMD_NOTE = 8'h15;
   localparam logic [7:0] CMD_WAIT_DONE = 8'h16;
   localparam logic [7:0] CMD_WAIT_BUSY = 8'h17;
+  localparam logic [7:0] CMD_PACE_VIEW = 8'h18;
+  localparam logic [7:0] CMD_BUSY_HOLD = 8'h19;
   localparam logic [7:0] CMD_END = 8'h1f;
 
   // word flags
@@ -50,6 +52,7 @@ module psc_tb;
   localparam int SCRIPT_LINES = 65536;
   localparam int ENTRY_LINES = 8192;
   localparam int SAMPLE_LINES = 262144;
+  localparam int PACE_SWEEPS = 2;
 
   // clock and reset
   logic         clk;
@@ -251,7 +254,6 @@ module psc_tb;
   longint       tile_reads [logic [31:0]][$];
   int           tile_bursts [logic [31:0]];
   int           segment_reads;
-  logic [31:0]  last_read;
   int           reads_seen;
 
   // spoke latency record
@@ -262,10 +264,13 @@ module psc_tb;
   bit           measure;
   int           measure_latency;
   bit           pace_check;
-  logic [31:0]  pace_base;
-  longint       pace_cycles;
-  longint       pace_tick;
+  longint       pace_ticks [$];
+  longint       pace_of [PACE_SWEEPS];
+  int           pace_positions [PACE_SWEEPS];
   int           pace_sweeps;
+  logic [31:0]  pace_view_base [$];
+  int           pace_view_first [$];
+  bit           busy_hold;
   int           required_left;
   realtime      released_at;
   bit           first_after_release;
@@ -440,12 +445,19 @@ module psc_tb;
         segment_reads++;
       end
       tile_bursts[tile]++;
-      last_read = m_axi_araddr;
       reads_seen++;
     end
     if (rst_n && no_axi && (m_axi_arvalid || m_axi_awvalid || m_axi_wvalid)) begin
       psc_bench_pkg::fail($sformatf("frame-memory request at cycle %0d while no view is enabled", cycle));
       no_axi = 1'b0;
+    end
+  end
+
+  // hold status_busy high while a sweep's tiles are outstanding
+  always @(posedge clk) begin
+    if (rst_n && busy_hold && !status_busy) begin
+      psc_bench_pkg::fail($sformatf("status_busy fell at cycle %0d while tiles were outstanding", cycle));
+      busy_hold = 1'b0;
     end
   end
 
@@ -618,76 +630,85 @@ module psc_tb;
     end
   endtask
 
-  // check the pace and revisit rule of a one-view sweep from its read requests
+  // check pace slots and revisits from the first read request of each tile
   task automatic report_pace();
-    longint start [$];
+    longint first_read;
     longint lag;
     longint worst_lag;
-    longint spread;
-    longint worst_spread;
-    int sweeps;
-    int checked;
+    longint deviation;
+    longint earliest;
+    longint latest;
+    int visit;
+    int tiles;
+    int revisits;
     int faults;
     logic [31:0] tile;
-    sweeps = tile_reads.exists(pace_base) ? tile_reads[pace_base].size() : 0;
-    if (sweeps < pace_sweeps || pace_tick < 0) begin
-      psc_bench_pkg::fail($sformatf("pace check found %0d sweeps, want at least %0d after a tick", sweeps, pace_sweeps));
+    if (pace_ticks.size() < pace_sweeps) begin
+      psc_bench_pkg::fail($sformatf("pace check saw %0d ticks, want %0d", pace_ticks.size(), pace_sweeps));
       return;
     end
 
-    // The first sweep starts at its tick. A deferred sweep starts when the
-    // previous one deals its last tile, which no port shows, so take the
-    // latest start that every tile's pace slot allows.
-    start.push_back(pace_tick);
-    for (int sweep = 1; sweep < sweeps; sweep++) begin
-      start.push_back(tile_reads[pace_base][sweep]);
-      for (int k = 1; k < 4080; k++) begin
-        tile = pace_base + 32'(2048 * k);
-        if (!tile_reads.exists(tile) || tile_reads[tile].size() <= sweep) begin
-          break;
-        end
-        if (tile_reads[tile][sweep] - k * pace_cycles < start[sweep]) begin
-          start[sweep] = tile_reads[tile][sweep] - k * pace_cycles;
-        end
-      end
-    end
-
-    // Each tile's first read must fall in its own pace slot, give or take
-    // the arbitration of the read channel.
+    // A tile is dealt before its first read request and no earlier than its
+    // position's slot, so the read falls in the slot, give or take the few
+    // cycles from tick to sweep start and from deal to AR.
     worst_lag = 0;
-    worst_spread = 0;
-    checked = 0;
+    earliest = 0;
+    latest = 0;
+    tiles = 0;
+    revisits = 0;
     faults = 0;
-    for (int sweep = 0; sweep < sweeps; sweep++) begin
-      for (int k = 0; k < 4080; k++) begin
-        tile = pace_base + 32'(2048 * k);
-        if (!tile_reads.exists(tile) || tile_reads[tile].size() <= sweep) begin
-          if (sweep < pace_sweeps) begin
-            psc_bench_pkg::fail($sformatf("sweep %0d did not read tile %0d", sweep, k));
-          end
-          break;
+    for (int sweep = 0; sweep < pace_sweeps; sweep++) begin
+      foreach (pace_view_base[view]) begin
+        if (pace_view_first[view] > sweep) begin
+          continue;
         end
-        lag = tile_reads[tile][sweep] - start[sweep] - k * pace_cycles;
-        worst_lag = lag > worst_lag ? lag : worst_lag;
-        if (lag < 0 || lag >= pace_cycles + 16) begin
-          faults++;
-          if (faults <= 10) begin
-            psc_bench_pkg::fail($sformatf("sweep %0d tile %0d read %0d cycles after its slot starts, pace %0d",
-                                          sweep, k, lag, pace_cycles));
+        visit = sweep - pace_view_first[view];
+        for (int position = 0; position < pace_positions[sweep]; position++) begin
+          tile = pace_view_base[view] + 32'(2048 * position);
+          if (!tile_reads.exists(tile) || tile_reads[tile].size() <= visit) begin
+            faults++;
+            if (faults <= 10) begin
+              psc_bench_pkg::fail($sformatf("sweep %0d did not read position %0d of the view at %08h",
+                                            sweep, position, pace_view_base[view]));
+            end
+            continue;
           end
-        end
-        if (sweep > 0) begin
-          spread = tile_reads[tile][sweep] - tile_reads[tile][sweep - 1] - (start[sweep] - start[sweep - 1]);
-          spread = spread < 0 ? -spread : spread;
-          worst_spread = spread > worst_spread ? spread : worst_spread;
-          checked++;
+          first_read = tile_reads[tile][visit];
+          lag = first_read - pace_ticks[sweep] - longint'(position) * pace_of[sweep];
+          worst_lag = lag > worst_lag ? lag : worst_lag;
+          tiles++;
+          if (lag < 0 || lag >= pace_of[sweep] + 16) begin
+            faults++;
+            if (faults <= 10) begin
+              psc_bench_pkg::fail($sformatf("sweep %0d position %0d of the view at %08h read %0d cycles into its slot, pace %0d",
+                                            sweep, position, pace_view_base[view], lag, pace_of[sweep]));
+            end
+          end
+
+          // The revisit interval is the interval of the two ticks, plus
+          // position times the change of pace, within one pace either way.
+          if (visit > 0 && position < pace_positions[sweep - 1]) begin
+            deviation = first_read - tile_reads[tile][visit - 1] - (pace_ticks[sweep] - pace_ticks[sweep - 1]) -
+                        longint'(position) * (pace_of[sweep] - pace_of[sweep - 1]);
+            earliest = deviation < earliest ? deviation : earliest;
+            latest = deviation > latest ? deviation : latest;
+            revisits++;
+            if (deviation <= -(pace_of[sweep - 1] + 16) || deviation >= pace_of[sweep] + 16) begin
+              faults++;
+              if (faults <= 10) begin
+                psc_bench_pkg::fail($sformatf("position %0d of the view at %08h revisited %0d cycles off the bound's centre, paces %0d and %0d",
+                                              position, pace_view_base[view], deviation, pace_of[sweep - 1],
+                                              pace_of[sweep]));
+              end
+            end
+          end
         end
       end
     end
-    $display("bench: %0d sweeps paced at %0d, %0d cycles apart, first reads up to %0d cycles into their slots",
-             sweeps, pace_cycles, start[1] - start[0], worst_lag);
-    $display("bench: %0d revisits, largest deviation from the sweep interval %0d cycles", checked, worst_spread);
-    if (checked == 0) begin
+    $display("bench: %0d paced tiles in %0d sweeps, first reads up to %0d cycles into their slots",
+             tiles, pace_sweeps, worst_lag);
+    $display("bench: %0d revisits, %0d to %0d cycles from the centre of the bound", revisits, earliest, latest);
+    if (revisits == 0) begin
       psc_bench_pkg::fail("pace check saw no revisit");
     end
   endtask
@@ -743,6 +764,7 @@ module psc_tb;
     logic [63:0] argument;
     longint      value;
     longint      want;
+    int          sweep;
 
     rst_n = 1'b1;
     spoke_valid = 1'b0;
@@ -764,11 +786,12 @@ module psc_tb;
     no_axi = 1'b0;
     measure = 1'b0;
     pace_check = 1'b0;
+    pace_sweeps = 0;
+    busy_hold = 1'b0;
     reset_busy = 1'b0;
     first_after_release = 1'b0;
     measure_latency = 0;
     finished = 1'b0;
-    pace_tick = -1;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -796,8 +819,8 @@ module psc_tb;
           frame_tick = 1'b1;
           next_cycle();
           frame_tick = 1'b0;
-          if (pace_check && pace_tick < 0) begin
-            pace_tick = cycle - 1;
+          if (pace_check) begin
+            pace_ticks.push_back(cycle - 1);
           end
         end
         CMD_IDLE: begin
@@ -865,15 +888,28 @@ module psc_tb;
           $display("bench: mark at cycle %0d, %0d tiles written so far", cycle, tiles_done);
         end
         CMD_PACE_CHECK: begin
-          pace_check = 1'b1;
-          pace_base = argument[31:0];
-          pace_cycles = longint'(argument[47:32]);
-          pace_sweeps = int'(argument[55:48]);
+          sweep = int'(argument[63:56]);
+          if (sweep >= PACE_SWEEPS) begin
+            psc_bench_pkg::fail($sformatf("pace check of sweep %0d, the bench keeps %0d", sweep, PACE_SWEEPS));
+          end else begin
+            pace_check = 1'b1;
+            pace_of[sweep] = longint'(argument[15:0]);
+            pace_positions[sweep] = int'(argument[55:32]);
+            pace_sweeps = sweep >= pace_sweeps ? sweep + 1 : pace_sweeps;
+          end
+        end
+        CMD_PACE_VIEW: begin
+          pace_view_base.push_back({argument[31:11], 11'd0});
+          pace_view_first.push_back(int'(argument[63:56]));
+        end
+        CMD_BUSY_HOLD: begin
+          busy_hold = argument[0];
         end
         CMD_WAIT_AR: begin
-          while (!(reads_seen != 0 && last_read == argument[31:0])) begin
+          while (!(tile_reads.exists(argument[31:0]) && tile_reads[argument[31:0]].size() > int'(argument[63:56]))) begin
             next_cycle();
           end
+          $display("bench: visit %0d of tile %08h read at cycle %0d", argument[63:56], argument[31:0], cycle);
         end
         CMD_LATE_CHECK: begin
           // A dealt tile counts before its first read request, so the two

@@ -34,6 +34,8 @@ LIMIT = 0x14
 NOTE = 0x15
 WAIT_DONE = 0x16
 WAIT_BUSY = 0x17
+PACE_VIEW = 0x18
+BUSY_HOLD = 0x19
 END = 0x1F
 
 # word flags
@@ -289,7 +291,7 @@ def workload(name="workload", latency=256):
 
     # the measured tiles and those that follow them
     measured = 40
-    for k, header, _ in model.sweep(views):
+    for k, (_, header, _) in enumerate(model.sweep(views)):
         if k >= measured + 32:
             break
         config = views[header.view]
@@ -307,10 +309,10 @@ def workload(name="workload", latency=256):
     return case
 
 
-# paced sweep: one view, a whole sweep, a tick during it, and part of the deferred sweep
+# paced sweeps: one view, then eight at the reset pace, with ticks after and during dealing
 
 def paced():
-    case = Case("paced", seed=12, limit=2_000_000)
+    case = Case("paced", seed=12, limit=2_200_000)
     case.sync()
     config = model.ViewConfig(origin_x=1000, origin_y=-600, scale=3000, decay=9, enable=1,
                               base=region_base(1))
@@ -321,31 +323,66 @@ def paced():
         case.spoke(azimuth, watch=False)
     window = case.window()
     case.command(LATENCY, argument=64)
-    case.command(PACE_CHECK, argument=(1 << 48) | (pace << 32) | config.base)
 
-    # first sweep, with a tick near its end that defers the second
+    # The first sweep is checked whole. The second, at the reset pace, is
+    # checked over its first 64 positions to keep the run short.
+    checked = 64
+    last = model.VIEW_TILES_X * model.VIEW_TILES_Y
+    case.command(PACE_CHECK, argument=(0 << 56) | (last << 32) | pace)
+    case.command(PACE_CHECK, argument=(1 << 56) | (checked << 32) | model.PACE_RESET)
+    case.command(PACE_VIEW, argument=(0 << 56) | config.base)
+
+    # first sweep, one view
     case.tick()
     case.mark()
     case.command(WAIT_BUSY, argument=1)
-    case.wait_tiles(4000)
+    case.command(BUSY_HOLD, argument=1)
+
+    # seven more views and the reset pace, committed for the next sweep
+    case.wait_tiles(1000)
+    views = [config]
+    for view in range(1, model.NUM_VIEWS):
+        added = model.ViewConfig(origin_x=1000 + 135 * view, origin_y=-600 + 40 * view,
+                                 scale=3000 - 150 * view, decay=9 + 10 * view, enable=1,
+                                 base=region_base(view + 1))
+        case.view(view, added)
+        case.command(PACE_VIEW, argument=(1 << 56) | added.base)
+        views.append(added)
+    case.settings(pace=model.PACE_RESET)
+    case.check(OVERRUN, 0)
+
+    # A tick after the last tile is dealt starts the next sweep at once and
+    # is not counted, though the last tiles are still in flight.
+    case.command(WAIT_AR, argument=model.tile_address(config.base, model.VIEW_TILES_X - 1,
+                                                      model.VIEW_TILES_Y - 1))
+    case.command(LATENCY, argument=256)
+    case.tick(settle=0)
+    case.mark()
+    case.idle(4)
+    case.check(OVERRUN, 0)
+    case.check(BUSY, 1)
+
+    # a tick while the second sweep deals is counted
+    case.wait_tiles(24)
     case.tick(settle=0)
     case.idle(4)
     case.check(OVERRUN, 1)
     case.check(BUSY, 1)
 
-    # second sweep at a longer read latency
-    case.command(WAIT_AR, argument=config.base)
-    case.command(LATENCY, argument=256)
-    case.mark()
-    case.wait_tiles(200)
+    # run the checked positions of the second sweep
+    case.command(WAIT_AR, argument=model.tile_address(views[-1].base, (checked - 1) % model.VIEW_TILES_X,
+                                                      (checked - 1) // model.VIEW_TILES_X))
+    case.idle(200)
+    case.command(WAIT_DONE)
     case.check(LATE, 0)
     case.check(OVERRUN, 1)
-    for occurrence in range(2):
-        for k, header, _ in model.sweep([config]):
-            if occurrence == 1 and k >= 200 + 64:
-                break
-            case.expect(config, 0, header.tx, header.ty, [window], occurrence=occurrence,
-                        optional=occurrence == 1)
+    for position, header, _ in model.sweep([config]):
+        case.expect(config, 0, header.tx, header.ty, [window], optional=False)
+    for position, header, _ in model.sweep(views):
+        if position >= checked:
+            break
+        case.expect(views[header.view], header.view, header.tx, header.ty, [window],
+                    occurrence=1 if header.view == 0 else 0, optional=False)
     case.end()
     return case
 
@@ -474,10 +511,10 @@ def malformed():
     case.spoke(4081)
     case.tick()
     case.mark()
-    for k, header, _ in model.sweep([config]):
-        if k >= 24:
+    for position, header, _ in model.sweep([config]):
+        if position >= 24:
             break
-        case.expect(config, 0, header.tx, header.ty, [case.window()], optional=k >= 6)
+        case.expect(config, 0, header.tx, header.ty, [case.window()], optional=position >= 6)
     case.command(WAIT_DONE)
     case.check(DROPPED, dropped)
     case.end()
@@ -517,7 +554,7 @@ def range_cases():
     case.mark()
     count = 4 * 34
     inside = 0
-    for k, header, _ in model.sweep(views):
+    for k, (_, header, _) in enumerate(model.sweep(views)):
         if k >= count + 16:
             break
         inside += case.expect(views[header.view], header.view, header.tx, header.ty, [window],
@@ -560,7 +597,7 @@ def overwrite():
         case.idle(100)
     final = case.window()
     count = 5 * 9
-    for k, header, _ in model.sweep(views):
+    for k, (_, header, _) in enumerate(model.sweep(views)):
         if k >= count + 20:
             break
         windows = [start] if k < 12 else [start, final]
@@ -591,17 +628,17 @@ def expiry():
     expire = 65536 - 70
     empty = model.empty_window()
     count = 5 * 60 + 4
-    for k, header, _ in model.sweep([config]):
-        if k >= count + 16:
+    for position, header, _ in model.sweep([config]):
+        if position >= count + 16:
             break
-        start = k * pace
+        start = model.earliest_deal(position, pace)
         if start + 3000 < expire:
             windows = [window]
         elif start > expire + 500:
             windows = [empty]
         else:
             windows = [window, empty]
-        case.expect(config, 0, header.tx, header.ty, windows, optional=k >= count)
+        case.expect(config, 0, header.tx, header.ty, windows, optional=position >= count)
     case.command(WAIT_DONE)
     case.end()
     return case
@@ -665,8 +702,8 @@ def cfgtick():
         case.wait_tiles(12)
         window = case.window()
         for config in (old, new):
-            for k, header, _ in model.sweep([config]):
-                if k >= 28:
+            for position, header, _ in model.sweep([config]):
+                if position >= 28:
                     break
                 case.expect(config, 0, header.tx, header.ty, [window])
     case.end()
@@ -692,7 +729,7 @@ def stalls():
     case.tick()
     case.mark()
     count = 24
-    for k, header, _ in model.sweep(views):
+    for k, (_, header, _) in enumerate(model.sweep(views)):
         if k >= count + 16:
             break
         case.expect(views[header.view], header.view, header.tx, header.ty, [case.window()],
