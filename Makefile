@@ -108,7 +108,7 @@ $(BUILD_DIR)/$(LEVEL)_%.lib: $(BUILD_DIR)/place.odb flow/scripts/abstract.tcl $(
 
 # Top: synthesis reads the partitions' abstracts, which their own levels build
 ifeq ($(LEVEL),psc_top)
-.PHONY: spoke_path power_sources
+.PHONY: spoke_path channels power_sources
 
 $(BUILD_DIR)/1_synth.v: $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
 
@@ -121,6 +121,10 @@ $(ABSTRACT_HOME)/psc_tile_mgr/psc_tile_mgr%:
 # Register hops of the spoke path on the placed top, each of which must meet timing
 spoke_path: $(BUILD_DIR)/place.odb
 	$(OPENROAD) flow/psc_top/spoke_path.tcl 2>&1 | tee $(BUILD_DIR)/logs/spoke_path.log; exit $${PIPESTATUS[0]}
+
+# Utilization of the channels and the edge margin
+channels: $(BUILD_DIR)/place.odb
+	$(OPENROAD) flow/psc_top/channels.tcl 2>&1 | tee $(BUILD_DIR)/logs/channels.log; exit $${PIPESTATUS[0]}
 
 # Feed points of the grid, as sign-off's [power] sources
 power_sources: $(BUILD_DIR)/power_sources.toml

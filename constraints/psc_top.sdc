@@ -1,0 +1,89 @@
+# Top constraints
+
+# Clock
+# The shift mode sets clk_period before it reads this file.
+if {![info exists clk_period]} {
+  set clk_period 841.7
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Loads and drivers
+set_load 4 [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+# Port budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Spoke stream
+set spoke_in [get_ports {spoke_valid spoke_last spoke_data[*]}]
+set_input_delay {*}$outside -max 460 $spoke_in
+set_input_delay {*}$outside -min 0 $spoke_in
+set_output_delay {*}$outside -max 460 [get_ports spoke_ready]
+set_output_delay {*}$outside -min 0 [get_ports spoke_ready]
+
+# Frame tick and status
+set_input_delay {*}$outside -max 380 [get_ports frame_tick]
+set_input_delay {*}$outside -min 0 [get_ports frame_tick]
+set status [get_ports {status_*}]
+set_output_delay {*}$outside -max 380 $status
+set_output_delay {*}$outside -min 0 $status
+
+# Frame-memory port
+set axi_in [get_ports {m_axi_awready m_axi_wready m_axi_bvalid m_axi_bid[*] m_axi_bresp[*] m_axi_arready m_axi_rvalid m_axi_rid[*] m_axi_rdata[*] m_axi_rresp[*] m_axi_rlast}]
+set axi_out [get_ports {m_axi_awvalid m_axi_awid[*] m_axi_awaddr[*] m_axi_awlen[*] m_axi_awsize[*] m_axi_awburst[*] m_axi_wvalid m_axi_wdata[*] m_axi_wstrb[*] m_axi_wlast m_axi_bready m_axi_arvalid m_axi_arid[*] m_axi_araddr[*] m_axi_arlen[*] m_axi_arsize[*] m_axi_arburst[*] m_axi_rready}]
+set_input_delay {*}$outside -max 340 $axi_in
+set_input_delay {*}$outside -min 0 $axi_in
+set_output_delay {*}$outside -max 340 $axi_out
+set_output_delay {*}$outside -min 0 $axi_out
+
+# Test enables
+set enables [get_ports {scan_en scan_mode}]
+set_input_delay {*}$outside -max 150 $enables
+set_input_delay {*}$outside -min 0 $enables
+
+# The flow leaves the enables free, so that the shift paths get hold repair,
+# but they only change between modes at the shift clock. The flow gives their
+# paths six functional periods (5.05 ns, one shift period), because their
+# fan-out spans the die. The modes hold them constant and have no such path,
+# so the exception is only read in the flow.
+if {![info exists sdc_mode]} {
+  set_multicycle_path 6 -setup -from $enables
+  set_multicycle_path 5 -hold -from $enables
+}
+
+# Scan chains
+# The chains only shift at the shift clock, so their ports get a quarter of
+# the period: 210 ps in the functional mode, which the partitions' own
+# chain ports leave room for, and 1,250 ps in shift.
+set scan_budget [expr {0.25 * $clk_period}]
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# Reset
+# rst_n is asynchronous. It clears the synchronizer at once and, through the
+# scan_mode bypass, also reaches the reset registers as data. Every path from
+# it is bounded to one functional period in both modes, without the clock
+# latency at its end, and has no hold check.
+set reset_bound 841.7
+set_input_delay {*}$outside 0 [get_ports rst_n]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# The assertion of rst_n must close the six handshake pins within one period,
+# including the outside budget of each pin, through the synchronizer's clear
+# and one gate each. OpenSTA leaves clear-to-output arcs out unless told, so
+# this path would otherwise go untimed in the functional mode.
+set sta_preset_clear_arcs_enabled 1
+set handshakes [get_ports {spoke_ready m_axi_awvalid m_axi_wvalid m_axi_arvalid m_axi_rready m_axi_bready}]
+set_max_delay $reset_bound -from [get_ports rst_n] -to $handshakes
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay

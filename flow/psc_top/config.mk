@@ -1,0 +1,36 @@
+# Top synthesis
+
+export DESIGN_NAME = psc_top
+export DESIGN_NICKNAME = psc_top
+export PLATFORM = asap7
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+
+# The top's own units, package first. The partitions come in as macros from
+# their abstracts, because the frontend would otherwise elaborate their RTL
+# down to the SRAMs.
+export SYNTH_HDL_FRONTEND = slang
+TOP_UNITS = psc_top psc_spoke_ingest psc_spoke_bcast psc_cfg_pipe psc_link_stage \
+            psc_reset_sync psc_clock_gate
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/psc_pkg.sv $(foreach unit,$(TOP_UNITS),$(PROJECT_DIR)/rtl/$(unit).sv)
+export SDC_FILE = $(PROJECT_DIR)/constraints/psc_top.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 841.7
+
+# Placement-stage abstracts of the partitions, slow corner
+ABSTRACT_HOME ?= $(PROJECT_DIR)/build
+export ADDITIONAL_LEFS = $(ABSTRACT_HOME)/psc_slice/psc_slice.lef \
+                         $(ABSTRACT_HOME)/psc_tile_mgr/psc_tile_mgr.lef
+export ADDITIONAL_LIBS = $(ABSTRACT_HOME)/psc_slice/psc_slice_ss.lib \
+                         $(ABSTRACT_HOME)/psc_tile_mgr/psc_tile_mgr_ss.lib
+
+# Keep each unit's name on its cells, so that the floorplan can find the groups
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Slow corner, adders mapped by ABC, LVT first so that flops and clock buffers are LVT
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0

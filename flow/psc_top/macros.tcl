@@ -1,0 +1,211 @@
+# Partition placement and fences of the top's own cells
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+# Find the partitions
+set slices {}
+set manager ""
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $slice_master} {
+    lappend slices [$inst getName]
+  } elseif {$master eq $manager_master} {
+    set manager [$inst getName]
+  }
+}
+set slices [lsort -dictionary $slices]
+if {[llength $slices] != 4 || $manager eq ""} {
+  error "expected four slices and a tile manager, found [llength $slices] slices and '$manager'"
+}
+set slice_master_ref [[$block findInst [lindex $slices 0]] getMaster]
+set slice_width [microns [$slice_master_ref getWidth]]
+set slice_height [microns [$slice_master_ref getHeight]]
+set manager_master_ref [[$block findInst $manager] getMaster]
+set manager_width [microns [$manager_master_ref getWidth]]
+set manager_height [microns [$manager_master_ref getHeight]]
+
+# Snap a location down to 0.192 um, a multiple of every pitch from M4 to M7,
+# so that partition pins stay on the top's tracks and no channel grows
+# beyond its width
+proc snap {value} {
+  return [expr {floor($value / 0.192 + 1e-6) * 0.192}]
+}
+
+# Slices in two columns of two: slice 0 north-west, 1 south-west, 2 north-east, 3 south-east
+set south [snap $edge_margin]
+set north [snap [expr {$south + $slice_height + $channel}]]
+set west [snap $edge_margin]
+set east [snap [expr {$west + $slice_width + $channel}]]
+foreach name $slices x [list $west $west $east $east] y [list $north $south $north $south] {
+  place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
+  puts [format "Placed %s at (%.3f, %.3f) um" $name $x $y]
+}
+
+# Tile manager east of the slices, its staging pair level with the channel
+# between the slice rows
+set x [snap [expr {$east + $slice_width + $channel}]]
+set y [snap [expr {$south + $slice_height + $channel / 2 - $manager_height / 2}]]
+place_macro -macro_name $manager -location [list $x $y] -orientation R0 -exact
+puts [format "Placed %s at (%.3f, %.3f) um" $manager $x $y]
+
+# Report the channels, which must stay within their width
+set gaps [list \
+  [expr {$east - $west - $slice_width}] \
+  [expr {$x - $east - $slice_width}] \
+  [expr {$north - $south - $slice_height}]]
+foreach gap $gaps {
+  if {$gap > $channel + 1e-6} {
+    error [format "channel of %.3f um exceeds %.1f um" $gap $channel]
+  }
+}
+puts [format "Channels %.3f, %.3f and %.3f um" {*}$gaps]
+
+# Area of a group's cells, flops at the size of their scan twins
+proc group_area {insts} {
+  global scan_flop_growth dbu
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set size [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    if {[string match DFFHQN* [$master getName]]} {
+      set size [expr {$size * $scan_flop_growth}]
+    }
+    set area [expr {$area + $size}]
+  }
+  return $area
+}
+
+# Centre height of an instance's signal pins that match the patterns, and
+# whether most of them are on its west edge
+proc pin_centre {inst patterns} {
+  set box [$inst getBBox]
+  set sum 0.0
+  set pins 0
+  set west_side 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern [[$iterm getMTerm] getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set sum [expr {$sum + ([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+    incr pins
+    if {[$pin_box xMax] - [$box xMin] < [$box xMax] - [$pin_box xMin]} {
+      incr west_side
+    }
+  }
+  if {!$pins} {
+    error "[$inst getName] has no pin matching $patterns"
+  }
+  return [list [microns [expr {$sum / $pins}]] [expr {$west_side > $pins / 2}]]
+}
+
+# Size each fence for its cells in the channel beside the pins it faces,
+# centred on them
+set fences {}
+foreach entry $cell_groups {
+  lassign $entry name patterns partition pin_patterns
+  set members {}
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend members $inst
+        break
+      }
+    }
+  }
+  if {![llength $members]} {
+    error "group $name matches no instance"
+  }
+
+  if {$partition eq ""} {
+    # The reset group stands on the channel between the slice columns, level
+    # with the lowest of the handshake pin groups that the synchronizer
+    # closes, so that every path from rst_n on the south edge through it
+    # to those pins runs without a detour.
+    set left [expr {$west + $slice_width + $macro_halo}]
+    set right [expr {$east - $macro_halo}]
+    set centre [expr {$north - $channel / 2}]
+    set manager_inst [$block findInst $manager]
+    foreach group {{m_axi_aw* m_axi_w* m_axi_b*} {m_axi_ar* m_axi_r*}} {
+      set centre [expr {min($centre, [lindex [pin_centre $manager_inst $group] 0])}]
+    }
+  } else {
+    set part [$block findInst $partition]
+    set part_box [$part getBBox]
+    lassign [pin_centre $part $pin_patterns] centre west_side
+    if {$west_side} {
+      set right [expr {[microns [$part_box xMin]] - $macro_halo}]
+      set left [expr {[microns [$part_box xMin]] - $channel + $macro_halo}]
+    } else {
+      set left [expr {[microns [$part_box xMax]] + $macro_halo}]
+      set right [expr {[microns [$part_box xMax]] + $channel - $macro_halo}]
+    }
+  }
+  set area [group_area $members]
+  set height [expr {$area / ($right - $left) / $fence_density}]
+  if {$partition eq ""} {
+    set height [expr {max($height, $right - $left)}]
+  }
+  lappend fences [list $name $left $right [expr {$centre - $height / 2}] [expr {$centre + $height / 2}] $members $area]
+}
+
+# Where two fences share a channel, move them apart about their middle
+set fences [lsort -real -index 3 $fences]
+for {set i 0} {$i < [llength $fences]} {incr i} {
+  for {set j [expr {$i + 1}]} {$j < [llength $fences]} {incr j} {
+    lassign [lindex $fences $i] name_a left_a right_a bottom_a top_a
+    lassign [lindex $fences $j] name_b left_b right_b bottom_b top_b
+    if {$left_a >= $right_b || $left_b >= $right_a || $top_a <= $bottom_b} {
+      continue
+    }
+    set shift [expr {($top_a - $bottom_b) / 2}]
+    lset fences $i 3 [expr {$bottom_a - $shift}]
+    lset fences $i 4 [expr {$top_a - $shift}]
+    lset fences $j 3 [expr {$bottom_b + $shift}]
+    lset fences $j 4 [expr {$top_b + $shift}]
+  }
+}
+
+# Stop where a fence still overlaps another
+foreach a $fences {
+  foreach b $fences {
+    lassign $a name_a left_a right_a bottom_a top_a
+    lassign $b name_b left_b right_b bottom_b top_b
+    if {$name_a ne $name_b && $left_a < $right_b && $left_b < $right_a && $bottom_a < $top_b - 1e-3 && $bottom_b < $top_a - 1e-3} {
+      error "fences $name_a and $name_b overlap"
+    }
+  }
+}
+
+# Create the fences on whole rows
+set row_height 0.270
+foreach fence $fences {
+  lassign $fence name left right bottom top members area
+  set bottom [expr {round($bottom / $row_height) * $row_height}]
+  set top [expr {round($top / $row_height) * $row_height}]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "Fence %s: %d cells, %.0f um2, x %.2f to %.2f, y %.2f to %.2f um" \
+    $name [llength $members] $area $left $right $bottom $top]
+}

@@ -1,0 +1,89 @@
+# Top pins by interface
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+# Partition outlines
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set outline([$inst getName]) [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+lassign $outline(u_slice1) slice1_left slice1_bottom slice1_right slice1_top
+lassign $outline(u_slice0) slice0_left slice0_bottom slice0_right slice0_top
+lassign $outline(u_slice3) slice3_left slice3_bottom slice3_right slice3_top
+lassign $outline(u_tile_mgr) manager_left manager_bottom manager_right manager_top
+
+proc matches {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Span of the tile manager's own pins that match the patterns, along its east edge
+proc manager_span {patterns} {
+  global block dbu
+  set low ""
+  set high ""
+  foreach iterm [[$block findInst u_tile_mgr] getITerms] {
+    if {![matches [[$iterm getMTerm] getName] $patterns]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set low [expr {$low eq "" ? [$box yMin] : min($low, [$box yMin])}]
+    set high [expr {$high eq "" ? [$box yMax] : max($high, [$box yMax])}]
+  }
+  return [format "%.3f-%.3f" [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
+}
+
+proc constrain {edge span patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_property $port name]
+    }
+  }
+  set_io_pin_constraint -region $edge:$span -pin_names [lsort -dictionary $names]
+  puts "[llength $names] pins on the $edge edge, $span um"
+}
+
+# Spoke stream: west edge, at the channel between slice 0 and slice 1
+constrain left [format "%.3f-%.3f" $slice1_top $slice0_bottom] {spoke_*}
+
+# AXI4: east edge, beside the tile manager's own pins above and below its staging pair
+set write_ports {m_axi_aw* m_axi_w* m_axi_b*}
+set read_ports {m_axi_ar* m_axi_r*}
+constrain right [manager_span $write_ports] $write_ports
+constrain right [manager_span $read_ports] $read_ports
+
+# Frame tick and status: north edge, above the tile manager
+constrain top [format "%.3f-%.3f" $manager_left $manager_right] {frame_tick status_*}
+
+# Clock and reset: south edge, at the channel between the slice columns
+constrain bottom [format "%.3f-%.3f" $slice1_right $slice3_left] {clk rst_n}
+
+# Scan: south edge, the enables and the west slices' chains beside the clock,
+# the other chains at the channel beside the tile manager
+set west_chains {scan_en scan_mode}
+set east_chains {}
+for {set chain 0} {$chain < 24} {incr chain} {
+  if {$chain < 8} {
+    lappend west_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+  } else {
+    lappend east_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+}
+constrain bottom [format "%.3f-%.3f" [expr {$slice1_right - 6.0}] [expr {$slice3_left + 6.0}]] $west_chains
+constrain bottom [format "%.3f-%.3f" $slice3_right $manager_right] $east_chains
+
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks

@@ -1,0 +1,99 @@
+# Partition abstract from the placed database
+
+source [file join [file dirname [info script]] common.tcl]
+
+set view $::env(ABSTRACT_VIEW)
+
+# Write the LEF: pins, supply pins on M5, and the occupied layers as whole obstructions
+if {$view eq "lef"} {
+  read_db $build_dir/place.odb
+  write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+  puts "Wrote $build_dir/$level.lef"
+  exit
+}
+
+# Read one corner only, because with several loaded every view gets the slow
+# corner's clock-to-output
+set corner [dict get {ss SS tt TT ff FF} $view]
+suppress_message STA 1212
+foreach vt $::env(ASAP7_USE_VT) {
+  foreach family {AO INVBUF OA SEQ SIMPLE} {
+    foreach file [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*] {
+      read_liberty $file
+    }
+  }
+}
+foreach file $::env(ADDITIONAL_LIBS) {
+  read_liberty $file
+}
+read_db $build_dir/place.odb
+
+# Read the constraints without the input driving cell, which the model
+# generator would otherwise count into every arc
+set abstract_view 1
+read_constraints
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+# Write the timing model
+set lib $build_dir/${level}_$view.lib
+write_timing_model -library_name ${level}_$view -cell_name $level $lib
+
+# Follow an output back through buffers and inverters to a tie cell, if any
+proc tied_value {net} {
+  set invert 0
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match TIEHI* $master]} {
+      return [expr {1 ^ $invert}]
+    } elseif {[string match TIELO* $master]} {
+      return $invert
+    } elseif {[string match BUF* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match INV* $master]} {
+      set net [[$driver findITerm A] getNet]
+      set invert [expr {1 ^ $invert}]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Give each tied output its constant function. The model has no arc for
+# these pins, so the top would otherwise see unconstrained endpoints where
+# the partition itself sees constants.
+set file [open $lib]
+set text [read $file]
+close $file
+set tied 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set value [tied_value [$bterm getNet]]
+  if {$value eq ""} {
+    continue
+  }
+  set start [string first "pin(\"[$bterm getName]\")" $text]
+  if {$start < 0} {
+    error "no pin [$bterm getName] in $lib"
+  }
+  set direction "direction : output;"
+  set at [expr {[string first $direction $text $start] + [string length $direction]}]
+  set text "[string range $text 0 [expr {$at - 1}]]\n      function : \"$value\";[string range $text $at end]"
+  incr tied
+}
+set file [open $lib w]
+puts -nonewline $file $text
+close $file
+puts "Wrote $lib ($corner corner, $tied tied outputs)"
