@@ -440,6 +440,216 @@ is not checked, since the manager counts beats. A half is requested
 only when it is free, so an accepted R beat always has a place and ``rready``
 never waits on a slice.
 
+Sizes
+-----
+
+Interpolation lanes set the slice's size. ``psc_pkg::LANES`` is 2, because
+two lanes already give 1.86 pixels per cycle in the workload against the
+required 1.0, and the staging macros cap every slice at 2.0 anyway. Three
+lanes add about 13% to the slice's cells (35,700 against 31,500 in a Yosys
+mapping to the kit at SS) for conflict headroom alone. The RTL works at both
+values.
+
+The first synthesis of each level (ORFS at SS, commit ``a086e78`` for the
+partitions and ``3cd1d2b`` for the top) counted more cells than planned, and
+the planned sizes below are corrected to it. The function is unchanged. Most
+of the slice's excess is in the seed unit (a 16-stage CORDIC and two
+multipliers, about a third of its logic) and the fetch stage.
+
+.. list-table:: Cells and outlines
+   :header-rows: 1
+
+   * - level
+     - first estimate
+     - synthesized
+     - placed, taps excluded
+     - outline (um)
+   * - ``psc_slice``
+     - 24,000
+     - 39,631
+     - 38,984
+     - 152.064 x 153.36
+   * - ``psc_tile_mgr``
+     - 19,000
+     - 24,133
+     - 26,556
+     - 46.008 x 277.83
+   * - ``psc_top`` (own cells)
+     - 10,000
+     - 10,508
+     - 12,833
+     - 380.16 x 326.97
+   * - all levels
+     - 125,000
+     - 193,165
+     - 195,325
+     -
+
+Each partition's outline comes from 56% utilization of its core (cells, taps
+and macros), computed from the synthesized cell area at every run. The slice
+holds 7,022 um2 of macros and 5,498 um2 of cells at placement, so its core is
+about 150 x 151 um rather than the first 152 x 136. The tile manager's core
+grew to 278 um in height for the same reason, and the top's die follows from
+the partitions' outlines, two 10 um channels and a 5 um margin.
+
+Floorplan
+---------
+
+In the slice, the line banks and the tile-buffer pair stand along the north
+edge and the remaining line banks along the south edge, as facing pairs whose
+pins (all on the macro's west edge in R0) face a shared 12 um channel. Logic
+fills the east-west band between the rows, from the crossbar next to the
+banks to the merge and the ports on the east edge. Every slice port is on the
+east edge, grouped from north to south as link up, link down, broadcast and
+common. Partitions route M1 to M5 and carry their supply pins on M5.
+
+The tile manager's staging pair stands at its centre with its pins in the
+pair's channel. The north slices' links use its west edge above the pair and
+the south slices' below it, AXI4 uses its east edge (write channels above the
+pair, read channels below), and configuration, frame tick and status its north
+edge.
+
+The top places ``u_slice0`` north-west, ``u_slice1`` south-west, ``u_slice2``
+north-east and ``u_slice3`` south-east, all R0, and ``u_tile_mgr`` east of
+them. Channels between partitions are 9.84 to 9.98 um wide. The top's own
+cells sit in the channels beside the partition ports that they serve, and in
+the 5 um margin. The top routes M1 to M7, and carries the links and the
+spoke broadcast over the east slices on M6 and M7, where no repeater can
+stand.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - group
+     - edge
+     - place
+   * - spoke stream
+     - west
+     - the channel between ``u_slice0`` and ``u_slice1``
+   * - AXI4 write channels
+     - east
+     - level with the tile manager's own write pins
+   * - AXI4 read channels
+     - east
+     - level with the tile manager's own read pins
+   * - frame tick and status
+     - north
+     - above the tile manager
+   * - ``clk``, ``rst_n``, scan
+     - south
+     - the channel between the slice columns, and below the tile manager
+
+Partition budgets
+-----------------
+Every port of a slice and of the tile manager meets a register of the top in
+the 10 um channel beside it: a broadcast register, a link stage or a stage of
+the configuration pipeline. The long hops across the die, such as the west
+slices' links to the tile manager, are paths between two registers of the top
+and never reach a partition port. So the four slices see the same outside
+path at every port, and one constraint set serves all four placements. The
+budget covers the farthest setup context (the top's register at the far end
+of its stretch of channel, behind a buffer) and the nearest hold context (the
+register right at the pin).
+
+Port delays count from the mean clock arrival at the partition's registers.
+Each level holds its port registers within 30 ps of its own mean, and the top
+aligns the two means, so 30 ps of skew is allowed on either side of a port.
+The cell figures below are from the kit's LVT Liberty, at SS for setup and at
+FF for hold, with a 4 fF load.
+
+.. list-table:: Outside path of a partition port
+   :header-rows: 1
+
+   * - term
+     - input max (ps)
+     - output max (ps)
+     - input min (ps)
+     - output min (ps)
+   * - top register, clock to Q (DFFHQNx2)
+     - 56
+     -
+     - 29
+     -
+   * - one buffer in the channel (BUFx4)
+     - 39
+     - 39
+     - 0
+     -
+   * - channel wire, up to 30 um on M4 and M5
+     - 5
+     - 5
+     - 0
+     -
+   * - setup or hold of the top register (DFFHQNx1)
+     -
+     - 17
+     -
+     - 9
+   * - skew between the two levels' registers
+     - 30
+     - 30
+     - -30
+     - 30
+   * - sum
+     - 130
+     - 91
+     - -1
+     - 39
+   * - budget
+     - 150
+     - 150
+     - 0
+     - -40
+
+The output budget is raised to the input's 150 ps, so that the top may add a
+second buffer or a longer channel run on either side with one number to keep.
+The remaining 667 ps of the 841.7 ps period, less the 25 ps setup
+uncertainty, is far more than a partition needs, because each port is
+registered close to its pin.
+
+Two groups of the tile manager do not meet a register of the top. The AXI4
+port passes through the top's reset gating (one gate each) to the east pins,
+and the frame tick and status go straight to the north pins. Their partition
+budget is the top's pin budget plus 60 ps for that gate, a buffer and the
+channel wire.
+
+.. list-table:: Partition port budgets, mode func
+   :header-rows: 1
+
+   * - ports
+     - input max / min (ps)
+     - output max / min (ps)
+   * - slice ``bc_*``, ``dn_*``, ``up_*``
+     - 150 / 0
+     - 150 / -40
+   * - tile manager ``s0_*`` to ``s3_*``, ``cfg_*``
+     - 150 / 0
+     - 150 / -40
+   * - tile manager ``m_axi_*``
+     - 400 / 0
+     - 400 / -40
+   * - tile manager ``frame_tick``, ``status_*``
+     - 440 / 0
+     - 440 / -40
+   * - ``rst_n``, ``scan_en``, ``scan_mode``
+     - 150 / 0
+     -
+   * - ``scan_in``, ``scan_out``
+     - 400 / 0
+     - 400 / -40
+
+A partition's ``rst_n`` is a synchronous input, registered at the pin, with
+the ordinary budget. The scan ports are wired from the top's south pins
+without a register. Their 400 ps suits the shift clock of 5.0 ns with a wide
+margin, and it is also met at 841.7 ps, so the flow's single mode times them
+too. The flow's constraints leave ``scan_en`` and ``scan_mode`` free, so that
+shift paths get hold repair, and the sign-off modes hold them by case
+analysis.
+
+The inputs are driven by a BUFx2 and the outputs load 4 fF. Timing views of
+a partition are written with ``abstract_view`` set to 1, which leaves out the
+driving cell, because the view generator would add its delay to every arc.
+
 Reset
 -----
 
@@ -473,3 +683,37 @@ of the reset synchronizer is a scan flip-flop. Each slice and the tile manager
 have four chains, and the top four of its own, so the top has
 ``scan_in[23:0]`` and ``scan_out[23:0]``. Clock gates are ``psc_clock_gate``
 instances, open while their reset is asserted and forced open by ``scan_en``.
+
+The tester changes ``scan_en`` and ``scan_mode`` only while ``clk`` runs at
+the shift period, and holds both at 0 in functional operation. The sign-off
+modes therefore set them by case analysis. The top's flow constraints, which
+leave them free so that shift paths get hold repair, give paths from them six
+functional periods (one shift period), because their fan-out spans the die.
+
+Clocking
+--------
+
+``clk`` is the only clock. Each level builds its own tree. SRAM clock pins
+are hung on the register tree rather than on a separate macro tree, so that
+a macro's pins are clocked with the registers that drive them. Clock gates
+(``psc_clock_gate``) sit on the lane pipeline, the tile walker, the bank
+writer, the tag table, the view registers and the link stages. A partition's
+insertion delay is stated in its Liberty view, and the top's tree balances
+its channel registers against it, so that each partition port and the top
+register beside it are clocked within the 30 ps of skew that the partition
+budgets allow.
+
+Power grid
+----------
+
+Partitions have M1 and M2 rails and M5 straps, with straps over each macro's
+M4 supply pins, and their supply pins are the M5 straps. The top has M6 and
+M7 straps over the whole die, joined to the partitions' M5 pins and to M5
+straps in the channels. Its M6 straps of each net stand 8.64 um apart and its
+M7 straps 20 um apart, and the block is fed on M7 at points 20 um apart,
+which stand for the chip's M8 straps. The specification's limit of 2.5%
+static drop per rail is shared as 1.0% inside a partition and 1.5% at the
+top, because the two drops add. A partition's own analysis is fed at the
+points where the top's M6 straps cross its M5 pins, so that its share
+includes the drop along its M5 straps. A 256x64 macro draws 6 mW over
+702 um2 (8.5 W/mm2) and a 256x128 macro 10 mW.
