@@ -132,3 +132,11 @@ power_sources: $(BUILD_DIR)/power_sources.toml
 $(BUILD_DIR)/power_sources.toml: $(BUILD_DIR)/pdn.odb flow/psc_top/power_sources.tcl
 	$(OPENROAD) flow/psc_top/power_sources.tcl 2>&1 | tee $(BUILD_DIR)/logs/power_sources.log; exit $${PIPESTATUS[0]}
 endif
+
+# Own checks: four-state reset, scan shift, SLVT share
+include mk/checks.mk
+
+# Checks run on every landing
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -13,7 +13,9 @@ module psc_xstate_tb;
   // status registers pass it to the pins on the 4th.
   localparam int KNOWN_EDGE = 4;
 
-  logic         clk = 1'b0;
+  // Only the control outputs are checked, so the data outputs stay unread.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic         clk;
   logic         rst_n = 1'b1;
   logic         scan_en = 1'b0;
   logic         scan_mode = 1'b0;
@@ -58,6 +60,7 @@ module psc_xstate_tb;
   logic [255:0] m_axi_rdata = '0;
   logic [1:0]   m_axi_rresp = '0;
   logic         m_axi_rlast = 1'b0;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   psc_top dut (
     .clk              (clk),
@@ -107,7 +110,10 @@ module psc_xstate_tb;
     .m_axi_rlast      (m_axi_rlast)
   );
 
-  always #(PERIOD / 2) clk = ~clk;
+  initial begin
+    clk = 1'b0;
+    forever #(PERIOD / 2) clk = ~clk;
+  end
 
   int errors = 0;
 
@@ -115,7 +121,7 @@ module psc_xstate_tb;
   task automatic fail(input string message);
     errors++;
     if (errors <= MAX_REPORTS) begin
-      $display("%0t ps  FAIL %s", $time, message);
+      $display("%9.3f ns  FAIL %s", $realtime, message);
     end
   endtask
 
@@ -135,37 +141,37 @@ module psc_xstate_tb;
 
   // Check that no transfer can be accepted or offered
   task automatic check_closed(input string when);
-    expect_zero(spoke_ready, "spoke_ready", when);
-    expect_zero(m_axi_awvalid, "m_axi_awvalid", when);
-    expect_zero(m_axi_wvalid, "m_axi_wvalid", when);
-    expect_zero(m_axi_bready, "m_axi_bready", when);
-    expect_zero(m_axi_arvalid, "m_axi_arvalid", when);
-    expect_zero(m_axi_rready, "m_axi_rready", when);
+    expect_zero(16'(spoke_ready), "spoke_ready", when);
+    expect_zero(16'(m_axi_awvalid), "m_axi_awvalid", when);
+    expect_zero(16'(m_axi_wvalid), "m_axi_wvalid", when);
+    expect_zero(16'(m_axi_bready), "m_axi_bready", when);
+    expect_zero(16'(m_axi_arvalid), "m_axi_arvalid", when);
+    expect_zero(16'(m_axi_rready), "m_axi_rready", when);
   endtask
 
   // Check that every control output is 0 or 1
   task automatic check_known(input string when);
-    expect_known(spoke_ready, "spoke_ready", when);
-    expect_known(m_axi_awvalid, "m_axi_awvalid", when);
-    expect_known(m_axi_wvalid, "m_axi_wvalid", when);
-    expect_known(m_axi_wlast, "m_axi_wlast", when);
-    expect_known(m_axi_bready, "m_axi_bready", when);
-    expect_known(m_axi_arvalid, "m_axi_arvalid", when);
-    expect_known(m_axi_rready, "m_axi_rready", when);
-    expect_known(status_busy, "status_busy", when);
+    expect_known(16'(spoke_ready), "spoke_ready", when);
+    expect_known(16'(m_axi_awvalid), "m_axi_awvalid", when);
+    expect_known(16'(m_axi_wvalid), "m_axi_wvalid", when);
+    expect_known(16'(m_axi_wlast), "m_axi_wlast", when);
+    expect_known(16'(m_axi_bready), "m_axi_bready", when);
+    expect_known(16'(m_axi_arvalid), "m_axi_arvalid", when);
+    expect_known(16'(m_axi_rready), "m_axi_rready", when);
+    expect_known(16'(status_busy), "status_busy", when);
     expect_known(status_dropped, "status_dropped", when);
     expect_known(status_overrun, "status_overrun", when);
     expect_known(status_late, "status_late", when);
-    expect_known(status_axi_error, "status_axi_error", when);
+    expect_known(16'(status_axi_error), "status_axi_error", when);
   endtask
 
   // Check the reset values of the status outputs
   task automatic check_status_clear(input string when);
-    expect_zero(status_busy, "status_busy", when);
+    expect_zero(16'(status_busy), "status_busy", when);
     expect_zero(status_dropped, "status_dropped", when);
     expect_zero(status_overrun, "status_overrun", when);
     expect_zero(status_late, "status_late", when);
-    expect_zero(status_axi_error, "status_axi_error", when);
+    expect_zero(16'(status_axi_error), "status_axi_error", when);
   endtask
 
   initial begin
@@ -175,7 +181,7 @@ module psc_xstate_tb;
     // Assert rst_n between two edges
     #(PERIOD / 4);
     rst_n = 1'b0;
-    $display("%0t ps  rst_n asserted", $time);
+    $display("%9.3f ns  rst_n asserted", $realtime);
     #0.01;
     check_closed("right after rst_n falls");
 
@@ -194,7 +200,7 @@ module psc_xstate_tb;
       end
     end
     check_status_clear("at the end of reset");
-    $display("%0t ps  rst_n released after %0d edges, %0d errors so far", $time, RESET_EDGES, errors);
+    $display("%9.3f ns  rst_n released after %0d edges, %0d errors so far", $realtime, RESET_EDGES, errors);
     rst_n = 1'b1;
 
     // Run idle and sample twice a cycle
@@ -205,7 +211,8 @@ module psc_xstate_tb;
       #(PERIOD / 2);
       check_known($sformatf("in idle cycle %0d", cycle));
       if (cycle % 100 == 0) begin
-        $display("%0t ps  idle cycle %0d, %0d errors so far", $time, cycle, errors);
+        $display("%9.3f ns  idle cycle %0d, %0d errors so far", $realtime, cycle, errors);
+        $fflush();
       end
     end
 
