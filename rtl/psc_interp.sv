@@ -12,17 +12,24 @@ module psc_interp (
 );
 
   // interpolate along range
+  // Take 16 a + f (b - a), which equals a (16 - f) + b f with one product instead of two.
   logic [11:0] near_spoke;
   logic [11:0] far_spoke;
-  logic [4:0]  range_weight;
   logic [3:0]  bearing_held;
   logic        window_held;
+  logic signed [8:0] near_step;
+  logic signed [8:0] far_step;
+  logic signed [13:0] near_sum;
+  logic signed [13:0] far_sum;
 
-  assign range_weight = 5'd16 - 5'(range_fraction);
+  assign near_step = $signed({1'b0, samples[1]}) - $signed({1'b0, samples[0]});
+  assign far_step = $signed({1'b0, samples[3]}) - $signed({1'b0, samples[2]});
+  assign near_sum = $signed({2'b0, samples[0], 4'b0}) + near_step * $signed({1'b0, range_fraction});
+  assign far_sum = $signed({2'b0, samples[2], 4'b0}) + far_step * $signed({1'b0, range_fraction});
 
   always_ff @(posedge clk) begin
-    near_spoke <= 12'(samples[0]) * 12'(range_weight) + 12'(samples[1]) * 12'(range_fraction);
-    far_spoke <= 12'(samples[2]) * 12'(range_weight) + 12'(samples[3]) * 12'(range_fraction);
+    near_spoke <= near_sum[11:0];
+    far_spoke <= far_sum[11:0];
     bearing_held <= bearing_fraction;
   end
 
@@ -34,12 +41,14 @@ module psc_interp (
     end
   end
 
-  // interpolate along bearing and round
-  logic [4:0]  bearing_weight;
-  logic [7:0]  blend;
+  // interpolate along bearing and round, in the same form
+  logic signed [12:0] bearing_step;
+  logic signed [17:0] blend_sum;
+  logic [7:0]         blend;
 
-  assign bearing_weight = 5'd16 - 5'(bearing_held);
-  assign blend = 8'((16'(near_spoke) * 16'(bearing_weight) + 16'(far_spoke) * 16'(bearing_held) + 16'd128) >> 8);
+  assign bearing_step = $signed({1'b0, far_spoke}) - $signed({1'b0, near_spoke});
+  assign blend_sum = $signed({2'b0, near_spoke, 4'b0}) + bearing_step * $signed({1'b0, bearing_held}) + 18'sd128;
+  assign blend = blend_sum[15:8];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
