@@ -7,6 +7,18 @@ synth = "build/psc_top/1_synth.v"
 odb = "build/psc_top/6_final.odb"
 gds = "build/psc_top/6_final.gds"
 
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.21]
+output_ns = [0.0, 0.21]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 0.34]
+output_ns = [0.0, 0.34]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/psc_top_func.sdc"]
