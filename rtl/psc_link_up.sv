@@ -58,7 +58,9 @@ module psc_link_up
     write_data <= up_data;
   end
 
-  assign write_request = hold_valid_q;
+  // Request from the cycle a beat is taken, one cycle before it is held,
+  // because the staging arbiter picks a cycle ahead.
+  assign write_request = hold_valid_q | accept;
   assign write_entry = written_q;
 
   // Take a beat only into an empty input register and only while the region

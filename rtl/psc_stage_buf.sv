@@ -36,6 +36,7 @@ module psc_stage_buf
   logic [LATENCY-1:0] tag_last_q;
   logic         read_valid;
 
+  logic [NUM_SLICES-1:0] up_pending;
   logic [1:0]   up_index;
   logic         write_request;
   logic [7:0]   write_address;
@@ -78,11 +79,17 @@ module psc_stage_buf
   assign dn_return_last = tag_last_q[LATENCY-1];
 
   // Write staging: W reads come first, the up links share what is left.
-  psc_round_robin u_up_arbiter (
+  // Next cycle's requests are the beats taken now and those held and not
+  // granted, so the arbiter can register its pick.
+  assign up_pending = up_request & ~up_grant;
+
+  psc_round_robin #(
+    .LOOKAHEAD (1'b1)
+  ) u_up_arbiter (
     .clk         (clk),
     .rst_n       (rst_n),
     .enable      (~w_read),
-    .request     (up_request),
+    .request     (up_pending),
     .grant       (up_grant),
     .grant_index (up_index)
   );
