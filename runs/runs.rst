@@ -1,0 +1,99 @@
+Runs
+====
+
+Each row is one run of the flow. Commit is the state of the repository that
+the run built from. Slack is at SS with the 5% derates and 25 ps of setup
+uncertainty, ideal clocks before the tree. Hold, overflow and DRC count are
+blank until the run reaches the clock tree and routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - slice-place-1
+     - ``psc_slice``
+     - ``a086e78``
+     - detailed placement
+     - -26.0
+     - -209.8
+     -
+     -
+     -
+     - 5,498
+     - :doc:`slice-place`
+   * - slice-place-2
+     - ``psc_slice``
+     - ``57fa818``
+     - detailed placement
+     - -102.5
+     - -3,071.5
+     -
+     -
+     -
+     - 5,487
+     - :doc:`slice-place`
+   * - slice-place-3
+     - ``psc_slice``
+     - ``b53f184``
+     - detailed placement
+     - -16.6
+     - -171.4
+     -
+     -
+     -
+     - 5,422
+     - :doc:`slice-place`
+   * - tm-place-1
+     - ``psc_tile_mgr``
+     - ``a086e78``
+     - detailed placement
+     - -38.1
+     - -1,707
+     -
+     -
+     -
+     - 4,153
+     - :doc:`tm-place`
+   * - tm-place-2
+     - ``psc_tile_mgr``
+     - ``57fa818``
+     - detailed placement
+     - -46.1
+     - -1,455.2
+     -
+     -
+     -
+     - 4,153
+     - :doc:`tm-place`
+   * - tm-place-3
+     - ``psc_tile_mgr``
+     - ``441874f``
+     - detailed placement
+     - -17.7
+     - -238.6
+     -
+     -
+     -
+     - 4,154
+     - :doc:`tm-place`
+   * - top-place-1
+     - ``psc_top``
+     - ``3cd1d2b``
+     - detailed placement on placement-stage abstracts
+     - -22.9
+     - -92.2
+     - +12.0 (ideal clocks)
+     -
+     -
+     - 2,412
+     - :doc:`top-place`
