@@ -6,6 +6,7 @@ module psc_axi_mem (
 
   // settings
   input  int unsigned  read_latency,
+  input  int unsigned  write_latency,
   input  int unsigned  stall_percent,
   input  int unsigned  error_every,
   input  logic         interleave,
@@ -270,7 +271,7 @@ module psc_axi_mem (
         lines[address[31:5]] = write_data.pop_front();
         writes[0].beats++;
         if (writes[0].beats == 16) begin
-          writes[0].due = cycle + 1 + (stall_percent != 0 ? longint'($urandom_range(6)) : 0);
+          writes[0].due = cycle + 1 + longint'(write_latency) + (stall_percent != 0 ? longint'($urandom_range(6)) : 0);
           responses.push_back(writes.pop_front());
         end
       end

@@ -31,6 +31,7 @@ module psc_tb;
   localparam logic [7:0] CMD_WAIT_BUSY = 8'h17;
   localparam logic [7:0] CMD_PACE_VIEW = 8'h18;
   localparam logic [7:0] CMD_BUSY_HOLD = 8'h19;
+  localparam logic [7:0] CMD_WRITE_LATENCY = 8'h1a;
   localparam logic [7:0] CMD_END = 8'h1f;
 
   // word flags
@@ -109,6 +110,7 @@ module psc_tb;
 
   // memory settings
   int unsigned  read_latency;
+  int unsigned  write_latency;
   int unsigned  stall_percent;
   int unsigned  error_every;
   logic         interleave;
@@ -172,6 +174,7 @@ module psc_tb;
     .clk          (clk),
     .rst_n        (rst_n),
     .read_latency (read_latency),
+    .write_latency(write_latency),
     .stall_percent(stall_percent),
     .error_every  (error_every),
     .interleave   (interleave),
@@ -261,6 +264,7 @@ module psc_tb;
 
   // script state
   bit           no_axi;
+  bit           quiet;
   bit           measure;
   int           measure_latency;
   bit           pace_check;
@@ -307,6 +311,7 @@ module psc_tb;
   // hold rst_n low for a number of edges, asserted and released between edges
   task automatic pulse_reset(int edges);
     rst_n = 1'b0;
+    quiet = 1'b1;
     $display("bench: rst_n low at cycle %0d for %0d edges", cycle, edges);
     repeat (edges) @(posedge clk);
     #(period_ns * 0.3);
@@ -451,6 +456,12 @@ module psc_tb;
       psc_bench_pkg::fail($sformatf("frame-memory request at cycle %0d while no view is enabled", cycle));
       no_axi = 1'b0;
     end
+
+    // No sweep runs after reset, so the port stays idle until the next tick.
+    if (rst_n && quiet && (m_axi_arvalid || m_axi_awvalid || m_axi_wvalid)) begin
+      psc_bench_pkg::fail($sformatf("frame-memory request at cycle %0d after reset and before any tick", cycle));
+      quiet = 1'b0;
+    end
   end
 
   // hold status_busy high while a sweep's tiles are outstanding
@@ -459,6 +470,25 @@ module psc_tb;
       psc_bench_pkg::fail($sformatf("status_busy fell at cycle %0d while tiles were outstanding", cycle));
       busy_hold = 1'b0;
     end
+  end
+
+  // Status counters only count up, by one at most in a cycle, between resets.
+  logic [15:0] counter_last [3];
+  bit          counter_known;
+
+  always @(posedge clk) begin
+    logic [15:0] counter_now [3];
+    counter_now = '{status_dropped, status_overrun, status_late};
+    if (rst_n && counter_known) begin
+      for (int field = 0; field < 3; field++) begin
+        if (counter_now[field] != counter_last[field] && counter_now[field] != counter_last[field] + 16'd1) begin
+          psc_bench_pkg::fail($sformatf("status field %0d went from %0d to %0d at cycle %0d", field,
+                                        counter_last[field], counter_now[field], cycle));
+        end
+      end
+    end
+    counter_last = counter_now;
+    counter_known = rst_n;
   end
 
   // drop partial tiles and read counts at reset
@@ -622,6 +652,12 @@ module psc_tb;
     if (measure_latency == 0) begin
       $display("FIGURE slice_pixels_per_cycle %0.3f", least);
 
+      // Hold the workload to the rate that the specification states for it
+      // (1.86), less 3%.
+      if (least < 1.80) begin
+        psc_bench_pkg::fail($sformatf("slice rate %0.3f pixels per cycle, below 1.80", least));
+      end
+
       // the measured window, for the power activity
       $display("FIGURE steady_start_ns %0.1f", real'(first) * period_ns);
       $display("FIGURE steady_end_ns %0.1f", real'(last) * period_ns);
@@ -772,6 +808,7 @@ module psc_tb;
     spoke_data = '0;
     frame_tick = 1'b0;
     read_latency = 256;
+    write_latency = 0;
     stall_percent = 0;
     error_every = 0;
     interleave = 1'b0;
@@ -784,6 +821,7 @@ module psc_tb;
     sampled_pixels = 0;
     later_pixels = 0;
     no_axi = 1'b0;
+    quiet = 1'b0;
     measure = 1'b0;
     pace_check = 1'b0;
     pace_sweeps = 0;
@@ -817,6 +855,7 @@ module psc_tb;
         end
         CMD_TICK: begin
           frame_tick = 1'b1;
+          quiet = 1'b0;
           next_cycle();
           frame_tick = 1'b0;
           if (pace_check) begin
@@ -834,6 +873,10 @@ module psc_tb;
         CMD_LATENCY: begin
           read_latency = int'(argument);
           $display("bench: read latency %0d cycles", read_latency);
+        end
+        CMD_WRITE_LATENCY: begin
+          write_latency = int'(argument);
+          $display("bench: write response latency %0d cycles", write_latency);
         end
         CMD_STALLS: begin
           stall_percent = int'(argument);

@@ -36,6 +36,7 @@ WAIT_DONE = 0x16
 WAIT_BUSY = 0x17
 PACE_VIEW = 0x18
 BUSY_HOLD = 0x19
+WRITE_LATENCY = 0x1A
 END = 0x1F
 
 # word flags
@@ -477,10 +478,12 @@ def malformed():
     dropped += 1
     case.dropped(dropped)
 
-    # late: no spoke_last on word 64, one more word with it
-    words = model.spoke_packet(5, case.samples())
+    # Late: no spoke_last on word 64, one more word with it. Slot 2 then
+    # holds all 64 new words but must stay out of the window when the next
+    # spoke completes another slot.
+    words = model.spoke_packet(2, case.samples())
     case.packet(words + [0x1234], last_at=65)
-    case.invalidate(5)
+    case.invalidate(2)
     dropped += 1
     case.dropped(dropped)
 
@@ -526,23 +529,32 @@ def malformed():
 def range_cases():
     case = Case("range", seed=15, limit=150000)
     case.sync()
+
+    # Each base is offset by a different number of tiles, so that the views'
+    # tile addresses differ in bits 22:11 as well as in the region.
     views = [
 
         # centre origin, cell 510 falls inside row 0 above it, corners far beyond
-        model.ViewConfig(origin_x=1920, origin_y=1088, scale=1949, decay=2, enable=1, base=region_base(1)),
+        model.ViewConfig(origin_x=1920, origin_y=1088, scale=1949, decay=2, enable=1,
+                         base=region_base(1) + 2048 * 5),
 
         # origin inside tile (1, 0), where exact segments are used
-        model.ViewConfig(origin_x=100, origin_y=10, scale=3000, decay=4, enable=1, base=region_base(2)),
+        model.ViewConfig(origin_x=100, origin_y=10, scale=3000, decay=4, enable=1,
+                         base=region_base(2) + 2048 * 1234),
 
         # origin off screen to the south-west, row 0 in range
-        model.ViewConfig(origin_x=-8192, origin_y=8191, scale=170, decay=6, enable=1, base=region_base(3)),
+        model.ViewConfig(origin_x=-8192, origin_y=8191, scale=170, decay=6, enable=1,
+                         base=region_base(3) + 2048 * 2730),
 
         # origin off screen, every pixel far beyond cell 510
-        model.ViewConfig(origin_x=1950, origin_y=8191, scale=0xFFFF, decay=8, enable=1, base=region_base(4)),
+        model.ViewConfig(origin_x=1950, origin_y=8191, scale=0xFFFF, decay=8, enable=1,
+                         base=region_base(4) + 2048 * 3599),
     ]
     for view, config in enumerate(views):
         case.view(view, config)
-    case.settings(pace=0)
+
+    # A pace of one cycle never holds a deal back, but every tile counts late.
+    case.settings(pace=1)
 
     # three groups of spokes: north, towards the corner, and north-east
     groups = list(range(4092, 4096)) + list(range(8)) + list(range(3400, 3412)) + list(range(532, 540))
@@ -561,6 +573,34 @@ def range_cases():
                               optional=k >= count)[0]
     print(f"gen_cases: range: {inside} inside pixels in the first {count} tiles")
     case.command(WAIT_DONE)
+
+    # Eight views share one origin inside tile (0, 0), so that the tiles of
+    # positions 0 and 1 reach every slice. The bench waits for every required
+    # tile of the run at once, so the tiles of this part are optional and
+    # counted instead.
+    case.reset()
+    case.sync()
+    views = [model.ViewConfig(origin_x=40, origin_y=12, scale=3000, decay=5 + 3 * view, enable=1,
+                              base=region_base(view + 9)) for view in range(8)]
+    for view, config in enumerate(views):
+        case.view(view, config)
+    case.settings(pace=0)
+
+    # Spokes north of the origin reach the first column of its exact
+    # segments. Spokes a few degrees north of east reach the rows just above
+    # the origin, where seeds outside the exact region are interpolated.
+    for azimuth in list(range(4090, 4096)) + list(range(10)) + list(range(970, 986)):
+        case.spoke(azimuth, watch=False)
+    window = case.window()
+    case.tick()
+    case.mark()
+    inside = 0
+    for position, header, _ in model.sweep(views):
+        if position >= 3:
+            break
+        inside += case.expect(views[header.view], header.view, header.tx, header.ty, [window])[0]
+    print(f"gen_cases: range: {inside} inside pixels near the shared origin")
+    case.wait_tiles(2 * len(views))
     case.end()
     return case
 
@@ -640,6 +680,34 @@ def expiry():
             windows = [window, empty]
         case.expect(config, 0, header.tx, header.ty, windows, optional=position >= count)
     case.command(WAIT_DONE)
+
+    # Carry spoke expiry 0 to every slice in tile headers, with no spoke in
+    # the window, so that the tiles only decay.
+    case.reset()
+    case.sync()
+    case.view(0, config._replace(base=region_base(2)))
+    case.settings(pace=0, expiry=0)
+    case.tick()
+    case.mark()
+    case.wait_tiles(8)
+
+    # After a reset and a view packet alone, the reset pace and expiry must
+    # hold, so the new spokes stay in the window. These tiles are optional and
+    # counted, since the bench waits for every required tile of the run at once.
+    case.reset()
+    case.sync()
+    after = config._replace(base=region_base(3))
+    case.view(0, after)
+    for azimuth in range(2032, 2064):
+        case.spoke(azimuth, watch=False)
+    window = case.window()
+    case.tick()
+    case.mark()
+    for position, header, _ in model.sweep([after]):
+        if position >= 2:
+            break
+        case.expect(after, 0, header.tx, header.ty, [window])
+    case.wait_tiles(2)
     case.end()
     return case
 
@@ -737,6 +805,31 @@ def stalls():
     case.command(WAIT_DONE)
     case.check(AXI_ERROR, 1)
     case.command(LATE_CHECK, argument=12)
+
+    # Slow write responses, with views that overlap in frame memory. With
+    # decay 0 and no spoke in the window every write returns the pixels that
+    # its tile read, in whatever order the views reach the tile.
+    case.command(STALLS, argument=0)
+    case.command(ERRORS, argument=0)
+    for part, (view_count, step, pace, latency, tiles) in enumerate(((4, 3, 0, 1500, 64),
+                                                                     (3, 2, 1500, 2000, 24))):
+
+        # Unpaced, the write responses hold every slice at its limit of
+        # outstanding bursts. Paced, a view reads a tile while the write of
+        # the view before it is still outstanding, and must wait for B.
+        case.reset()
+        case.command(WRITE_LATENCY, argument=latency)
+        case.sync()
+        region = region_base(5 + part)
+        for view in range(view_count):
+            config = model.ViewConfig(origin_x=160, origin_y=8000, scale=250, decay=0, enable=1,
+                                      base=region + 2048 * step * (view_count - 1 - view))
+            case.view(view, config)
+        case.settings(pace=pace)
+        case.tick()
+        case.mark()
+        case.wait_tiles(tiles)
+        case.check(AXI_ERROR, 0)
     case.end()
     return case
 
