@@ -46,7 +46,7 @@ step "lock" signoff lock
 # start the three levels' function checks beside the flow, eleven cores in all
 mkdir -p build/ci
 for level in psc_slice:3 psc_tile_mgr:3 psc_top:5; do
-  signoff run "signoff/${level%:*}.toml" --only lock,design,bench,mutants -j "${level#*:}" \
+  signoff run "signoff/${level%:*}.toml" --only lock,design,bench,coverage,mutants -j "${level#*:}" \
     --out "build/signoff/ci_function_${level%:*}" > "build/ci/function_${level%:*}.log" 2>&1 &
 done
 

@@ -53,7 +53,7 @@ make ci
 ```
 
 runs the reference model's tests, the sign-off command's lock, design,
-bench and mutant checks at every level, the four-state reset check, the
+bench, coverage and mutant checks at every level, the four-state reset check, the
 flow of `psc_slice` through detailed placement with the floorplan and scan
 check, the scan shift simulation, the SLVT share, and `signoff run --early`
 on every level. Its last line counts the steps that passed and failed.
