@@ -93,22 +93,67 @@ $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.odb flow/scripts/layout_boxes.tcl flo
 clean:
 	rm -rf $(BUILD_DIR)
 
-# Placement-stage abstract of a partition: the LEF, then the Liberty view at
-# each corner, each in an openroad session of its own
+# Clock tree, routing and the final database
+ROUTE_THREADS ?= 8
+ROUTED_STAGE ?= detail_route
+FINAL_FILES := $(foreach kind,odb def v,$(BUILD_DIR)/6_final.$(kind))
+CORNER_SPEF := $(foreach corner,ss tt ff,$(BUILD_DIR)/6_final_$(corner).spef)
+
+.PHONY: cts global_route detail_route eco final gds timing route_image views
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/scripts/cts.tcl
+	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(BUILD_DIR)/logs/cts.log; exit $${PIPESTATUS[0]}
+
+$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb flow/scripts/global_route.tcl
+	$(OPENROAD) flow/scripts/global_route.tcl 2>&1 | tee $(BUILD_DIR)/logs/global_route.log; exit $${PIPESTATUS[0]}
+
+# The router runs on its own thread count, pinned to ROUTE_CPUS if given
+$(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb flow/scripts/detail_route.tcl
+	$(if $(ROUTE_CPUS),taskset -c $(ROUTE_CPUS)) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/detail_route.tcl 2>&1 | tee $(BUILD_DIR)/logs/detail_route.log; exit $${PIPESTATUS[0]}
+
+# Incremental repair of the routed database, used with ROUTED_STAGE=eco
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/detail_route.odb flow/scripts/eco.tcl
+	ROUTE_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco.log; exit $${PIPESTATUS[0]}
+
+$(FINAL_FILES) &: $(BUILD_DIR)/$(ROUTED_STAGE).odb flow/scripts/final.tcl
+	ROUTED_STAGE=$(ROUTED_STAGE) $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(BUILD_DIR)/logs/final.log; exit $${PIPESTATUS[0]}
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def flow/scripts/stream_gds.py
+	$(PYTHON_EXE) flow/scripts/stream_gds.py 2>&1 | tee $(BUILD_DIR)/logs/stream_gds.log; exit $${PIPESTATUS[0]}
+
+# Extraction and timing at each corner, each in a session of its own
+$(BUILD_DIR)/6_final_%.spef: $(BUILD_DIR)/6_final.odb flow/scripts/final_timing.tcl
+	TIMING_CORNER=$* $(OPENROAD) flow/scripts/final_timing.tcl 2>&1 | tee $(BUILD_DIR)/logs/final_timing_$*.log; exit $${PIPESTATUS[0]}
+
+$(BUILD_DIR)/final.png: $(BUILD_DIR)/6_final.gds flow/scripts/route_image.py
+	$(PYTHON_EXE) flow/scripts/route_image.py
+
+cts: $(BUILD_DIR)/cts.odb
+global_route: $(BUILD_DIR)/global_route.odb
+detail_route: $(BUILD_DIR)/detail_route.odb
+eco: $(BUILD_DIR)/eco.odb
+final: $(FINAL_FILES) $(BUILD_DIR)/6_final.gds
+gds: $(BUILD_DIR)/6_final.gds
+timing: $(CORNER_SPEF)
+route_image: $(BUILD_DIR)/final.png
+
+# Abstract of a partition from its final database: the LEF, then the Liberty
+# view at each corner, each in an openroad session of its own
 ABSTRACT_VIEWS := $(BUILD_DIR)/$(LEVEL).lef $(foreach corner,ss tt ff,$(BUILD_DIR)/$(LEVEL)_$(corner).lib)
 
 .PHONY: abstract
 abstract: $(ABSTRACT_VIEWS)
+views: abstract timing
 
-$(BUILD_DIR)/$(LEVEL).lef: $(BUILD_DIR)/place.odb flow/scripts/abstract.tcl
+$(BUILD_DIR)/$(LEVEL).lef: $(BUILD_DIR)/6_final.odb flow/scripts/abstract.tcl
 	ABSTRACT_VIEW=lef $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(BUILD_DIR)/logs/abstract_lef.log; exit $${PIPESTATUS[0]}
 
-$(BUILD_DIR)/$(LEVEL)_%.lib: $(BUILD_DIR)/place.odb flow/scripts/abstract.tcl $(SDC)
+$(BUILD_DIR)/$(LEVEL)_%.lib: $(BUILD_DIR)/6_final_%.spef flow/scripts/abstract.tcl $(SDC)
 	ABSTRACT_VIEW=$* $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(BUILD_DIR)/logs/abstract_$*.log; exit $${PIPESTATUS[0]}
 
 # Top: synthesis reads the partitions' abstracts, which their own levels build
 ifeq ($(LEVEL),psc_top)
-.PHONY: spoke_path channels power_sources
+.PHONY: spoke_path channels power_sources grid_check
 
 $(BUILD_DIR)/1_synth.v: $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
 
@@ -118,9 +163,22 @@ $(ABSTRACT_HOME)/psc_slice/psc_slice%:
 $(ABSTRACT_HOME)/psc_tile_mgr/psc_tile_mgr%:
 	$(MAKE) abstract LEVEL=psc_tile_mgr
 
+$(ABSTRACT_HOME)/psc_slice/6_final.gds:
+	$(MAKE) final LEVEL=psc_slice
+
+$(ABSTRACT_HOME)/psc_tile_mgr/6_final.gds:
+	$(MAKE) final LEVEL=psc_tile_mgr
+
+# The partitions' final layouts go into the top's GDS
+$(BUILD_DIR)/6_final.gds: $(BLOCK_GDS)
+
 # Register hops of the spoke path on the placed top, each of which must meet timing
 spoke_path: $(BUILD_DIR)/place.odb
 	$(OPENROAD) flow/psc_top/spoke_path.tcl 2>&1 | tee $(BUILD_DIR)/logs/spoke_path.log; exit $${PIPESTATUS[0]}
+
+# Joins of the top's M6 straps to the partitions' M5 supply pins
+grid_check: $(BUILD_DIR)/6_final.odb
+	$(OPENROAD) flow/psc_top/grid_check.tcl 2>&1 | tee $(BUILD_DIR)/logs/grid_check.log; exit $${PIPESTATUS[0]}
 
 # Utilization of the channels and the edge margin
 channels: $(BUILD_DIR)/place.odb
@@ -140,3 +198,6 @@ include mk/checks.mk
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Flat timing across the levels, port-slack record and IR shares
+include mk/flat.mk

@@ -1,0 +1,49 @@
+# Flat timing across both levels, and the IR drop of both levels per rail
+
+PROJECT_DIR ?= $(abspath .)
+STA ?= sta
+
+# Each mode and corner is timed in a session of its own. FLAT_STAGE names the
+# port budgets that the netlists were built with (before or after the rebudget).
+FLAT_ROOT ?= $(PROJECT_DIR)/build/flat
+FLAT_STAGE ?= before
+FLAT_DIR = $(FLAT_ROOT)/$(FLAT_STAGE)
+FLAT_RUNS := func_ss func_ff shift_ss shift_ff
+FLAT_SETTINGS := $(foreach name,FLAT_NETLIST FLAT_SPEF FLAT_PARASITICS FLAT_CLOCKS,$(if $($(name)),$(name)='$($(name))'))
+
+.PHONY: flat-timing port-slack ir-share $(addprefix flat-,$(FLAT_RUNS))
+
+# Time every run, keep going past a failed one so that the record is written,
+# then fail unless every run passed
+flat-timing: $(addprefix flat-,$(FLAT_RUNS))
+	$(PORT_SLACK)
+	@failed=0; for run in $(FLAT_RUNS); do \
+	  verdict=$$(tail -n 1 $(FLAT_DIR)/$$run/summary.rpt 2>/dev/null || echo "FLAT FAIL: no summary, the run stopped"); \
+	  echo "$$run: $$verdict"; \
+	  case "$$verdict" in "FLAT PASS") ;; *) failed=1 ;; esac; \
+	done; exit $$failed
+
+$(addprefix flat-,$(FLAT_RUNS)): flat-%:
+	rm -rf $(FLAT_DIR)/$*
+	mkdir -p $(FLAT_DIR)
+	-FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  FLAT_OUT=$(FLAT_DIR) $(FLAT_SETTINGS) $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl \
+	  2>&1 | tee $(FLAT_DIR)/$*.log
+
+# Port-group slack of every context, from the runs of FLAT_STAGE, or of
+# both stages once the rebudgeted runs exist
+PORT_SLACK = python3 scripts/port_slack.py \
+  $(if $(wildcard $(FLAT_ROOT)/after/*/ports.tsv),before=$(FLAT_ROOT)/before after=$(FLAT_ROOT)/after,$(FLAT_STAGE)=$(FLAT_DIR)) \
+  --csv $(FLAT_ROOT)/port_slack.csv --rst $(FLAT_ROOT)/port_slack.rst
+
+port-slack:
+	$(PORT_SLACK)
+
+# Static IR drop: each partition's share and the top's, added per rail
+IR_TOP_REPORT ?= $(PROJECT_DIR)/build/signoff/psc_top_full/report.json
+IR_SLICE_REPORT ?= $(PROJECT_DIR)/build/signoff/psc_slice_full/report.json
+IR_MANAGER_REPORT ?= $(PROJECT_DIR)/build/signoff/psc_tile_mgr_full/report.json
+
+ir-share:
+	python3 scripts/ir_share.py --top $(IR_TOP_REPORT) \
+	  --partition psc_slice=$(IR_SLICE_REPORT) --partition psc_tile_mgr=$(IR_MANAGER_REPORT)
