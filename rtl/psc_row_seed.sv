@@ -147,7 +147,7 @@ module psc_row_seed
   logic [4:0]                 tail_valid;
   logic [4:0]                 tail_exact;
   logic [4:0]                 tail_first;
-  logic [1:0]                 tail_side;
+  logic                       tail_side;
 
   // X never goes negative after the first rotation
   assign magnitude = stage_x[CORDIC_STEPS][21:0];
@@ -163,7 +163,7 @@ module psc_row_seed
   always_ff @(posedge gclk) begin
     tail_exact <= {tail_exact[3:0], stage_exact[CORDIC_STEPS]};
     tail_first <= {tail_first[3:0], stage_first[CORDIC_STEPS]};
-    tail_side <= {tail_side[0], stage_side[CORDIC_STEPS]};
+    tail_side <= stage_side[CORDIC_STEPS];
     bearing[0] <= stage_z[CORDIC_STEPS][ANGLE_W-1:2];
     for (int index = 1; index < 5; index++) begin
       bearing[index] <= bearing[index-1];
@@ -186,7 +186,10 @@ module psc_row_seed
   logic [29:0]                pair_high;
   logic [25:0]                scaled;
 
-  assign side_scale = scale[tail_side[1]];
+  // Select the side's scale a stage early, so that the products start at a register.
+  always_ff @(posedge gclk) begin
+    side_scale <= scale[tail_side];
+  end
 
   always_ff @(posedge gclk) begin
     for (int nibble = 0; nibble < 4; nibble++) begin
