@@ -53,6 +53,17 @@ blank until the run reaches the clock tree and routing.
      -
      - 5,422
      - :doc:`slice-place`
+   * - slice-place-4
+     - ``psc_slice``
+     - ``077b33a``
+     - detailed placement
+     - -9.9
+     - -121.1
+     -
+     -
+     -
+     - 5,443
+     - :doc:`slice-place`
    * - tm-place-1
      - ``psc_tile_mgr``
      - ``a086e78``

@@ -24,8 +24,12 @@ and the range fraction fanned out to 24 loads per lane. The fix rewrote
 both interpolation steps as ``16 a + f (b - a)``, an identity with one
 9 x 5 product, and the bench still matched the model on every pixel.
 slice-place-3 then reached -16.6 ps, inside the 42 ps (5%) target. Its
-worst path is now in the CORDIC seed unit (``u_row_seed.tail_side`` to
-``u_row_seed.partial``).
+worst path was then in the CORDIC seed unit, from the side flag
+``u_row_seed.tail_side`` through the selection of that side's range scale
+into the 22 x 4 nibble products ``u_row_seed.partial``, about 25 gate levels.
+The scale is now selected a stage earlier into a register, and
+slice-place-4 reached -9.9 ps, with its worst path in the fetch stage's
+crossbar (``u_fetch.delay_word`` to ``u_fetch.sample_data``).
 
 .. list-table::
    :header-rows: 1
@@ -33,21 +37,27 @@ worst path is now in the CORDIC seed unit (``u_row_seed.tail_side`` to
    * - figure
      - slice-place-2
      - slice-place-3
+     - slice-place-4
    * - WNS (ps)
      - -102.5
      - -16.6
+     - -9.9
    * - TNS (ps)
      - -3,071.5
      - -171.4
+     - -121.1
    * - cells, taps excluded
      - 38,898
      - 38,314
+     - 38,538
    * - utilization
      - 55.8%
      - 55.9%
+     - 55.8%
    * - SLVT
      - 9.6%
      - 10.4%
+     - 10.6%
 
 Not run: the clock tree, hold at FF, routing and IR drop. The picture of
 slice-place-3 is ``psc_slice_place.png``: line-bank pairs and the

@@ -23,12 +23,12 @@ routing, GDS and full sign-off runs are the next work (see `signoff/pending`).
 
 | target | specification's limit | measured | run, commit |
 |---|---|---|---|
-| clock, setup at SS | 841.7 ps, WNS >= 0 after routing | at placement: slice -16.6 ps, tile manager -17.7 ps, top -22.9 ps | `slice-place-3` (`b53f184`), `tm-place-3` (`441874f`), `top-place-1` (`3cd1d2b`) |
+| clock, setup at SS | 841.7 ps, WNS >= 0 after routing | at placement: slice -9.9 ps, tile manager -17.7 ps, top -22.9 ps | `slice-place-4` (`077b33a`), `tm-place-3` (`441874f`), `top-place-1` (`3cd1d2b`) |
 | hold at FF | met | not yet measured (no clock tree) | none |
 | pixels per cycle per slice, eight-view workload | >= 1.0 | 1.859 | bench `workload`, `d8b6a6d` |
 | spoke latency, port to every slice's line banks | <= 5 cycles | 5 | bench `workload`, `d8b6a6d` |
-| starting utilization, slice and tile manager | 56% | 55.9% and 55.9% | `slice-place-3`, `tm-place-3` |
-| SLVT share of cells | <= 32% | slice 10.4%, tile manager 5.8%, top 23.1% | `slice-place-3`, `tm-place-3`, `top-place-1` |
+| starting utilization, slice and tile manager | 56% | 55.8% and 55.9% | `slice-place-4`, `tm-place-3` |
+| SLVT share of cells | <= 32% | slice 10.6%, tile manager 5.8%, top 23.1% | `slice-place-4`, `tm-place-3`, `top-place-1` |
 | static IR drop per rail | <= 2.5% (1.0% partition, 1.5% top) | not yet run | none |
 | channels between partitions | <= 10 um | 9.84 to 9.98 um | `top-place-1` |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | pass at every level | `signoff --only mutants`, `a086e78` |
