@@ -60,6 +60,6 @@ crossbar (``u_fetch.delay_word`` to ``u_fetch.sample_data``).
      - 10.6%
 
 Not run: the clock tree, hold at FF, routing and IR drop. The picture of
-slice-place-3 is ``psc_slice_place.png``: line-bank pairs and the
+slice-place-4 is ``psc_slice_place.png``: line-bank pairs and the
 tile-buffer pair along the north edge, line-bank pairs along the south edge,
 the pins in red on the east edge.
