@@ -184,11 +184,11 @@ grid_check: $(BUILD_DIR)/6_final.odb
 channels: $(BUILD_DIR)/place.odb
 	$(OPENROAD) flow/psc_top/channels.tcl 2>&1 | tee $(BUILD_DIR)/logs/channels.log; exit $${PIPESTATUS[0]}
 
-# Feed points of the grid, as sign-off's [power] sources
-power_sources: $(BUILD_DIR)/power_sources.toml
-
-$(BUILD_DIR)/power_sources.toml: $(BUILD_DIR)/pdn.odb flow/psc_top/power_sources.tcl
+# Feed points of the top and of each partition's own IR analysis, written
+# into signoff/ and committed, since the sign-off configurations include them
+power_sources: $(BUILD_DIR)/pdn.odb flow/psc_top/power_sources.tcl flow/psc_top/partition_sources.tcl
 	$(OPENROAD) flow/psc_top/power_sources.tcl 2>&1 | tee $(BUILD_DIR)/logs/power_sources.log; exit $${PIPESTATUS[0]}
+	$(OPENROAD) flow/psc_top/partition_sources.tcl 2>&1 | tee $(BUILD_DIR)/logs/partition_sources.log; exit $${PIPESTATUS[0]}
 endif
 
 # Own checks: four-state reset, scan shift, SLVT share

@@ -1,4 +1,4 @@
-include = "signoff/psc_slice.limits.toml"
+include = ["signoff/psc_slice.limits.toml", "signoff/psc_slice.sources.toml"]
 design = "designs/psc_slice.json"
 
 [files]

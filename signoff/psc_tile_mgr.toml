@@ -1,4 +1,4 @@
-include = "signoff/psc_tile_mgr.limits.toml"
+include = ["signoff/psc_tile_mgr.limits.toml", "signoff/psc_tile_mgr.sources.toml"]
 design = "designs/psc_tile_mgr.json"
 
 [files]

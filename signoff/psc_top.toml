@@ -1,4 +1,4 @@
-include = "signoff/psc_top.limits.toml"
+include = ["signoff/psc_top.limits.toml", "signoff/psc_top.sources.toml"]
 design = "designs/psc_top.json"
 patience = 4
 
