@@ -145,10 +145,16 @@ ABSTRACT_VIEWS := $(BUILD_DIR)/$(LEVEL).lef $(foreach corner,ss tt ff,$(BUILD_DI
 abstract: $(ABSTRACT_VIEWS)
 views: abstract timing
 
-$(BUILD_DIR)/$(LEVEL).lef: $(BUILD_DIR)/6_final.odb flow/scripts/abstract.tcl
+# ABSTRACT_DB=place builds a placement-stage abstract instead, for a top
+# that is synthesized before its partitions are routed (as in CI)
+ABSTRACT_DB ?= 6_final
+ABSTRACT_SPEF = $(if $(filter 6_final,$(ABSTRACT_DB)),$(BUILD_DIR)/6_final_%.spef,$(BUILD_DIR)/$(ABSTRACT_DB).odb)
+export ABSTRACT_DB
+
+$(BUILD_DIR)/$(LEVEL).lef: $(BUILD_DIR)/$(ABSTRACT_DB).odb flow/scripts/abstract.tcl
 	ABSTRACT_VIEW=lef $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(BUILD_DIR)/logs/abstract_lef.log; exit $${PIPESTATUS[0]}
 
-$(BUILD_DIR)/$(LEVEL)_%.lib: $(BUILD_DIR)/6_final_%.spef flow/scripts/abstract.tcl $(SDC)
+$(BUILD_DIR)/$(LEVEL)_%.lib: $(ABSTRACT_SPEF) flow/scripts/abstract.tcl $(SDC)
 	ABSTRACT_VIEW=$* $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(BUILD_DIR)/logs/abstract_$*.log; exit $${PIPESTATUS[0]}
 
 # Top: synthesis reads the partitions' abstracts, which their own levels build

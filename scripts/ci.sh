@@ -64,7 +64,7 @@ step "psc_tile_mgr through placement with floorplan check" make place LEVEL=psc_
 step "psc_tile_mgr early sign-off" signoff_step early_psc_tile_mgr run signoff/psc_tile_mgr.toml \
   --early build/psc_tile_mgr/place.odb -j 4 --out build/signoff/ci_early_psc_tile_mgr
 
-step "psc_top synthesis on the partitions' abstracts" make synth LEVEL=psc_top
+step "psc_top synthesis on the partitions' placement-stage abstracts" make synth LEVEL=psc_top ABSTRACT_DB=place
 step "psc_top early sign-off" signoff_step early_psc_top run signoff/psc_top.toml \
   --early build/psc_top/1_synth.v -j 4 --out build/signoff/ci_early_psc_top
 

@@ -36,3 +36,29 @@ set scan_entry east
 set pin_zones {
   {* east any}
 }
+
+# Clock tree
+# The SRAMs' clock pins go on the register tree after it is built. The
+# platform's clock wire estimate is M2-like, 51 ohm/um, where M5 has 19.
+set clock_tree_macros fakeram_256x64
+set macro_clock_pin clk
+set clock_wire_layer M5
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+
+# Repair after the tree
+# Every SRAM input needs about 50 ps of hold, and flat timing reads hold
+# inside a partition a few ps worse than the partition alone.
+set setup_margin 10
+set hold_margin 15
+set hold_buffer_percent 40
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Routing
+set signal_layers M2-M5
+set clock_layers M4-M5
+set layer_adjustment 0.25
+
+# Fill
+# Each threshold flavour has its own fillers, which fill gaps beside its cells.
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

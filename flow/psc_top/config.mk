@@ -34,3 +34,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
+
+# Final layouts of the partitions, merged into the top's GDS
+export BLOCK_GDS = $(ABSTRACT_HOME)/psc_slice/6_final.gds \
+                   $(ABSTRACT_HOME)/psc_tile_mgr/6_final.gds

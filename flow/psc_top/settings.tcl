@@ -60,3 +60,29 @@ set scan_chains 4
 set scan_first_chain 20
 set scan_entry west
 set scan_exempt {u_reset_sync/*}
+
+# Clock tree
+# The top has no SRAM of its own. The tree builder drives each partition's
+# clock pin early by the insertion delay that its view gives, so that the
+# partition's registers line up with the top's.
+set clock_tree_macros {}
+set macro_clock_pin clk
+set clock_wire_layer M5
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+
+# Repair after the tree
+set setup_margin 10
+set hold_margin 15
+set hold_buffer_percent 40
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Routing
+# The partitions' abstracts block M1 to M5 over them, so only M6 and M7 cross them.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set layer_adjustment 0.25
+
+# Fill
+# Each threshold flavour has its own fillers, which fill gaps beside its cells.
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,39 +1,48 @@
-# Partition abstract from the placed database
+# Partition abstract from the final database
 
 source [file join [file dirname [info script]] common.tcl]
 
 set view $::env(ABSTRACT_VIEW)
 
 # Write the LEF: pins, supply pins on M5, and the occupied layers as whole obstructions
+# The abstract normally comes from the final database with its extracted
+# parasitics. ABSTRACT_DB=place gives a placement-stage abstract without
+# parasitics, which lets the top synthesize before the partitions are routed.
+set abstract_db [expr {[info exists ::env(ABSTRACT_DB)] ? $::env(ABSTRACT_DB) : "6_final"}]
+
 if {$view eq "lef"} {
-  read_db $build_dir/place.odb
+  read_db $build_dir/$abstract_db.odb
   write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
   puts "Wrote $build_dir/$level.lef"
   exit
 }
 
 # Read one corner only, because with several loaded every view gets the slow
-# corner's clock-to-output
+# corner's clock-to-output. Each fast or typical file is of the same release
+# as its slow one.
 set corner [dict get {ss SS tt TT ff FF} $view]
 suppress_message STA 1212
 foreach vt $::env(ASAP7_USE_VT) {
   foreach family {AO INVBUF OA SEQ SIMPLE} {
-    foreach file [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*] {
-      read_liberty $file
+    foreach file [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_SS_nldm_*] {
+      read_liberty [string map [list _SS_ _${corner}_] $file]
     }
   }
 }
 foreach file $::env(ADDITIONAL_LIBS) {
   read_liberty $file
 }
-read_db $build_dir/place.odb
+read_db $build_dir/$abstract_db.odb
 
-# Read the constraints without the input driving cell, which the model
-# generator would otherwise count into every arc
+# Read the constraints on the built tree without the input driving cell,
+# which the model generator would otherwise count into every arc, then this
+# corner's extracted parasitics
 set abstract_view 1
+set ::clock_tree_built 1
 read_constraints
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$abstract_db eq "6_final"} {
+  read_spef $build_dir/6_final_$view.spef
+}
 
 # Write the timing model
 set lib $build_dir/${level}_$view.lib

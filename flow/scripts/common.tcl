@@ -28,9 +28,9 @@ proc read_libraries {} {
 }
 
 # Read the constraints and stop on any warning that they raise
-proc read_constraints {} {
+proc read_constraints {{mode ""}} {
   global project_dir level
-  set sdc $project_dir/constraints/$level.sdc
+  set sdc $project_dir/constraints/$level[expr {$mode eq "" ? "" : "_$mode"}].sdc
   sta::redirect_string_begin
   set failed [catch {read_sdc $sdc} result]
   set messages [sta::redirect_string_end]
@@ -71,4 +71,88 @@ proc save_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb
   puts "Wrote $build_dir/$name.odb"
+}
+
+# Read the slow and fast corners' Liberty, so that repair sees both. A
+# partition's view at the fast corner replaces its slow one, and the SRAMs
+# have only their typical view, which serves both corners.
+proc read_corner_libraries {} {
+  global platform_dir
+  suppress_message STA 1212
+  define_corners ss ff
+  foreach corner {ss ff} {
+    # Take each fast file of the same release as its slow one
+    foreach vt $::env(ASAP7_USE_VT) {
+      foreach family {AO INVBUF OA SEQ SIMPLE} {
+        foreach file [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_SS_nldm_*] {
+          read_liberty -corner $corner [string map [list _SS_ _[string toupper $corner]_] $file]
+        }
+      }
+    }
+    foreach file $::env(ADDITIONAL_LIBS) {
+      read_liberty -corner $corner [regsub {_ss\.lib$} $file _$corner.lib]
+    }
+  }
+}
+
+# Open an earlier stage with both corners loaded. After the clock tree the
+# constraints are read with clock_tree_built set, so that the port budgets
+# count from the built tree's mean arrival. The wires are estimated first,
+# because the reference register is chosen from the arrivals as read.
+proc open_corners_stage {name} {
+  global build_dir platform_dir
+  read_corner_libraries
+  read_db $build_dir/$name.odb
+  set_dont_use $::env(DONT_USE)
+  source $platform_dir/setRC.tcl
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    estimate_parasitics -placement
+  }
+  read_constraints
+  puts "Opened $build_dir/$name.odb at the ss and ff corners"
+}
+
+# Report the worst setup and hold slack and the total negative setup slack
+# at each corner, and write them to a stage report
+proc report_corner_slack {stage} {
+  global report_dir
+  set out [open $report_dir/${stage}_slack.rpt w]
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
+    set line [format "%s %s wns_ps %.1f tns_ps %.1f hold_wns_ps %.1f" $stage $corner $setup $tns $hold]
+    puts $out $line
+    puts $line
+  }
+  close $out
+}
+
+# Report the registers' clock insertion delay and its spread at each corner
+proc report_clock_tree {name} {
+  global report_dir
+  lassign [::clock_arrival::measure clk] clock pins means
+  set out [open $report_dir/${name}_clock.rpt w]
+  foreach corner [dict keys $means] {
+    set low ""
+    set high ""
+    dict for {pin corners} $pins {
+      set time [dict get $corners $corner]
+      if {$low eq "" || $time < $low} {
+        set low $time
+      }
+      if {$high eq "" || $time > $high} {
+        set high $time
+      }
+    }
+    set line [format "%s %s registers %d insertion_ps min %.1f mean %.1f max %.1f spread_ps %.1f" $name $corner \
+      [dict size $pins] [sta::time_sta_ui $low] [sta::time_sta_ui [dict get $means $corner]] \
+      [sta::time_sta_ui $high] [sta::time_sta_ui [expr {$high - $low}]]]
+    puts $out $line
+    puts $line
+  }
+  close $out
+  report_clock_skew -setup -digits 1 >> $report_dir/${name}_clock.rpt
+  report_clock_skew -hold -digits 1 >> $report_dir/${name}_clock.rpt
 }

@@ -1,0 +1,117 @@
+# Clock tree and repair after it
+
+source [file join [file dirname [info script]] common.tcl]
+open_corners_stage place
+set block [ord::get_db_block]
+
+# Take the SRAMs' clock pins off the clock before the tree is built. The tree
+# builder would otherwise put them on a macro tree of their own, clocked well
+# before the flops that feed them, and hold repair would pay for the gap.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [lsearch -exact $clock_tree_macros [$master getName]] < 0} {
+    continue
+  }
+  set iterm [$inst findITerm $macro_clock_pin]
+  lappend macro_clocks $iterm
+  $iterm disconnect
+}
+puts "Took [llength $macro_clocks] macro clock pins off the clock"
+
+# Estimate clock wires on the low-resistance layers that they route on
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Build the tree
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -buf_list $clock_buffers -root_buf $clock_root_buffer
+
+# Hang each SRAM clock pin on the leaf net of the nearest flop that the
+# tree clocks without a gate, so that it shares the registers' arrival
+proc ungated {net} {
+  while {[$net getBTerms] eq ""} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+set sinks {}
+set leaves {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+    continue
+  }
+  if {![dict exists $leaves [$net getName]]} {
+    dict set leaves [$net getName] [ungated $net]
+  }
+  if {[dict get $leaves [$net getName]]} {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend sinks [list $x $y $net]
+    }
+  }
+}
+if {![llength $sinks] && [llength $macro_clocks]} {
+  error "no flop is clocked without a gate"
+}
+foreach iterm $macro_clocks {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach sink $sinks {
+    lassign $sink sink_x sink_y net
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "Clocked %s from %s, %.1f um away" [[$iterm getInst] getName] [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Legalize the tree's buffers
+detailed_placement
+
+# Read the constraints again with the tree built and its wires estimated:
+# clocks propagate and the port budgets count from the registers' mean arrival
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# Report insertion delay and skew
+report_clock_tree cts
+report_corner_slack cts_before_repair
+
+# Repair setup, then hold with a margin, at both corners. The delay cells
+# are freed for hold, where one of them does the work of several buffers.
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use [get_lib_cells $hold_cells]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_corner_slack cts
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report_dir/cts_paths.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report_dir/cts_hold_paths.rpt
+
+save_stage cts

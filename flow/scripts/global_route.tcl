@@ -1,0 +1,49 @@
+# Global route and repair on its parasitics
+
+source [file join [file dirname [info script]] common.tcl]
+set ::clock_tree_built 1
+open_corners_stage cts
+
+# Route the clock on the upper layers and keep a share of every layer's
+# tracks free for the detailed router
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+# Route, and stop on any overflow that remains, unless the level's settings
+# let the detailed router take it on and say why
+pin_access
+set congestion {}
+set congestion_rounds 50
+if {[info exists allow_congestion] && $allow_congestion} {
+  set congestion -allow_congestion
+  set congestion_rounds 20
+}
+global_route -congestion_iterations $congestion_rounds -congestion_report_file $report_dir/congestion.rpt -verbose {*}$congestion
+
+estimate_parasitics -global_routing
+report_corner_slack global_route_before_repair
+
+# Repair slew and capacitance on the routed wires, then legalize
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt {*}$congestion
+
+# Repair setup, then hold with the delay cells freed as after the tree
+estimate_parasitics -global_routing
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use [get_lib_cells $hold_cells]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt {*}$congestion
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_corner_slack global_route
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report_dir/global_route_paths.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report_dir/global_route_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/global_route_electrical.rpt
+
+save_stage global_route
