@@ -30,6 +30,11 @@ sdc = ["constraints/psc_slice_shift.sdc"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "every partition has the same test ports, but only the top's reset synchronizer reads scan_mode; a partition's flip-flops have synchronous resets and need no bypass"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

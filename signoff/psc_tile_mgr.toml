@@ -35,6 +35,11 @@ sdc = ["constraints/psc_tile_mgr_shift.sdc"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "every partition has the same test ports, but only the top's reset synchronizer reads scan_mode; a partition's flip-flops have synchronous resets and need no bypass"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
