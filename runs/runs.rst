@@ -64,6 +64,17 @@ blank until the run reaches the clock tree and routing.
      -
      - 5,443
      - :doc:`slice-place`
+   * - slice-route-1
+     - ``psc_slice``
+     - ``41c2194``
+     - GDS and a whole sign-off run
+     - +3.1
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 6,058
+     - :doc:`slice-route`
    * - tm-place-1
      - ``psc_tile_mgr``
      - ``a086e78``
