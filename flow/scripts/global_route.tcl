@@ -23,8 +23,10 @@ global_route -congestion_iterations $congestion_rounds -congestion_report_file $
 estimate_parasitics -global_routing
 report_corner_slack global_route_before_repair
 
-# Repair slew and capacitance on the routed wires, then legalize
-repair_design
+# Repair slew and capacitance on the routed wires, then legalize. The
+# margin leaves room for the detailed router's longer wires, which left
+# pins up to 26 ps over the limit when the repair aimed at the limit itself.
+repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt {*}$congestion
@@ -38,6 +40,15 @@ set_dont_use [get_lib_cells $hold_cells]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt {*}$congestion
+
+# Repair slew again, because the timing repair and its legalization moved
+# and loaded cells after the first pass (a scan-enable buffer of the tag
+# table reached 360 ps against 320 at SS)
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 20
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_slew.rpt {*}$congestion
 check_placement -verbose
 
 estimate_parasitics -global_routing
