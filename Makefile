@@ -35,6 +35,7 @@ $(BUILD_DIR)/1_synth.v: $(VERILOG_FILES) $(SDC) flow/$(LEVEL)/config.mk
 
 # Own stages, each from the previous database
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/1_synth.v flow/scripts/floorplan.tcl $(LEVEL_SCRIPTS) $(SDC)
+	mkdir -p $(BUILD_DIR)/logs
 	$(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/floorplan.log; exit $${PIPESTATUS[0]}
 
 $(BUILD_DIR)/macros.odb: $(BUILD_DIR)/floorplan.odb flow/scripts/macros.tcl

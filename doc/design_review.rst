@@ -13,6 +13,7 @@ corrected plan found R2-1 and R2-2, which were fixed in the specification.
 A review of the specification's changes to the plan (configuration staging,
 programmable expiry, the interleaved sweep order, the settings packet, the
 seed unit and its exact region, and the staging pacing) found R3-1 to R3-7.
+R4-1 comes from routing runs, not from a review.
 Every later change to the architecture gets the same review, and its findings
 are added to this table.
 
@@ -218,6 +219,17 @@ value).
      - low
      - The slice compares with "at or above".
      - expiry
+   * - R4-1
+     - The tile manager's staging pair spans its whole 46 um width at
+       mid-height and blocks M1 to M4, so the traffic between the logic
+       above and below it exceeds M3 in the pair's channel and M5 over the
+       macros; global routing overflowed by about 4,500 at best.
+     - high
+     - Columns of rows west (21 um) and east (10 um) of the pair, a 26 um pin
+       channel, and pins on the upper and lower halves of the west and east
+       edges (outline 92.61 x 136.08 um). This change has not yet had the
+       review that later architecture changes get.
+     - runs tm-route-1 to tm-route-4, floorplan check
 
 Two points were left to the specification: the widths of ``cfg_field`` and
 ``cfg_data``, and the seed unit's interval, rate and exact region near the

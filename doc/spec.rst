@@ -473,7 +473,7 @@ multipliers, about a third of its logic) and the fetch stage.
      - 19,000
      - 24,133
      - 26,556
-     - 46.008 x 277.83
+     - 92.61 x 136.08
    * - ``psc_top`` (own cells)
      - 10,000
      - 10,508
@@ -490,7 +490,9 @@ and macros), computed from the synthesized cell area at every run. The slice
 holds 7,022 um2 of macros and 5,498 um2 of cells at placement, so its core is
 about 150 x 151 um rather than the first 152 x 136. The tile manager's core
 grew to 278 um in height for the same reason, and the top's die follows from
-the partitions' outlines, two 10 um channels and a 5 um margin.
+the partitions' outlines, two 10 um channels and a 5 um margin. The figures
+for the top come from its placement on the first outline of the tile
+manager (46.008 x 277.83 um, run top-place-1).
 
 Floorplan
 ---------
@@ -503,11 +505,17 @@ banks to the merge and the ports on the east edge. Every slice port is on the
 east edge, grouped from north to south as link up, link down, broadcast and
 common. Partitions route M1 to M5 and carry their supply pins on M5.
 
-The tile manager's staging pair stands at its centre with its pins in the
-pair's channel. The north slices' links use its west edge above the pair and
-the south slices' below it, AXI4 uses its east edge (write channels above the
-pair, read channels below), and configuration, frame tick and status its north
-edge.
+The tile manager's staging pair stands at mid-height with its pins in a
+26 um channel between the two macros, and leaves columns of rows 21 um wide
+west of the pair and 10 um wide east of it. The first outline, 46 um wide
+with the pair across the whole width, could not be routed: every net between
+the logic above and below the pair had to cross in the pair's channel on M3
+or over the macros on M5, and global routing overflowed by about 4,500 even
+after the channel was widened. With the columns the first global route is
+clear (tm-route-4). The north slices' links use the upper half of the west
+edge and the south slices' the lower half, the AXI4 write channels the upper
+half of the east edge and the read channels the lower half, and
+configuration, frame tick and status the north edge.
 
 The top places ``u_slice0`` north-west, ``u_slice1`` south-west, ``u_slice2``
 north-east and ``u_slice3`` south-east, all R0, and ``u_tile_mgr`` east of

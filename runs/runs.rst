@@ -108,6 +108,17 @@ blank until the run reaches the clock tree and routing.
      -
      - 4,154
      - :doc:`tm-place`
+   * - tm-route-4
+     - ``psc_tile_mgr``
+     - see record
+     - global route, not clear after repair
+     - +10.8 (repair's figure)
+     -
+     - +15.0 (SS)
+     - 609
+     -
+     -
+     - :doc:`tm-route`
    * - top-place-1
      - ``psc_top``
      - ``3cd1d2b``

@@ -136,13 +136,8 @@ foreach inst [$block getInsts] {
 }
 result keep-outs [expr {$intruders == 0}] "$intruders cells within [format %.1f $macro_halo] um of a macro"
 
-# Pins: each port on its edge and in its zone beside the macros
-set macro_bottom [$core yMax]
-set macro_top [$core yMin]
-foreach inst $macros {
-  set macro_bottom [expr {min($macro_bottom, [[$inst getBBox] yMin])}]
-  set macro_top [expr {max($macro_top, [[$inst getBBox] yMax])}]
-}
+# Pins: each port on its edge and in its half of the edge
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 set bad {}
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
@@ -171,8 +166,8 @@ foreach bterm [$block getBTerms] {
         default {expr 0}
       }]
       set in_span [switch $span {
-        above {expr {$y >= $macro_top}}
-        below {expr {$y <= $macro_bottom}}
+        upper {expr {$y >= $middle}}
+        lower {expr {$y <= $middle}}
         default {expr 1}
       }]
       if {!$on_edge || !$in_span} {
@@ -241,6 +236,28 @@ proc scan_loads {net} {
   return $found
 }
 
+# Follow a net through buffers to a port; the last flop of a chain can
+# drive a fanout tree that the resizer built for its functional loads
+proc reaches_port {net port} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      if {[reaches_port [[$inst findITerm Y] getNet] $port]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Scan: every flop is a scan flop on one of the chains
 set flops 0
 set plain {}
@@ -279,24 +296,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [[$inst findITerm QN] getNet]
   }
   set out "scan_out\[$chain\]"
-  set reaches 0
-  if {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq $out} {
-        set reaches 1
-      }
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        foreach bterm [[[$inst findITerm Y] getNet] getBTerms] {
-          if {[$bterm getName] eq $out} {
-            set reaches 1
-          }
-        }
-      }
-    }
-  }
+  set reaches [reaches_port $net $out]
   if {!$reaches} {
     lappend bad "chain $chain does not reach $out"
   }

@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 
@@ -27,8 +28,13 @@ if {$read_bank eq "" || $write_bank eq ""} {
   error "expected a read and a write staging macro"
 }
 
-# Facing pair at mid-height, read macro west, pins in the shared channel
+# Facing pair at mid-height beside the west column, read macro west, pins in
+# the shared channel
+set site 0.054
+set x [expr {$core_left + $site * round($west_gap / $site)}]
 set y [expr {($core_bottom + $core_top - $macro_height) / 2}]
-place_macro -macro_name $read_bank -location [list $core_left $y] -orientation MY
-place_macro -macro_name $write_bank -location [list [expr {$core_left + $macro_width + $pin_channel}] $y] -orientation R0
-puts "Placed $read_bank (MY) and $write_bank (R0) at y = $y"
+place_macro -macro_name $read_bank -location [list $x $y] -orientation MY
+place_macro -macro_name $write_bank -location [list [expr {$x + $macro_width + $pin_channel}] $y] -orientation R0
+set east_gap [expr {$core_right - $x - 2 * $macro_width - $pin_channel}]
+puts [format "Placed %s (MY) and %s (R0) at (%.3f, %.3f), %.2f um free west and %.2f east" \
+  $read_bank $write_bank $x $y [expr {$x - $core_left}] $east_gap]

@@ -5,17 +5,7 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_top [expr {[$die yMax] / double($dbu)}]
 set die_right [expr {[$die xMax] / double($dbu)}]
-
-# Macro rows, kept clear of pins
-set macro_bottom $die_top
-set macro_top 0.0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set macro_bottom [expr {min($macro_bottom, [$box yMin] / double($dbu))}]
-    set macro_top [expr {max($macro_top, [$box yMax] / double($dbu))}]
-  }
-}
+set middle [expr {$die_top / 2}]
 
 # Sort the ports into zones, first match wins
 set zoned {}
@@ -34,8 +24,8 @@ set margin 2.0
 dict for {zone names} $zoned {
   lassign $zone side span
   switch $span {
-    above {set stretch [format "%.3f-%.3f" $macro_top [expr {$die_top - $margin}]]}
-    below {set stretch [format "%.3f-%.3f" $margin $macro_bottom]}
+    upper {set stretch [format "%.3f-%.3f" $middle [expr {$die_top - $margin}]]}
+    lower {set stretch [format "%.3f-%.3f" $margin $middle]}
     default {set stretch [format "%.3f-%.3f" $margin [expr {($side eq "north" ? $die_right : $die_top) - $margin}]]}
   }
   set edge [dict get {west left east right north top south bottom} $side]

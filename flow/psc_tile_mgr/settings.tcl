@@ -1,14 +1,12 @@
 # Tile manager floorplan settings
 
 # Outline
-# The width holds the staging pair and its 26 um pin channel. The pair
-# blocks M1 to M4 over its whole height and both macros' 538 pins face the
-# channel, so the channel carries all their wiring north and south to the
-# logic above and below the pair. At 10.4 um it overflowed; a slice channel
-# routes 280 pins over 42 um in 12 um, and this one holds twice that over
-# twice the height. The height follows from the utilization target, and
-# must stay near 190 um for the link pins above and below the pair.
-set die_width 61.614
+# The staging pair and its 26 um pin channel leave columns of rows west and
+# east of the pair. The pair blocks M1 to M4 over its height, so the wiring
+# between the logic above and below it and between the edge logic and the
+# channel runs in these columns on M3 and M5. The core width is 1,675 sites,
+# and the height follows from the utilization target.
+set die_width 92.61
 set core_margin 1.08
 set target_utilization 0.56
 set scan_flop_growth 1.25
@@ -18,6 +16,10 @@ set tap_share 0.012
 set macro_master fakeram_256x128
 set read_bank_pattern {*read_bank*}
 set pin_channel 26.0
+# Core width west of the pair, about twice that east of it, because the
+# links on the west edge have 1,048 pins and the AXI ports on the east 666.
+# With 15.5 um on each side the west column overflowed.
+set west_gap 21.0
 set macro_halo 2.0
 
 # Power grid
@@ -36,17 +38,19 @@ set max_fanout 24
 set scan_chains 4
 set scan_entry north
 
-# Pin zones: port pattern, edge and span beside the macros, first match wins
+# Pin zones: port pattern, edge and half of the edge, first match wins
+# The north slices' links sit above the south slices' links, and the AXI
+# write channels above the read channels, in the order of the top's floorplan.
 set pin_zones {
-  {s0_* west above}
-  {s2_* west above}
-  {s1_* west below}
-  {s3_* west below}
-  {m_axi_aw* east above}
-  {m_axi_w* east above}
-  {m_axi_b* east above}
-  {m_axi_ar* east below}
-  {m_axi_r* east below}
+  {s0_* west upper}
+  {s2_* west upper}
+  {s1_* west lower}
+  {s3_* west lower}
+  {m_axi_aw* east upper}
+  {m_axi_w* east upper}
+  {m_axi_b* east upper}
+  {m_axi_ar* east lower}
+  {m_axi_r* east lower}
   {* north any}
 }
 
@@ -74,10 +78,9 @@ set clock_layers M4-M5
 # router. At 0.25 the vertical wiring across the pair band still overflowed
 # (24,000 after three rounds, M3 67%); at 0.10 it fell to 4,500 in three.
 set layer_adjustment 0.10
-# The vertical wiring across the pair band still overflows after 100
-# rounds of the global router (the link and AXI halves above and below the
-# pair exchange more nets than M3 in the channel and M5 over the pair hold),
-# so the detailed router takes on the rest.
+# The first global route is clear, but the incremental routes after the
+# repairs (about 1,450 buffers) leave a few hundred overflows at the ends of
+# the east column and over the macros, so the detailed router takes on the rest.
 set allow_congestion 1
 
 # Fill
