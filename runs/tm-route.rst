@@ -39,7 +39,7 @@ channel or on M5 over the macros. Each attempt changed that cause:
        609 after the repairs' incremental routes (about 1,450 buffers), at
        the bottom of the east column and over the macros
 
-tm-route-4 ran on the tree committed with this record. At global route,
+tm-route-4 ran with the settings committed with this record. At global route,
 after repair, setup at SS was +10.8 ps and hold +15.0 ps by the repair's own
 figures, from -230.9 ps and -67.1 ps before it. Its second slew repair
 stalled in the incremental route, which kept switching non-default rules
