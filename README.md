@@ -21,8 +21,11 @@ The design is **not signed off**. The RTL, the testbench, the reference
 model and every level through detailed placement are in place, and the
 slice is routed to GDS with setup and hold met and a whole sign-off run
 that failed only on slew at 54 scan-enable pins and its first record. The
-tile manager does not route yet (its staging pair congests global routing),
-and the top waits for it. `signoff/pending` lists every open item.
+tile manager does not route yet: its staging pair blocked global routing
+across the block's width, and with columns of rows beside the pair the first
+global route is clear but 609 overflows remain after repair
+(`runs/tm-route.rst`). The top waits for it. `signoff/pending` lists every
+open item.
 
 | target | specification's limit | measured | run, commit |
 |---|---|---|---|
