@@ -75,6 +75,28 @@ blank until the run reaches the clock tree and routing.
      - 0
      - 6,058
      - :doc:`slice-route`
+   * - slice-route-2
+     - ``psc_slice``
+     - ``41c2194`` with a second slew repair
+     - GDS and a whole sign-off run
+     - +6.4
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0
+     - 6,059
+     - :doc:`slice-route`
+   * - slice-route-3
+     - ``psc_slice``
+     - ``c9a1ecd``
+     - GDS and a whole sign-off run
+     - +8.2
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0
+     - 6,074
+     - :doc:`slice-route`
    * - tm-place-1
      - ``psc_tile_mgr``
      - ``a086e78``

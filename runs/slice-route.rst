@@ -59,3 +59,53 @@ The verdict was SIGNOFF FAIL with 26 checks passed. Three failed:
 - ``record``: no figures had been recorded yet.
 
 The picture is ``psc_slice_route.png``.
+
+Second and third runs
+---------------------
+
+slice-route-2 added a second slew repair after the timing repair at global
+route, which took the tag table's scan-enable buffer on. Its sign-off run
+(psc_slice-full-2) gave SIGNOFF OPEN with 27 checks passed, setup +6.4 ps
+at SS and hold +3.5 ps at FF, but detailed routing had left four other pins
+up to 26 ps over the slew limit (346 ps against 320)::
+
+  _58319_/A2                            320.00  346.46  -26.46 (VIOLATED)
+
+Global routing estimates shorter wires than the detailed router draws, so
+a repair that aims at the limit itself leaves pins just over it. Both slew
+repairs at global route now aim 20% below the limit. slice-route-3, at
+``c9a1ecd``, routed with no violation, and its sign-off run psc_slice-full-3
+(``--record``) met every check:
+
+.. list-table:: Sign-off figures of psc_slice-full-3
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+   * - setup slack, SS
+     - +8.2 ps
+     - 0
+   * - hold slack, FF
+     - +3.5 ps
+     - 0
+   * - clock skew, latency, clock-pin slew at TT
+     - 46 ps, 272 ps, 46.7 ps
+     - slew 60 ps
+   * - static IR drop
+     - 0.70% (4.9 mV)
+     - 1.0%
+   * - power, workload
+     - 112.4 mW
+     -
+   * - placed cells, utilization
+     - 43,794, 58.6%
+     -
+   * - router and DRC violations
+     - 0 and 0
+     - 0
+
+That run still printed SIGNOFF FAIL, because the two pending rows for
+electrical and record had nothing left under them. The rows are removed, and
+the figures are in ``runs/signoff.csv``. The picture ``psc_slice_route.png``
+is slice-route-3.

@@ -18,24 +18,23 @@ manager on the east, and the top's own cells in the channels.
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the reference
-model and every level through detailed placement are in place, and the
-slice is routed to GDS with setup and hold met and a whole sign-off run
-that failed only on slew at 54 scan-enable pins and its first record. The
-tile manager does not route yet: its staging pair blocked global routing
-across the block's width, and with columns of rows beside the pair the first
-global route is clear but 609 overflows remain after repair
-(`runs/tm-route.rst`). The top waits for it. `signoff/pending` lists every
-open item.
+model and every level through detailed placement are in place. The slice is
+routed to GDS and its sign-off run met every check (run psc_slice-full-3;
+see `runs/slice-route.rst`). The tile manager does not route yet: its
+staging pair blocked global routing across the block's width, and with
+columns of rows beside the pair the first global route is clear but 609
+overflows remain after repair (`runs/tm-route.rst`). The top waits for it.
+`signoff/pending` lists every open item.
 
 | target | specification's limit | measured | run, commit |
 |---|---|---|---|
-| clock, setup at SS | 841.7 ps, WNS >= 0 | slice +3.1 ps after routing; at placement tile manager -17.7 ps, top -22.9 ps | `slice-route-1` (`41c2194`), `tm-place-3` (`441874f`), `top-place-1` (`3cd1d2b`) |
-| hold at FF | met | slice +4.4 ps; others not routed | `slice-route-1` |
+| clock, setup at SS | 841.7 ps, WNS >= 0 | slice +8.2 ps after routing; at placement tile manager -17.7 ps, top -22.9 ps | `slice-route-3` (`c9a1ecd`), `tm-place-3` (`441874f`), `top-place-1` (`3cd1d2b`) |
+| hold at FF | met | slice +3.5 ps; others not routed | `slice-route-3` |
 | pixels per cycle per slice, eight-view workload | >= 1.0 | 1.859 | bench `workload`, `5fce24c` |
 | spoke latency, port to every slice's line banks | <= 5 cycles | 5 | bench `workload`, `5fce24c` |
 | starting utilization, slice and tile manager | 56% | 55.8% and 55.9% | `slice-place-4`, `tm-place-3` |
 | SLVT share of cells | <= 32% | slice 10.6%, tile manager 5.8%, top 23.1% | `slice-place-4`, `tm-place-3`, `top-place-1` |
-| static IR drop per rail | <= 2.5% (1.0% partition, 1.5% top) | slice 0.70%; others not run | `slice-route-1` |
+| static IR drop per rail | <= 2.5% (1.0% partition, 1.5% top) | slice 0.70%; others not run | `slice-route-3` |
 | channels between partitions | <= 10 um | 9.84 to 9.98 um | `top-place-1` |
 | coverage, lines and branches | >= 90% | pass at every level (slice 100% and 99.6%) | `signoff --only coverage`, `5fce24c` |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | slice 29/19, tile manager 30/18, top 29/19 | `signoff --only mutants`, `5fce24c` |
