@@ -106,6 +106,11 @@ repairs at global route now aim 20% below the limit. slice-route-3, at
      - 0
 
 That run still printed SIGNOFF FAIL, because the two pending rows for
-electrical and record had nothing left under them. The rows are removed, and
-the figures are in ``runs/signoff.csv``. The picture ``psc_slice_route.png``
+electrical and record had nothing left under them. With the rows removed,
+the run psc_slice-full-4 on the same layout gave::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS psc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures are in ``runs/signoff.csv``. The picture ``psc_slice_route.png``
 is slice-route-3.

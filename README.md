@@ -19,8 +19,8 @@ manager on the east, and the top's own cells in the channels.
 
 The design is **not signed off**. The RTL, the testbench, the reference
 model and every level through detailed placement are in place. The slice is
-routed to GDS and its sign-off run met every check (run psc_slice-full-3;
-see `runs/slice-route.rst`). The tile manager does not route yet: its
+routed to GDS and signed off at its own level (SIGNOFF PASS, run
+psc_slice-full-4; see `runs/slice-route.rst`). The tile manager does not route yet: its
 staging pair blocked global routing across the block's width, and with
 columns of rows beside the pair the first global route is clear but 609
 overflows remain after repair (`runs/tm-route.rst`). The top waits for it.
