@@ -177,6 +177,20 @@ $(BUILD_DIR)/$(LEVEL).lef: $(BUILD_DIR)/$(ABSTRACT_DB).odb flow/scripts/abstract
 $(BUILD_DIR)/$(LEVEL)_%.lib: $(ABSTRACT_SPEF) flow/scripts/abstract.tcl $(SDC)
 	ABSTRACT_VIEW=$* $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(BUILD_DIR)/logs/abstract_$*.log; exit $${PIPESTATUS[0]}
 
+# Write LEVEL's slow view with one model constraint moved by 1 ps, which the
+# derate step must refuse, since the model no longer follows from the slacks
+ABSTRACT_SELFTEST_DIR ?= $(BUILD_DIR)/abstract_selftest
+ABSTRACT_SELFTEST_PIN ?= $(if $(filter psc_tile_mgr,$(LEVEL)),s1_up_valid,up_ready)
+.PHONY: abstract-selftest
+abstract-selftest:
+	rm -rf $(ABSTRACT_SELFTEST_DIR)
+	mkdir -p $(ABSTRACT_SELFTEST_DIR)
+	set -o pipefail; ! ABSTRACT_VIEW=ss ABSTRACT_OUT=$(ABSTRACT_SELFTEST_DIR) ABSTRACT_SELFTEST_PIN=$(ABSTRACT_SELFTEST_PIN) \
+	  $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(ABSTRACT_SELFTEST_DIR)/abstract_ss.log
+	grep -q "Self-test: moved the setup constraint of $(ABSTRACT_SELFTEST_PIN)" $(ABSTRACT_SELFTEST_DIR)/abstract_ss.log
+	grep -q "constraints do not follow from the slacks" $(ABSTRACT_SELFTEST_DIR)/abstract_ss.log
+	@echo "abstract-selftest: the derate step refused the model with one constraint moved by 1 ps, as it must"
+
 # Top: synthesis reads the partitions' abstracts, which their own levels build
 ifeq ($(LEVEL),psc_top)
 .PHONY: spoke_path channels power_sources grid_check grid_drop clock_balance

@@ -53,8 +53,10 @@ flat-selftest:
 
 # Port-group slack of every context, from the runs of FLAT_STAGE, or of
 # both stages once the rebudgeted runs exist
+# Each stage that has been timed in this build, before and after the rebudget
+PORT_SLACK_STAGES = $(foreach stage,before after,$(if $(wildcard $(FLAT_ROOT)/$(stage)/*/ports.tsv),$(stage)=$(FLAT_ROOT)/$(stage)))
 PORT_SLACK = python3 scripts/port_slack.py \
-  $(if $(wildcard $(FLAT_ROOT)/after/*/ports.tsv),before=$(FLAT_ROOT)/before after=$(FLAT_ROOT)/after,$(FLAT_STAGE)=$(FLAT_DIR)) \
+  $(or $(PORT_SLACK_STAGES),$(FLAT_STAGE)=$(FLAT_DIR)) \
   --csv $(FLAT_ROOT)/port_slack.csv --rst $(FLAT_ROOT)/port_slack.rst
 
 port-slack:

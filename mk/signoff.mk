@@ -16,9 +16,9 @@ STEP = bash scripts/signoff_steps.sh step $(FULL_DIR)
 # the steps without starting them. Thread counts are fixed for the whole run.
 FLOW_MAKE = $(MAKE) --no-print-directory THREADS=4 ROUTE_THREADS=8
 
-# Port budgets that the final netlists were built with; set to after once the
-# slice ports are rebudgeted, or the record of the first flat timing is overwritten
-SIGNOFF_FLAT_STAGE ?= before
+# Port budgets that the final netlists are built with: after the one
+# rebudget of the slice ports. The record from before it is in runs/.
+SIGNOFF_FLAT_STAGE ?= after
 
 SIGNOFF_STEPS := \
   flow/psc_slice flow/psc_tile_mgr flow/psc_top \
@@ -27,7 +27,7 @@ SIGNOFF_STEPS := \
   xstate/rtl xstate/final xstate/selftest \
   scan_shift/psc_slice scan_shift/psc_tile_mgr scan_shift/psc_top scan_shift/selftest \
   slvt_share slvt_share/selftest \
-  flat_timing flat_timing/selftest port_slack \
+  flat_timing flat_timing/selftest port_slack abstract/selftest \
   ir_share ir_share/selftest
 
 # A step that reads a level's build runs only after that level's flow passed
@@ -38,22 +38,25 @@ ALL_LEVELS := psc_slice psc_tile_mgr psc_top
 
 # Every level to GDS from its own sources, then the sign-off command on each
 # level and the own checks on the final databases. The partitions are built
-# and signed off first, because the top is synthesized on their abstracts
-# and its levels check reads their runs.
+# first, side by side, because the top is synthesized on their abstracts;
+# they are signed off while the top is built, since the top's levels check
+# reads their runs.
 signoff:
 	rm -rf $(FULL_DIR) $(foreach level,$(ALL_LEVELS),$(call FULL_OUT,$(level)))
 	mkdir -p $(FULL_DIR)
 
-# Build every level
-	$(STEP) flow/psc_slice -- $(FLOW_MAKE) final timing abstract LEVEL=psc_slice
-	$(STEP) flow/psc_tile_mgr -- $(FLOW_MAKE) final timing abstract LEVEL=psc_tile_mgr
-	$(STEP) flow/psc_top $(call NEEDS,psc_slice psc_tile_mgr) -- $(FLOW_MAKE) final timing LEVEL=psc_top
+# Build the two partitions side by side, each with its fixed thread counts
+	$(STEP) flow/psc_slice -- $(FLOW_MAKE) final timing abstract LEVEL=psc_slice & \
+	$(STEP) flow/psc_tile_mgr -- $(FLOW_MAKE) final timing abstract LEVEL=psc_tile_mgr & \
+	wait
 
-# Sign off every level
+# Build the top while the partitions are signed off, then sign off the top
+	$(STEP) flow/psc_top $(call NEEDS,psc_slice psc_tile_mgr) -- $(FLOW_MAKE) final timing LEVEL=psc_top & \
 	$(STEP) signoff/psc_slice --verdict '^SIGNOFF PASS' $(call NEEDS,psc_slice) -- \
-	  signoff run signoff/psc_slice.toml -j 8 --out $(call FULL_OUT,psc_slice) $(SIGNOFF_FLAGS)
+	  signoff run signoff/psc_slice.toml -j 4 --out $(call FULL_OUT,psc_slice) $(SIGNOFF_FLAGS) & \
 	$(STEP) signoff/psc_tile_mgr --verdict '^SIGNOFF PASS' $(call NEEDS,psc_tile_mgr) -- \
-	  signoff run signoff/psc_tile_mgr.toml -j 8 --out $(call FULL_OUT,psc_tile_mgr) $(SIGNOFF_FLAGS)
+	  signoff run signoff/psc_tile_mgr.toml -j 4 --out $(call FULL_OUT,psc_tile_mgr) $(SIGNOFF_FLAGS) & \
+	wait
 	$(STEP) signoff/psc_top --verdict '^SIGNOFF PASS' $(call NEEDS,psc_top) -- \
 	  signoff run signoff/psc_top.toml -j 8 --out $(call FULL_OUT,psc_top) $(SIGNOFF_FLAGS)
 
@@ -86,6 +89,11 @@ signoff:
 	$(STEP) flat_timing $(call NEEDS,$(ALL_LEVELS)) -- $(FLOW_MAKE) flat-timing FLAT_STAGE=$(SIGNOFF_FLAT_STAGE)
 	$(STEP) flat_timing/selftest $(call NEEDS,$(ALL_LEVELS)) -- $(FLOW_MAKE) flat-selftest
 	$(STEP) port_slack $(call NEEDS,$(ALL_LEVELS)) -- $(FLOW_MAKE) port-slack FLAT_STAGE=$(SIGNOFF_FLAT_STAGE)
+
+# The derate step of the partitions' timing views refuses a model that does
+# not follow from the slacks
+	$(STEP) abstract/selftest $(call NEEDS,psc_slice) -- \
+	  $(FLOW_MAKE) abstract-selftest LEVEL=psc_slice ABSTRACT_SELFTEST_DIR=$(FULL_DIR)/selftest/abstract
 
 # IR drop of both levels together, from the sign-off runs above
 	$(STEP) ir_share $(call NEEDS,$(ALL_LEVELS)) -- $(FLOW_MAKE) ir-share IR_TOP_REPORT=$(call FULL_REPORT,psc_top) \

@@ -38,3 +38,6 @@ export ABC_AREA = 0
 # Final layouts of the partitions, merged into the top's GDS
 export BLOCK_GDS = $(ABSTRACT_HOME)/psc_slice/6_final.gds \
                    $(ABSTRACT_HOME)/psc_tile_mgr/6_final.gds
+
+# The final database comes from the ECO stage on the routed one
+ROUTED_STAGE = eco

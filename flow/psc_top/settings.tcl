@@ -197,6 +197,10 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # chip, and delays an endpoint behind a port path with the first of these
 # cells that reaches the margin
 set eco_hold_ports 0
+# and delays the endpoints of its input paths to this hold slack at every
+# corner, since flat timing counts the input budgets from a mean arrival
+# 10.6 ps earlier at SS than the top's own runs (top-eco-1)
+set port_hold_margin 15
 set load_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing

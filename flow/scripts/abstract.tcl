@@ -108,7 +108,10 @@ if {$abstract_db eq "6_final"} {
 
 # Write the timing model
 set lib $out_dir/${level}_$view.lib
-write_timing_model -library_name ${level}_$view -cell_name $level $lib
+# The model goes to a file of its own, and the view is written only once
+# every step below has passed
+set model $lib.model
+write_timing_model -library_name ${level}_$view -cell_name $level $model
 
 # Follow an output back through buffers and inverters to a tie cell, if any
 proc tied_value {net} {
@@ -143,7 +146,7 @@ proc tied_value {net} {
 # Give each tied output its constant function. The model has no arc for
 # these pins, so the top would otherwise see unconstrained endpoints where
 # the partition itself sees constants.
-set file [open $lib]
+set file [open $model]
 set text [read $file]
 close $file
 set tied 0
@@ -164,7 +167,132 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   set text "[string range $text 0 [expr {$at - 1}]]\n      function : \"$value\";[string range $text $at end]"
   incr tied
 }
+
+# Give the inputs' setup and hold constraints the on-chip variation derates.
+# write_timing_model leaves the constraints' set_timing_derate out, while
+# the top derates only its own side of a path, and the model's output arcs
+# as cell arcs. A constraint with an input delay of 0 at the clock's source
+# is T - setup uncertainty - setup slack, and -hold slack - hold uncertainty,
+# so each value moves by the difference between the pin's slack without
+# and with the derates. Without them, T - uncertainty - slack must equal
+# the model's value at every pin, which this checks before the values move.
+proc port_slacks {} {
+  set slacks {}
+  foreach port [all_inputs -no_clocks] {
+    set row {}
+    foreach key {max_rise max_fall min_rise min_fall} {
+      lappend row [get_property $port slack_$key]
+    }
+    dict set slacks [get_full_name $port] $row
+  }
+  return $slacks
+}
+
+# Return one constraint's scalar value inside a pin's block of the text,
+# or "" where the pin has no such constraint, and replace it if a value is given
+proc set_constraint {textvar pin type edge {value ""}} {
+  upvar $textvar text
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    return ""
+  }
+  set stop [string first "\n    pin(" $text [expr {$start + 1}]]
+  if {$stop < 0} {
+    set stop [string length $text]
+  }
+  set at [string first "timing_type : $type;" $text $start]
+  if {$at < 0 || $at > $stop} {
+    return ""
+  }
+  set block_end [string first "\n      \}" $text $at]
+  set pattern [format {%s_constraint\(scalar\) \{\s*values\("([^"]+)"\);} $edge]
+  if {![regexp -indices -start $at $pattern $text whole number] || [lindex $whole 0] > $block_end} {
+    if {[regexp -start $at "${edge}_constraint\\((\[^)\]*)\\)" $text -> template] && $template ne "scalar"} {
+      error "pin $pin: the $type ${edge}_constraint is a table ($template), not a scalar"
+    }
+    return ""
+  }
+  set old [string range $text {*}$number]
+  if {$value ne ""} {
+    set text [string replace $text {*}$number [format %.5f $value]]
+  }
+  return $old
+}
+
+# The self-test moves one pin's setup constraint by 1 ps, as a model that
+# does not follow from this netlist's slacks would have it, which the check
+# below must catch
+if {[info exists ::env(ABSTRACT_SELFTEST_PIN)]} {
+  set pin $::env(ABSTRACT_SELFTEST_PIN)
+  set old [set_constraint text $pin setup_rising rise]
+  if {$old eq ""} {
+    error "self-test: pin $pin has no setup constraint"
+  }
+  set_constraint text $pin setup_rising rise [expr {$old + 1.0}]
+  puts "Self-test: moved the setup constraint of $pin by 1 ps"
+}
+
+set_input_delay 0 -clock [get_clocks clk] [all_inputs -no_clocks]
+set derated [port_slacks]
+foreach kind {-cell_delay -net_delay} {
+  foreach bound {-early -late} {
+    set_timing_derate $bound 1.0 $kind
+  }
+}
+foreach cell [get_lib_cells -quiet */fakeram_*] {
+  foreach bound {-early -late} {
+    set_timing_derate $bound 1.0 -cell_delay $cell
+  }
+}
+set nominal [port_slacks]
+
+set sums {setup {} hold {}}
+set moved 0
+set largest 0.0
+set largest_pin ""
+foreach pin [dict keys $nominal] {
+  foreach {check type} {setup setup_rising hold hold_rising} {
+    foreach edge {rise fall} {
+      set index [expr {($check eq "hold" ? 2 : 0) + ($edge eq "fall" ? 1 : 0)}]
+      set before [lindex [dict get $nominal $pin] $index]
+      set after [lindex [dict get $derated $pin] $index]
+      set old [set_constraint text $pin $type $edge]
+      if {$old eq ""} {
+        continue
+      }
+      if {![string is double -strict $before] || ![string is double -strict $after]
+          || abs($before) > 1e6 || abs($after) > 1e6} {
+        error "pin $pin has a $type ${edge}_constraint but no $check slack ($before, $after)"
+      }
+      dict lappend sums $check [expr {$old + $before}]
+      set value [expr {$old + $before - $after}]
+      set_constraint text $pin $type $edge $value
+      incr moved
+      if {$value - $old > $largest} {
+        set largest [expr {$value - $old}]
+        set largest_pin "$pin $type $edge"
+      }
+    }
+  }
+}
+foreach check {setup hold} {
+  set values [dict get $sums $check]
+  if {![llength $values]} {
+    error "no $check constraint in $lib"
+  }
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set tolerance [expr {[info exists ::env(ABSTRACT_DERATE_TOLERANCE)] ? $::env(ABSTRACT_DERATE_TOLERANCE) : 0.5}]
+  if {$high - $low > $tolerance} {
+    error [format "the model's %s constraints do not follow from the slacks: constraint plus slack spans %.2f to %.2f ps" \
+      $check $low $high]
+  }
+  puts [format "Model %s constraints plus slack: %.2f to %.2f ps at every pin" $check $low $high]
+}
+puts [format "Derated %d input constraints; the largest moved by %.1f ps (%s)" $moved $largest $largest_pin]
+
 set file [open $lib w]
 puts -nonewline $file $text
 close $file
-puts "Wrote $lib ($corner corner, $tied tied outputs)"
+file delete $model
+puts "Wrote $lib ($corner corner, $tied tied outputs, derated input constraints)"

@@ -21,7 +21,7 @@ report_corner_slack eco_before
 # the repair's own changes cost hold. At the full margin it buffered 33
 # endpoints that tm-route-7 met by 9.3 to 15 ps, and their nets came to a
 # third of the nets that it routed again (tm-eco-4).
-set eco_hold_margin [expr {min($hold_margin, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]])}]
+set eco_hold_margin [expr {max(0.0, min($hold_margin, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]))}]
 puts [format "Repairing hold to %.1f ps" $eco_hold_margin]
 
 # Note each cell's layout, place and orientation, and each net's pins. The
@@ -95,6 +95,70 @@ foreach object [concat [dict keys $held_nets] [dict keys $held_cells]] {
   $object setDoNotTouch 0
 }
 
+# A level whose ports face the chip (eco_hold_ports 0) delays the endpoints
+# of its input paths up to port_hold_margin at every corner. Its own runs
+# count the input budgets from the mean clock arrival at its own registers,
+# flat timing from the mean over the registers of all levels, which on
+# top-eco-1 came 10.6 ps earlier at SS (spoke_data[28], -2.4 ps flat
+# against +8.0 ps in the top's sign-off).
+set port_targets {}
+if {[info exists port_hold_margin]} {
+  foreach path [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -group_path_count 10000 \
+      -endpoint_path_count 1 -slack_max $port_hold_margin] {
+    dict set port_targets [get_full_name [get_property $path endpoint]] $port_hold_margin
+  }
+  puts [format "%d endpoints of input paths have under %.1f ps of hold" [dict size $port_targets] $port_hold_margin]
+}
+
+# Delay an endpoint at its own pin with the smallest delay cell that brings
+# its hold slack to the target without taking its setup slack under the
+# margin (or under what it has). Returns the cell, "met" where the endpoint
+# already meets the target, or "" where no cell serves.
+proc delay_at_pin {pin_name target} {
+  global load_delay_cells setup_margin dbu
+  set endpoint [get_pins $pin_name]
+  if {[get_property $endpoint slack_min] >= $target} {
+    return met
+  }
+  set setup_floor [expr {min([get_property $endpoint slack_max], $setup_margin)}]
+  lassign [[sta::sta_to_db_pin $endpoint] getAvgXY] found x y
+  insert_buffer -buffer_cell [lindex $load_delay_cells 0] -load_pins [list $pin_name] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_hold_delay -net_name eco_hold_delay_net
+  set buffer [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] \
+    -filter "direction == output"]]]
+  set chosen ""
+  foreach cell $load_delay_cells {
+    replace_cell [get_cells $buffer] $cell
+    set setup [get_property [get_pins $pin_name] slack_max]
+    if {$setup < $setup_floor} {
+      break
+    }
+    set chosen $cell
+    set hold [get_property [get_pins $pin_name] slack_min]
+    if {$hold >= $target} {
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    remove_buffers [get_cells $buffer]
+    return ""
+  }
+  replace_cell [get_cells $buffer] $chosen
+  puts [format "Delayed %s by %s: hold %.1f ps, setup %.1f ps" $pin_name $chosen \
+    [get_property [get_pins $pin_name] slack_min] [get_property [get_pins $pin_name] slack_max]]
+  return $chosen
+}
+
+# The input paths' endpoints, while their paths are still timed
+set port_delays 0
+foreach pin_name [dict keys $port_targets] {
+  if {[delay_at_pin $pin_name $port_hold_margin] ni {"" met}} {
+    incr port_delays
+  }
+}
+puts "Delayed $port_delays endpoints of input paths at their own pins"
+
 # Leave the port paths out of hold repair by exceptions instead, because
 # hold repair stops on a held net that it would buffer (RSZ-3009)
 set_false_path -hold -from [all_inputs -no_clocks]
@@ -140,40 +204,12 @@ foreach path $hold_paths {
   }
 }
 foreach pin_name $delay_endpoints {
-  # Take the smallest delay cell that reaches the margin without costing setup
-  set endpoint [get_pins $pin_name]
-  if {[get_property $endpoint slack_min] >= $eco_hold_margin} {
-    continue
-  }
-  set setup_floor [expr {min([get_property $endpoint slack_max], $setup_margin)}]
-  lassign [[sta::sta_to_db_pin $endpoint] getAvgXY] found x y
-  insert_buffer -buffer_cell [lindex $load_delay_cells 0] -load_pins [list $pin_name] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name eco_hold_delay -net_name eco_hold_delay_net
-  set buffer [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] \
-    -filter "direction == output"]]]
-  set chosen ""
-  foreach cell $load_delay_cells {
-    replace_cell [get_cells $buffer] $cell
-    set setup [get_property [get_pins $pin_name] slack_max]
-    if {$setup < $setup_floor} {
-      break
-    }
-    set chosen $cell
-    set hold [get_property [get_pins $pin_name] slack_min]
-    if {$hold >= $eco_hold_margin} {
-      break
-    }
-  }
+  set chosen [delay_at_pin $pin_name $eco_hold_margin]
   if {$chosen eq ""} {
-    remove_buffers [get_cells $buffer]
     lappend left_endpoints $pin_name
-    continue
+  } elseif {$chosen ne "met"} {
+    incr load_delays
   }
-  replace_cell [get_cells $buffer] $chosen
-  set hold [get_property [get_pins $pin_name] slack_min]
-  puts [format "Delayed %s by %s: hold %.1f ps" $pin_name $chosen $hold]
-  incr load_delays
 }
 puts "Delayed $load_delays endpoints at their own pins"
 
