@@ -201,6 +201,7 @@ set eco_hold_ports 0
 # corner, since flat timing counts the input budgets from a mean arrival
 # 10.6 ps earlier at SS than the top's own runs (top-eco-1)
 set port_hold_margin 15
+set port_hold_cells {HB1xp67_ASAP7_75t_R}
 set load_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing

@@ -114,21 +114,24 @@ if {[info exists port_hold_margin]} {
 # its hold slack to the target without taking its setup slack under the
 # margin (or under what it has). Returns the cell, "met" where the endpoint
 # already meets the target, or "" where no cell serves.
-proc delay_at_pin {pin_name target} {
+proc delay_at_pin {pin_name target {cells ""}} {
   global load_delay_cells setup_margin dbu
+  if {$cells eq ""} {
+    set cells $load_delay_cells
+  }
   set endpoint [get_pins $pin_name]
   if {[get_property $endpoint slack_min] >= $target} {
     return met
   }
   set setup_floor [expr {min([get_property $endpoint slack_max], $setup_margin)}]
   lassign [[sta::sta_to_db_pin $endpoint] getAvgXY] found x y
-  insert_buffer -buffer_cell [lindex $load_delay_cells 0] -load_pins [list $pin_name] \
+  insert_buffer -buffer_cell [lindex $cells 0] -load_pins [list $pin_name] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name eco_hold_delay -net_name eco_hold_delay_net
   set buffer [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] \
     -filter "direction == output"]]]
   set chosen ""
-  foreach cell $load_delay_cells {
+  foreach cell $cells {
     replace_cell [get_cells $buffer] $cell
     set setup [get_property [get_pins $pin_name] slack_max]
     if {$setup < $setup_floor} {
@@ -150,10 +153,15 @@ proc delay_at_pin {pin_name target} {
   return $chosen
 }
 
-# The input paths' endpoints, while their paths are still timed
+# The input paths' endpoints, while their paths are still timed. Their
+# delay cells come from port_hold_cells: the driver's net loses its
+# extracted wire when the cell goes in, so the setup read after the insertion
+# leaves out the slow edge at the cell's input. An HB4xp67 behind a 19.6 fF
+# hop read +17.9 ps there and -78.5 ps routed (spoke_data[31], top-eco-2
+# trial).
 set port_delays 0
 foreach pin_name [dict keys $port_targets] {
-  if {[delay_at_pin $pin_name $port_hold_margin] ni {"" met}} {
+  if {[delay_at_pin $pin_name $port_hold_margin $port_hold_cells] ni {"" met}} {
     incr port_delays
   }
 }
