@@ -230,10 +230,10 @@ foreach chain_entry $scan_order {
   set current ""
   set order {}
   while {[dict size $groups]} {
-    set latest ""
+    set latest_key ""
     dict for {leaf members} $groups {
-      if {$latest eq "" || [dict get $leaf_key $leaf] > $latest} {
-        set latest [dict get $leaf_key $leaf]
+      if {$latest_key eq "" || [dict get $leaf_key $leaf] > $latest_key} {
+        set latest_key [dict get $leaf_key $leaf]
       }
     }
 
@@ -241,7 +241,7 @@ foreach chain_entry $scan_order {
     set best ""
     set best_score ""
     dict for {leaf members} $groups {
-      if {[dict get $leaf_key $leaf] < $latest - $window} {
+      if {[dict get $leaf_key $leaf] < $latest_key - $window} {
         continue
       }
       set distance ""
