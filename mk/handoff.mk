@@ -5,7 +5,7 @@ PROJECT_DIR ?= $(abspath .)
 # Final databases of every level, as make signoff leaves them, and the runs
 # that made them, which must have rows in runs/runs.rst
 HANDOFF_FROM ?= $(PROJECT_DIR)/build
-HANDOFF_RUNS ?= psc_slice=slice-route-4 psc_tile_mgr=tm-eco-7 psc_top=top-eco-1
+HANDOFF_RUNS ?= psc_slice=slice-route-4 psc_tile_mgr=tm-eco-7 psc_top=top-eco-2
 HANDOFF_DIR ?= $(PROJECT_DIR)/build/handoff
 HANDOFF_WORK ?= $(PROJECT_DIR)/build/handoff_work
 HANDOFF_JOBS ?= 2

@@ -477,15 +477,95 @@ off at each level: top-eco-1 with slice-route-4 and tm-eco-7.
      - -29.7 / +5.2
      - 0
 
-FF meets in both modes. Setup at SS is missed on the top's up-link stage
-into the tile manager (``u_up_mgr1/out_valid`` to
-``g_slice[1].u_link_up.up_ready``, -35.0 ps) and inside each slice on
-``u_fetch.delay_cell[22]`` to ``u_fetch.sample_data[56]`` (-12.2 ps), which
-the slice meets alone. Hold at SS is missed at two spoke inputs into
+FF meets in both modes. Setup at SS is missed on two paths from the top's
+up-link stage into the tile manager: ``u_up_mgr1/out_valid`` to
+``g_slice[1].u_link_up.up_ready`` (-35.0 ps) and to
+``u_stage_buf.u_up_arbiter.grant_index[1]`` (-12.2 ps). (This record first
+put the -12.2 ps path inside the slices; ``paths_setup.rpt`` of the run
+lists the slices' worst path, ``u_fetch.delay_cell[22]``, at +4.6 ps.) Hold at SS is missed at two spoke inputs into
 ``u_ingest/word_data`` (-2.4 and -0.7 ps), which the top's sign-off meets
-on the partitions' views. The tables below are the port groups' slack
-before the rebudget (top-route-1) and on top-eco-1, as
-``scripts/port_slack.py`` wrote them.
+on the partitions' views. The port groups' tables of top-eco-1 gave way to those of top-eco-2 in the
+next section.
+
+
+Flat timing on derated partition views (top-eco-2)
+--------------------------------------------------
+
+**Cause.** Both setup misses on top-eco-1 ran from the top's
+``u_up_mgr1/out_valid`` into the tile manager's ``s1_up_valid``, which the
+top's sign-off passed at +18.9 ps. Timed alone (``sta`` on tm-eco-7's
+netlist and SS SPEF, input delay 0 at the clock's source), the tile
+manager's path from that pin needs 297.9 ps before the clock at its pin with
+the constraints' derates and 258.2 ps without them. The view said 258.2 ps:
+OpenSTA's ``write_timing_model`` leaves ``set_timing_derate`` out of the
+input constraints, while the top derates only its own side of the path. The
+rest of the flat miss (14 ps) is the input edge: the view's constraints are
+taken at a transition of 0, and the top's ``INVx1`` drove the pin at 64 ps,
+which took the tile manager's input buffer from 42.5 to 59.8 ps.
+
+The hold misses at the spoke inputs come from the budgets' reference: the
+top's SDC counts input budgets from the mean clock arrival at the
+registers, which in the top's own runs covers its own registers (582.3 ps
+at SS on ``spoke_data[28]``), and in flat timing every level's (571.7 ps).
+The top's sign-off read +8.0 ps where flat timing read -2.4 ps.
+
+**Fixes** (``bb6df70``, ``e605c44``):
+
+- ``flow/scripts/abstract.tcl`` moves every input constraint of a
+  partition's view by the pin's slack without the derates less its slack
+  with them, after checking that each model value is the period less the
+  uncertainty less the underated slack (to 0.5 ps; 816.70 ps for setup and
+  -8.00 ps for hold at every pin of both partitions). The largest moves
+  were 39.7 ps (tile manager, ``s1_up_valid``) and 34.6 ps (slice,
+  ``up_ready``) at SS. ``make abstract-selftest`` sees the step refuse a
+  model with one constraint moved by 1 ps. On the new views the top's
+  sign-off timing of top-eco-1 failed as flat timing did, on that one path
+  (-20.8 ps).
+- The ECO stage delays the endpoints of the top's input paths to
+  ``port_hold_margin`` (15 ps, at every corner) with an ``HB1xp67`` at the
+  endpoint's pin, where setup keeps its margin. A trial that allowed
+  ``HB4xp67`` put one behind the 19.6 fF ``spoke_data[31]`` hop: the ECO read
+  +17.9 ps of setup there, since the driver's net loses its extracted wire
+  when the cell goes in, and sign-off timing read -78.5 ps (flat -69.0 ps).
+
+**Run.** The ECO stage ran again on top-route-7's routed database with the
+derated views (top-eco-2). It sized the up-link path (1 buffer, 1 threshold
+swap), delayed 54 input endpoints, routed 112 nets in one round to 0
+violations, and swapped 12 cells; ``make flat-timing FLAT_STAGE=after`` then
+ran on top-eco-2 with slice-route-4 and tm-eco-7, with the views of
+``bb6df70``.
+
+.. list-table:: Whole design, top-eco-1 / top-eco-2
+   :header-rows: 1
+
+   * - run
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - verdict, top-eco-2
+   * - func, SS
+     - -35.0 / +4.6
+     - -2.4 / +14.3
+     - FLAT PASS
+   * - func, FF
+     - +176.4 / +166.9
+     - +5.2 / +5.6
+     - FLAT PASS
+   * - shift, SS
+     - +194.0 / +201.3
+     - -2.4 / +14.3
+     - FLAT PASS
+   * - shift, FF
+     - +294.3 / +296.1
+     - +5.2 / +5.6
+     - FLAT PASS
+
+The worst setup path is now inside each slice, ``u_fetch.delay_cell[22]`` to
+``u_fetch.sample_data[56]`` (+4.6 ps, the slice's own worst path), and the
+worst hold path too, ``g_line[1].u_bank.addr_q[6]`` into its SRAM at FF
+(+5.6 ps). The up-link path into ``s1_up_valid`` meets by +51.4 ps. The
+tables below are the port groups' slack before the rebudget (top-route-1)
+and on top-eco-2, as ``scripts/port_slack.py`` wrote them; the worst path
+of each context is in :doc:`flat-paths`.
 
 Mode func, FF corner
 ~~~~~~~~~~~~~~~~~~~~
@@ -502,10 +582,10 @@ slice        link down    hold  86.6 / 60.9   56.7 / 52.7   54.2 / 58.2   36.7 /
 slice        link up      setup 459.1 / 440.1 422.4 / 423.1 430.6 / 452.9 464.5 / 418.8
 slice        link up      hold  17.6 / 40.7   -46.0 / 26.3  27.1 / 41.5   22.3 / 34.3
 slice        reset scan   setup 269.5 / 318.0 358.3 / 387.8 300.3 / 331.8 412.2 / 419.8
-slice        reset scan   hold  41.4 / 52.0   42.0 / 34.5   30.5 / 71.6   12.5 / 13.6
-tile manager link down    setup 418.4 / 431.4 411.2 / 487.5 415.0 / 490.0 401.4 / 476.2
+slice        reset scan   hold  41.4 / 52.0   42.0 / 34.5   30.5 / 71.6   12.5 / 21.4
+tile manager link down    setup 418.4 / 431.4 411.2 / 487.4 415.0 / 490.0 401.4 / 476.2
 tile manager link down    hold  19.8 / 12.0   -7.6 / 10.2   -33.4 / 10.7  10.0 / 24.9
-tile manager link up      setup 403.5 / 449.7 427.2 / 384.1 337.9 / 474.0 408.9 / 407.7
+tile manager link up      setup 403.5 / 449.7 427.2 / 420.3 337.9 / 474.0 408.9 / 407.7
 tile manager link up      hold  -9.7 / 30.3   10.0 / 26.8   -10.7 / 61.1  -12.7 / 23.3
 tile manager config       setup                                                         377.0 / 481.5
 tile manager config       hold                                                          -34.3 / 69.8
@@ -513,7 +593,7 @@ tile manager frame status setup                                                 
 tile manager frame status hold                                                          28.4 / 52.0
 tile manager axi          setup                                                         176.2 / 227.2
 tile manager axi          hold                                                          -48.7 / 11.7
-tile manager reset scan   setup                                                         236.9 / 316.0
+tile manager reset scan   setup                                                         236.9 / 315.9
 tile manager reset scan   hold                                                          9.3 / 52.3
 ============ ============ ===== ============= ============= ============= ============= =============
 
@@ -525,17 +605,17 @@ Each cell gives the slack in ps before / after.
 ============ ============ ===== ============= ============= ============= ============= =============
 Partition    Port group   Check u_slice0      u_slice1      u_slice2      u_slice3      tile manager
 ============ ============ ===== ============= ============= ============= ============= =============
-slice        broadcast    setup 441.8 / 400.2 292.6 / 378.0 485.6 / 418.5 505.0 / 389.2
+slice        broadcast    setup 441.8 / 400.2 292.6 / 378.0 485.6 / 418.5 505.0 / 389.1
 slice        broadcast    hold  81.3 / 148.1  135.6 / 139.0 87.2 / 159.7  72.5 / 143.7
 slice        link down    setup 39.4 / 208.7  119.1 / 192.9 86.7 / 219.4  135.4 / 189.3
 slice        link down    hold  181.8 / 116.2 144.5 / 110.2 120.2 / 124.1 152.2 / 99.4
 slice        link up      setup 130.1 / 82.0  18.5 / 61.1   77.4 / 107.8  107.5 / 47.7
 slice        link up      hold  70.2 / 72.1   -17.4 / 55.2  60.1 / 77.2   79.3 / 65.2
-slice        reset scan   setup 61.1 / 132.4  156.7 / 250.1 95.7 / 134.9  210.6 / 274.8
+slice        reset scan   setup 61.1 / 132.4  156.7 / 250.1 95.7 / 134.9  210.6 / 262.9
 slice        reset scan   hold  120.5 / 133.0 120.5 / 28.1  123.1 / 129.4 103.0 / 45.5
-tile manager link down    setup 125.9 / 83.0  115.6 / 179.8 112.3 / 210.6 81.7 / 191.3
+tile manager link down    setup 125.9 / 83.0  115.6 / 179.6 112.3 / 210.6 81.7 / 191.3
 tile manager link down    hold  177.9 / 41.2  125.3 / 28.6  14.0 / 35.0   75.7 / 37.9
-tile manager link up      setup 124.6 / 131.6 14.6 / -35.0  26.6 / 177.9  111.4 / 50.1
+tile manager link up      setup 124.6 / 131.6 14.6 / 51.4   26.6 / 177.9  111.4 / 50.1
 tile manager link up      hold  77.9 / 101.3  105.2 / 107.8 103.2 / 159.9 62.6 / 109.1
 tile manager config       setup                                                         81.7 / 235.7
 tile manager config       hold                                                          41.6 / 158.3
@@ -562,10 +642,10 @@ slice        link down    hold  86.6 / 60.9     56.7 / 52.7     54.2 / 58.2     
 slice        link up      setup 4617.4 / 4598.4 4580.7 / 4581.4 4588.9 / 4611.2 4622.8 / 4577.1
 slice        link up      hold  17.6 / 40.7     -46.0 / 26.3    27.1 / 41.5     22.3 / 34.3
 slice        reset scan   setup 3388.2 / 3436.8 3477.0 / 3506.5 3419.0 / 3450.5 3530.9 / 3538.6
-slice        reset scan   hold  41.4 / 52.0     42.0 / 34.5     30.5 / 71.6     12.5 / 13.6
-tile manager link down    setup 4576.7 / 4589.7 4569.5 / 4645.8 4573.3 / 4648.3 4559.7 / 4634.5
+slice        reset scan   hold  41.4 / 52.0     42.0 / 34.5     30.5 / 71.6     12.5 / 21.4
+tile manager link down    setup 4576.7 / 4589.7 4569.5 / 4645.7 4573.3 / 4648.3 4559.7 / 4634.5
 tile manager link down    hold  19.8 / 12.0     -7.6 / 10.2     -33.4 / 10.7    10.0 / 24.9
-tile manager link up      setup 4561.8 / 4608.0 4585.5 / 4542.4 4496.2 / 4632.3 4567.2 / 4566.0
+tile manager link up      setup 4561.8 / 4608.0 4585.5 / 4578.6 4496.2 / 4632.3 4567.2 / 4566.0
 tile manager link up      hold  -9.7 / 30.3     10.0 / 26.8     -10.7 / 61.1    -12.7 / 23.3
 tile manager config       setup                                                                 4535.3 / 4639.8
 tile manager config       hold                                                                  -34.3 / 69.8
@@ -573,7 +653,7 @@ tile manager frame status setup                                                 
 tile manager frame status hold                                                                  28.4 / 52.0
 tile manager axi          setup                                                                 4334.5 / 4385.5
 tile manager axi          hold                                                                  -48.7 / 11.7
-tile manager reset scan   setup                                                                 3355.6 / 3434.7
+tile manager reset scan   setup                                                                 3355.6 / 3434.6
 tile manager reset scan   hold                                                                  9.3 / 52.3
 ============ ============ ===== =============== =============== =============== =============== ===============
 
@@ -585,17 +665,17 @@ Each cell gives the slack in ps before / after.
 ============ ============ ===== =============== =============== =============== =============== ===============
 Partition    Port group   Check u_slice0        u_slice1        u_slice2        u_slice3        tile manager
 ============ ============ ===== =============== =============== =============== =============== ===============
-slice        broadcast    setup 4600.1 / 4558.5 4450.9 / 4536.3 4643.9 / 4576.8 4663.3 / 4547.5
+slice        broadcast    setup 4600.1 / 4558.5 4450.9 / 4536.3 4643.9 / 4576.8 4663.3 / 4547.4
 slice        broadcast    hold  81.3 / 148.1    135.6 / 139.0   87.2 / 159.7    72.5 / 143.7
 slice        link down    setup 4197.7 / 4367.0 4277.4 / 4351.2 4245.0 / 4377.7 4293.7 / 4347.6
 slice        link down    hold  181.8 / 116.2   144.5 / 110.2   120.2 / 124.1   152.2 / 99.4
 slice        link up      setup 4288.4 / 4240.3 4176.8 / 4219.4 4235.7 / 4266.1 4265.8 / 4206.0
 slice        link up      hold  70.2 / 72.1     -17.4 / 55.2    60.1 / 77.2     79.3 / 65.2
-slice        reset scan   setup 3179.8 / 3251.1 3275.4 / 3368.8 3214.4 / 3253.7 3329.3 / 3393.5
+slice        reset scan   setup 3179.8 / 3251.1 3275.4 / 3368.8 3214.4 / 3253.7 3329.3 / 3381.7
 slice        reset scan   hold  120.5 / 133.0   120.5 / 28.1    123.1 / 129.4   103.0 / 45.5
-tile manager link down    setup 4284.2 / 4241.3 4273.9 / 4338.1 4270.6 / 4368.9 4240.0 / 4349.6
+tile manager link down    setup 4284.2 / 4241.3 4273.9 / 4337.9 4270.6 / 4368.9 4240.0 / 4349.6
 tile manager link down    hold  177.9 / 41.2    125.3 / 28.6    14.0 / 35.0     75.7 / 37.9
-tile manager link up      setup 4282.9 / 4289.9 4172.9 / 4123.3 4184.9 / 4336.2 4269.7 / 4208.4
+tile manager link up      setup 4282.9 / 4289.9 4172.9 / 4209.7 4184.9 / 4336.2 4269.7 / 4208.4
 tile manager link up      hold  77.9 / 101.3    105.2 / 107.8   103.2 / 159.9   62.6 / 109.1
 tile manager config       setup                                                                 4240.0 / 4394.0
 tile manager config       hold                                                                  41.6 / 158.3

@@ -383,3 +383,14 @@ blank until the run reaches the clock tree and routing.
      - 0 router, 0 DRC
      - 2,744
      - :doc:`top-route`
+   * - top-eco-2
+     - ``psc_top``
+     - ``e605c44`` on top-route-7, partition views of ``bb6df70``
+     - ECO on the derated partition views, GDS, extraction, a whole sign-off run and flat timing
+     - +3.4
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0 router
+     - 2,744
+     - :doc:`top-route`, :doc:`flat-timing`

@@ -704,3 +704,84 @@ Hold at FF is +2.5 ps, under the flow's margin of 15 ps: the ECO stage
 repairs hold only up to the slack that the routed database has, so that it
 adds no cell that needs a new route. The record was written with
 ``--record``, so its check was not compared in this run.
+
+ECO on the derated partition views (top-eco-2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing on top-eco-1 missed setup by 35.0 ps on ``u_up_mgr1`` into the
+tile manager's ``s1_up_valid``, which the top's sign-off passed at +18.9 ps,
+because the partitions' views left the constraints' derates out of their
+input constraints (:doc:`flat-timing`). With the derated views of
+``bb6df70``, the top's sign-off timing of top-eco-1 failed on that path at
+-20.8 ps, as flat timing did. The ECO stage then ran again on top-route-7's
+routed database (``e605c44``)::
+
+  eco_before ss wns_ps -20.8 tns_ps -29.5 hold_wns_ps 4.5
+  eco_before ff wns_ps 173.8 tns_ps 0.0 hold_wns_ps 1.9
+  [INFO RSZ-0040] Inserted 1 buffers.
+  [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT
+  66 endpoints of input paths have under 15.0 ps of hold
+  Delayed 54 endpoints of input paths at their own pins
+  Round 1: routing 112 nets, 56 of them with wires taken off
+  Round 1: 0 router violations on 0 nets
+  Swapped 12 cells, SLVT share 12.4%
+  eco_after ss wns_ps 3.4 tns_ps 0.0 hold_wns_ps 21.1
+  eco_after ff wns_ps 168.5 tns_ps 0.0 hold_wns_ps 7.7
+
+The 54 delay cells (``HB1xp67``) sit at the pins of ``u_ingest/word_data``,
+two scan inputs of ``u_slice3`` and two of the tile manager's AXI inputs:
+``port_hold_margin`` asks 15 ps of hold at every corner on the endpoints of
+input paths, since flat timing counts the input budgets from a mean arrival
+10.6 ps earlier at SS than the top's own runs. A first trial let the stage
+take an ``HB4xp67`` as well, and put one behind the 19.6 fF hop of
+``spoke_data[31]``: the stage read +17.9 ps of setup after inserting it,
+because the driver's net loses its extracted wire when the cell goes in,
+and sign-off timing read -78.5 ps. The stage now takes only
+``port_hold_cells``.
+
+Sign-off run psc_top-full-5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/psc_top.toml -j 8 --record`` ran on top-eco-2 from the
+repository's root, with slice-route-4 and tm-eco-7 and their derated views,
+in 31 min::
+
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       10 of 10 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  levels       2 of 2 items passed
+  SIGNOFF PASS psc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: psc_top-full-4 against psc_top-full-5
+   :header-rows: 1
+
+   * - figure
+     - psc_top-full-4 (top-eco-1)
+     - psc_top-full-5 (top-eco-2)
+   * - setup at SS
+     - +15.9 ps
+     - +2.3 ps (``spoke_data[8]`` into its delayed ``word_data`` pin)
+   * - hold at FF
+     - +2.5 ps
+     - +8.3 ps (``spoke_data[22]``)
+   * - port registers from their mean, SS
+     - 20.3 ps
+     - 20.3 ps
+   * - IR drop, VDD / VSS
+     - 1.22% / 1.12%
+     - 1.22% / 1.12%
+   * - cell area
+     - 2,744 um2
+     - 2,747 um2
+   * - flat timing (four runs)
+     - FLAT FAIL, setup -35.0 ps, hold -2.4 ps at SS
+     - FLAT PASS, setup +4.6 ps, hold +5.6 ps (FF)
+   * - verdict
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed
+
+The setup slack on the spoke inputs is thin: the budget leaves those paths
+20 to 30 ps at SS, and the delay cells took most of it. The record was
+written with ``--record``, so its check was not compared in this run.

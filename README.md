@@ -9,63 +9,69 @@ memory over a 256-bit AXI4 master. The top `psc_top` holds four hardened
 slices `psc_slice` (ten SRAMs each) and a hardened tile manager
 `psc_tile_mgr` (two SRAMs).
 
-![Routed top, top-eco-1](runs/psc_top_route.png)
+![Routed top, top-eco-2](runs/psc_top_route.png)
 
-The routed top of run top-eco-1, drawn by `flow/scripts/route_image.py`
+The routed top of run top-eco-2, drawn by `flow/scripts/route_image.py`
 from its GDS: the four slices in two columns on the west, the tile manager
 east of them with its staging pair at mid-height, the SRAMs in grey, and the
 links and the spoke broadcast crossing the east slices on M6 (purple) and M7.
 
 Every level passes its sign-off run: the slice (psc_slice-full-7), the tile
-manager (psc_tile_mgr-full-9) and the top (psc_top-full-4), each SIGNOFF
-PASS. Flat timing across the levels still misses (see below), so release
-1.0 has not been made. Each figure below names the run that made it
+manager (psc_tile_mgr-full-9) and the top (psc_top-full-5), each SIGNOFF
+PASS, and flat timing across the levels passes at SS and FF in both modes.
+These layouts were built stage by stage; one clean `make signoff` that
+rebuilds every level has not yet passed (see below), so release 1.0 has not
+been made. Each figure below names the run that made it
 and the commit that the run built from. Timing through the SRAMs rests on
 their typical-only view with a 10% derate, so it is an estimate, and so are
 the SRAM power and IR drop.
 
 | target | specification's limit | measured | run, commit |
 |---|---|---|---|
-| clock, setup at SS, mode func | 841.7 ps (1.188 GHz), WNS >= 0 | slice +4.6 ps; tile manager +10.8 ps; top +15.9 ps | slice-route-4 (`ebe9869`) and psc_slice-full-7; tm-eco-7 (`517058b` on tm-route-7) and psc_tile_mgr-full-9; top-eco-1 (`e8fea5d` on top-route-7, `a09a8f9`) and psc_top-full-4 |
-| hold at FF, mode func | met | slice +5.6 ps; tile manager +8.2 ps; top +2.5 ps | same runs |
-| flat timing across both levels, four slice contexts | setup and hold met at SS and FF | setup -35.0 ps at SS (the top's up-link stage into the tile manager), hold -2.4 ps at SS (spoke inputs); FF meets in both modes | `make flat-timing FLAT_STAGE=after` on top-eco-1, slice-route-4, tm-eco-7 |
-| port slack of every group, every context, before and after the rebudget | recorded | recorded in `runs/flat-timing.rst`, before the rebudget and after it on top-route-2 and on top-eco-1 | flat before (top-route-1, `4eb470d`) and after (`ccc88d5`; top-eco-1, `e8fea5d`) |
+| clock, setup at SS, mode func | 841.7 ps (1.188 GHz), WNS >= 0 | slice +4.6 ps; tile manager +10.8 ps; top +2.3 ps | slice-route-4 (`ebe9869`) and psc_slice-full-7; tm-eco-7 (`517058b` on tm-route-7) and psc_tile_mgr-full-9; top-eco-2 (`e605c44` on top-route-7, `a09a8f9`, partition views of `bb6df70`) and psc_top-full-5 |
+| hold at FF, mode func | met | slice +5.6 ps; tile manager +8.2 ps; top +8.3 ps | same runs |
+| flat timing across both levels, four slice contexts | setup and hold met at SS and FF | FLAT PASS in all four runs: setup +4.6 ps at SS (inside the slices), hold +5.6 ps at FF; the up-link stage into the tile manager +51.4 ps | `make flat-timing FLAT_STAGE=after` on top-eco-2, slice-route-4, tm-eco-7 (`e605c44`) |
+| port slack of every group, every context, before and after the rebudget | recorded | recorded in `runs/flat-timing.rst`, before the rebudget and after it on top-eco-2 | flat before (top-route-1, `4eb470d`) and after (top-eco-2, `e605c44`) |
 | one slice constraint set and abstract for all four placements | unchanged in every context | one set; the slice signs off on it (SIGNOFF PASS) | psc_slice-full-7 on slice-route-4 (`ebe9869`) |
-| uncertainty | setup 25 ps, hold 8 ps | 25 ps and 8 ps in every level's SDC, held by the sign-off command's `sdc` check at 3 corners | psc_slice-full-7, psc_tile_mgr-full-9, psc_top-full-4 |
-| input and output delay | spoke 460 ps, AXI4 340 ps, frame tick and status 380 ps | budgets as specified, met in the top's sign-off | psc_top-full-4 on top-eco-1 |
+| uncertainty | setup 25 ps, hold 8 ps | 25 ps and 8 ps in every level's SDC, held by the sign-off command's `sdc` check at 3 corners | psc_slice-full-7, psc_tile_mgr-full-9, psc_top-full-5 |
+| input and output delay | spoke 460 ps, AXI4 340 ps, frame tick and status 380 ps | budgets as specified, met in the top's sign-off | psc_top-full-5 on top-eco-2 |
 | no asynchronous clocks | one clock | `clk` only; 0 unlisted crossings at every level (the top lists `rst_n` and 80 constant outputs) | same sign-off runs |
 | scan shift at 200 MHz, mode shift | setup and hold met | met at every level in its sign-off run | same sign-off runs |
-| full scan | every flip-flop but the synchronizer | 34,576 scan flops in 24 chains (967 to 1,639 a chain); the shift simulation at 5.0 ns passes through every chain | `make scan-shift LEVEL=psc_top CHECK_STAGE=6_final` on top-eco-1, slice-route-4, tm-eco-7 |
+| full scan | every flip-flop but the synchronizer | 34,576 scan flops in 24 chains (967 to 1,639 a chain); the shift simulation at 5.0 ns passes through every chain | `make scan-shift LEVEL=psc_top CHECK_STAGE=6_final` on top-eco-2, slice-route-4, tm-eco-7 |
 | clock gating | gates in the RTL | 8 clock gates a slice, 50 in the tile manager, 24 in the top | final netlists of the same runs |
 | starting utilization, slice and tile manager | 56% | 55.7% and 55.8% | slice-route-4, tm-route-7 (floorplan check) |
-| SLVT share of cells | <= 32% | slice 11.9%, tile manager 7.7%, top 20.4%, all 11.8% (219,715 cells) | slice-route-4, tm-eco-7, top-eco-1 (`make slvt-share CHECK_STAGE=6_final`) |
-| static IR drop per rail, partition and top added | <= 2.5% (1.0% partition, 1.5% top) | VDD 1.89% through a slice and 1.63% through the tile manager (top 1.22%, slice 0.67%, tile manager 0.42%); VSS 1.69% and 1.56% (IR PASS) | psc_top-full-4, psc_slice-full-7, psc_tile_mgr-full-9 (`make ir-share`) |
-| spoke latency, port to every slice's line banks | <= 5 cycles | 5 | bench `workload`, psc_slice-full-7 and psc_top-full-4 |
+| SLVT share of cells | <= 32% | slice 11.9%, tile manager 7.7%, top 20.4%, all 11.8% (219,770 cells) | slice-route-4, tm-eco-7, top-eco-2 (`make slvt-share CHECK_STAGE=6_final`) |
+| static IR drop per rail, partition and top added | <= 2.5% (1.0% partition, 1.5% top) | VDD 1.89% through a slice and 1.63% through the tile manager (top 1.22%, slice 0.67%, tile manager 0.42%); VSS 1.69% and 1.56% (IR PASS) | psc_top-full-5, psc_slice-full-7, psc_tile_mgr-full-9 (`make ir-share`) |
+| spoke latency, port to every slice's line banks | <= 5 cycles | 5 | bench `workload`, psc_slice-full-7 and psc_top-full-5 |
 | max-hold merge with forwarding, decay included | one cycle | one register stage (`psc_merge`, the held window `queue[1:0]`, then `write_data`); unit bench at 2 and 3 lanes passes, and fails on a copy without forwarding; worst path into the window +10.4 ps at SS | `make merge-bench` and `make merge-selftest` (`5ea206e`); `scripts/merge_timing.tcl` on slice-route-4 (`runs/merge.rst`) |
-| pixels per cycle per slice, eight-view workload | >= 1.0 | 1.859 (1.102 at a 700-cycle read latency) | bench `workload`, psc_slice-full-7 and psc_top-full-4 |
-| size | about 125,000 cells, 42 SRAMs | 219,715 placed cells without taps, 42 SRAMs | slice-route-4, tm-eco-7, top-eco-1 |
-| die area (locked goal) | slice 23,430, tile manager 12,730, top 140,240 um2 | 23,197; 12,602; 138,847 um2 | slice-route-4, tm-eco-7, top-eco-1 |
+| pixels per cycle per slice, eight-view workload | >= 1.0 | 1.859 (1.102 at a 700-cycle read latency) | bench `workload`, psc_slice-full-7 and psc_top-full-5 |
+| size | about 125,000 cells, 42 SRAMs | 219,770 placed cells without taps, 42 SRAMs | slice-route-4, tm-eco-7, top-eco-2 (`make slvt-share`) |
+| die area (locked goal) | slice 23,430, tile manager 12,730, top 140,240 um2 | 23,197; 12,602; 138,847 um2 | slice-route-4, tm-eco-7, top-eco-2 (psc_top-full-5) |
 | pins on the die edge | spoke stream west, AXI4 east, frame tick and status north; slice ports east | as required (`doc/integration.rst`, generated by `scripts/pin_table.py`) | top-route-7; slice-route-4 (floorplan check) |
 | channels between partitions | <= 10 um | 9.88 to 9.98 um (`scripts/check_top_floorplan.tcl`) | top-route-7 |
-| routing layers | partitions M1 to M5, top M1 to M7 | no net above M5 in either partition, none above M7 in the top | psc_slice-full-7, psc_tile_mgr-full-9, psc_top-full-4 |
-| port registers within 5% of the period of their mean | 42.1 ps | slice 36.1 ps; tile manager 12.2 ps; top 20.3 ps | psc_slice-full-7, psc_tile_mgr-full-9, psc_top-full-4 |
-| coverage, lines and branches | >= 90% | slice 100% and 99.6%; tile manager 98.8% and 98.6%; top 99.6% and 99.1% | psc_slice-full-7, psc_tile_mgr-full-9, psc_top-full-4 |
+| routing layers | partitions M1 to M5, top M1 to M7 | no net above M5 in either partition, none above M7 in the top | psc_slice-full-7, psc_tile_mgr-full-9, psc_top-full-5 |
+| port registers within 5% of the period of their mean | 42.1 ps | slice 36.1 ps; tile manager 12.2 ps; top 20.3 ps | psc_slice-full-7, psc_tile_mgr-full-9, psc_top-full-5 |
+| coverage, lines and branches | >= 90% | slice 100% and 99.6%; tile manager 98.8% and 98.6%; top 99.6% and 99.1% | psc_slice-full-7, psc_tile_mgr-full-9, psc_top-full-5 |
 | mutants caught (all / control) | 85% / 70% | slice 96.7% / 95%; tile manager 100% / 90%; top 96.7% / 95% | same sign-off runs |
-| DRC and LVS, every level | no violation beyond a stock block's, LVS clean | DRC and LVS pass at all three levels | psc_slice-full-7, psc_tile_mgr-full-9, psc_top-full-4 |
+| DRC and LVS, every level | no violation beyond a stock block's, LVS clean | DRC and LVS pass at all three levels | psc_slice-full-7, psc_tile_mgr-full-9, psc_top-full-5 |
 | every level signs off | SIGNOFF PASS | slice, tile manager and top PASS | same sign-off runs |
 
-`signoff/pending` lists every open item with its figure, and
-`doc/integration.rst` gives them for the chip team. In short:
+`signoff/pending` is empty. What is still open:
 
-- Flat timing across the levels misses setup by 35.0 ps at SS, on the path
-  from the top's up-link stage `u_up_mgr1` into the tile manager's
-  `up_ready`, and inside the slices by 12.2 ps (`u_fetch`), and hold by
-  2.4 ps at SS at two spoke inputs. Every level meets timing on its own.
-  FF meets in both modes. Before this layout the misses were -47.1 ps and
-  -29.7 ps (`runs/flat-timing.rst`).
+- One clean `make signoff`, which rebuilds every level from this checkout
+  and runs the command and every own check, has not yet passed. The
+  layouts above were built stage by stage across commits; the first clean
+  runs stopped on a fault of the tile manager's clock tree stage
+  (`44a7c71`).
+- Release 1.0 waits on that run, and the hand-off views are to be written
+  again from its databases.
+- The spoke inputs meet setup by 2.3 ps at SS in psc_top-full-5, since the
+  hold delay cells that flat timing asked for took most of their budget's
+  room (`runs/top-route.rst`).
 
-Release 1.0 has not been made. It needs flat timing met and one clean
-`make signoff` run that rebuilds every level.
+The partitions' Liberty views carry the constraints' on-chip-variation
+derates on their input constraints, which the model generator leaves out
+(`flow/scripts/abstract.tcl`, `runs/flat-timing.rst`).
 
 The top is clocked from its own trunk of buffers along the channels
 (`flow/psc_top/clock_trunk.tcl`), and its hops across the slices have a
