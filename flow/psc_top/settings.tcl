@@ -250,3 +250,9 @@ set repair_displacement {90 30}
 # Fill
 # Each threshold flavour has its own fillers, which fill gaps beside its cells.
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Timing view: ports whose paths the top's constraints time under a path
+# exception, so that the view's derate step cannot check their model
+# constraint against the period (the enables' multicycle, rst_n's
+# set_max_delay)
+set abstract_unchecked_ports {scan_en scan_mode rst_n}

@@ -246,6 +246,12 @@ foreach cell [get_lib_cells -quiet */fakeram_*] {
 }
 set nominal [port_slacks]
 
+# A level may name ports whose paths its constraints time under a path
+# exception (a multicycle or set_max_delay), where the constraint is not the
+# period less uncertainty less slack. Their constraints move all the same,
+# and the log names them as not checked.
+set unchecked_ports [expr {[info exists abstract_unchecked_ports] ? $abstract_unchecked_ports : {}}]
+set unchecked_seen {}
 set sums {setup {} hold {}}
 set moved 0
 set largest 0.0
@@ -264,7 +270,11 @@ foreach pin [dict keys $nominal] {
           || abs($before) > 1e6 || abs($after) > 1e6} {
         error "pin $pin has a $type ${edge}_constraint but no $check slack ($before, $after)"
       }
-      dict lappend sums $check [expr {$old + $before}]
+      if {$pin in $unchecked_ports} {
+        dict set unchecked_seen $pin 1
+      } else {
+        dict lappend sums $check [list "$pin $edge" [expr {$old + $before}]]
+      }
       set value [expr {$old + $before - $after}]
       set_constraint text $pin $type $edge $value
       incr moved
@@ -276,18 +286,37 @@ foreach pin [dict keys $nominal] {
   }
 }
 foreach check {setup hold} {
-  set values [dict get $sums $check]
-  if {![llength $values]} {
+  set entries [dict get $sums $check]
+  if {![llength $entries]} {
     error "no $check constraint in $lib"
   }
+  set values [lmap entry $entries {lindex $entry 1}]
   set low [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
   set tolerance [expr {[info exists ::env(ABSTRACT_DERATE_TOLERANCE)] ? $::env(ABSTRACT_DERATE_TOLERANCE) : 0.5}]
   if {$high - $low > $tolerance} {
-    error [format "the model's %s constraints do not follow from the slacks: constraint plus slack spans %.2f to %.2f ps" \
-      $check $low $high]
+    # Name the pins farthest from the median
+    set median [lindex [lsort -real $values] [expr {[llength $values] / 2}]]
+    set far [lsort -real -decreasing -index 0 [lmap entry $entries {
+      list [expr {abs([lindex $entry 1] - $median)}] [lindex $entry 0] [format %.2f [lindex $entry 1]]}]]
+    set off 0
+    foreach entry $far {
+      if {[lindex $entry 0] > $tolerance} {
+        incr off
+      }
+    }
+    error [format "the model's %s constraints do not follow from the slacks: constraint plus slack spans %.2f to %.2f ps, median %.2f; %d pins off it, the farthest: %s" \
+      $check $low $high $median $off [join [lmap entry [lrange $far 0 9] {lrange $entry 1 2}] ", "]]
   }
   puts [format "Model %s constraints plus slack: %.2f to %.2f ps at every pin" $check $low $high]
+}
+foreach pin $unchecked_ports {
+  if {![dict exists $unchecked_seen $pin]} {
+    error "abstract_unchecked_ports names $pin, which has no input constraint in $lib"
+  }
+}
+if {[llength $unchecked_ports]} {
+  puts "Not checked, under path exceptions: [join $unchecked_ports {, }]"
 }
 puts [format "Derated %d input constraints; the largest moved by %.1f ps (%s)" $moved $largest $largest_pin]
 
