@@ -1,6 +1,37 @@
 Hand-off views and their read-back
 ==================================
 
+Views of the signed-off layouts
+-------------------------------
+
+``make handoff`` wrote the views at ``450f8f0`` (clean tree) from the
+layouts that sign off at every level: slice-route-4 (psc_slice-full-7),
+tm-eco-7 (psc_tile_mgr-full-9) and top-eco-2 (psc_top-full-5). The
+partitions' Liberty views are those of ``bb6df70``, with the derated input
+constraints; the top's were written again by the same script, whose derate
+step left ``scan_en``, ``scan_mode`` and ``rst_n`` unchecked (they are timed
+under path exceptions) and checked every other input. The folder has 40
+files (876 MB), and the manifest names the three runs.
+
+``make handoff-check`` printed ``HANDOFF CHECK PASS`` against the flat run
+on the same layouts (``build/flat/after``, FLAT PASS)::
+
+  timing ss: setup WNS 4.57 ps, flat 4.6 ps, difference -0.03 ps, within 2.0 ps
+  timing ss: hold WNS 14.29 ps, flat 14.3 ps, difference -0.01 ps, within 2.0 ps
+  timing ff: setup WNS 166.86 ps, flat 166.9 ps, difference -0.04 ps, within 2.0 ps
+  timing ff: hold WNS 5.63 ps, flat 5.6 ps, difference +0.03 ps, within 2.0 ps
+  HANDOFF CHECK PASS: manifest, timing, views, gds, slack within 2.0 ps of the flat run
+
+``make handoff-selftest`` failed on each of its three faults, as it must
+(the cut Liberty: a syntax error in the views and a checksum miss; the
+wrong SPEF: 7,803 drivers without parasitics, setup -4.25 ps and hold
+-79.64 ps against the flat run; the wrong GDS: the top cell and the merge).
+These views are not the release's: release 1.0 waits on a clean
+``make signoff``, whose databases the views will be written from.
+
+Earlier builds
+--------------
+
 ``make handoff`` wrote the hand-off views into ``build/handoff`` from the
 final databases of the slice (slice-route-4, ``ebe9869``), the tile manager
 (tm-route-7, ``6db16f0``, final stage ``efcd772``) and the top
@@ -28,7 +59,7 @@ names the commit, the three runs with the commits from the runs table, and
 the size and sha256 of every file.
 
 Read-back
----------
+~~~~~~~~~
 
 ``make handoff-check`` took 122 s on two CPUs (largest process 2.8 GB) and
 printed ``HANDOFF CHECK PASS``. At ``c5bbd54``, which only clears a stale
@@ -86,7 +117,7 @@ cell in every GDS, and in ``psc_top`` four ``psc_slice`` and one
 placements of the partition's own GDS.
 
 Self-test
----------
+~~~~~~~~~
 
 ``make handoff-selftest`` runs the read-back on linked copies of the folder
 with one fault each, and each run must fail. It needs the hand-off folder
@@ -111,7 +142,7 @@ now swaps in a file that parses. A missing flat run, a missing manifest
 and a missing view were each seen to fail by hand.
 
 Not checked
------------
+~~~~~~~~~~~
 
 The top's Liberty gives ``min_clock_tree_path`` on ``clk`` above
 ``max_clock_tree_path`` at every corner (rise: 348.0 and 317.6 ps at SS,
