@@ -458,8 +458,9 @@ estimate. The function is unchanged. Most of the slice's excess is in the
 seed unit (a 16-stage CORDIC and two multipliers, about a third of its logic)
 and the fetch stage. The table gives the final runs. Synthesized cells are
 the count of the sign-off run on each level's final synthesis, placed cells
-those of the final database without taps, fill and partitions, and each
-outline is the final database's die.
+those of the final database without taps, fill and partitions (as
+``make slvt-share CHECK_STAGE=6_final`` counts them on the same databases),
+and each outline is the final database's die.
 
 .. list-table:: Cells and outlines
    :header-rows: 1
@@ -475,23 +476,23 @@ outline is the final database's die.
      - 39,071
      - 42,762
      - 152.064 x 152.55
-     - slice-route-4, psc_slice-full-6
+     - slice-route-4, psc_slice-full-7
    * - ``psc_tile_mgr``
      - 19,000
      - 24,340
-     - 33,524
+     - 33,528
      - 92.61 x 136.08
-     - tm-route-7, psc_tile_mgr-full-5
+     - tm-eco-7, psc_tile_mgr-full-9
    * - ``psc_top`` (own cells)
      - 10,000
      - 10,508
-     - 15,125
+     - 15,194
      - 426.762 x 325.35
-     - top-route-2, psc_top-full-2
+     - top-eco-2, psc_top-full-5
    * - all levels
      - 125,000
      - 191,132
-     - 219,697
+     - 219,770
      -
      -
 

@@ -1,6 +1,17 @@
 # Incremental repair of the routed database
 
 source [file join [file dirname [info script]] common.tcl]
+
+# Stop before any work if the level's settings lack what this stage reads
+foreach name {setup_margin hold_margin hold_buffer_percent hold_cells load_delay_cells} {
+  if {![info exists $name]} {
+    error "the ECO stage needs $name in flow/$level/settings.tcl"
+  }
+}
+if {[info exists port_hold_margin] && ![info exists port_hold_cells]} {
+  error "flow/$level/settings.tcl sets port_hold_margin without port_hold_cells"
+}
+
 set ::clock_tree_built 1
 open_corners_stage detail_route
 set block [ord::get_db_block]
