@@ -60,6 +60,11 @@ set setup_margin 10
 set hold_margin 15
 set hold_buffer_percent 40
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# The clock's port, which the ECO stage's port cones start beside
+set clock_port clk
+# The ECO stage delays an endpoint behind a port path at its own pin, with
+# the first of these that reaches the margin
+set load_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing
 set signal_layers M2-M5

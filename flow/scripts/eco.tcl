@@ -3,7 +3,8 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # Stop before any work if the level's settings lack what this stage reads
-foreach name {setup_margin hold_margin hold_buffer_percent hold_cells load_delay_cells} {
+foreach name {setup_margin hold_margin hold_buffer_percent hold_cells load_delay_cells clock_port
+    signal_layers clock_layers layer_adjustment} {
   if {![info exists $name]} {
     error "the ECO stage needs $name in flow/$level/settings.tcl"
   }
