@@ -394,3 +394,14 @@ blank until the run reaches the clock tree and routing.
      - 0 router
      - 2,744
      - :doc:`top-route`, :doc:`flat-timing`
+   * - clean-3
+     - every level
+     - ``44a7c71``, fresh clone
+     - ``make signoff``: both partitions to GDS, the tile manager signed off; the slice's sign-off failed and the top's ECO stage crashed
+     - slice -11.7
+     - slice -27.7
+     - tile manager +10.4 (FF)
+     - 0
+     -
+     -
+     - :doc:`clean-signoff`

@@ -56,15 +56,18 @@ the SRAM power and IR drop.
 | DRC and LVS, every level | no violation beyond a stock block's, LVS clean | DRC and LVS pass at all three levels | psc_slice-full-7, psc_tile_mgr-full-9, psc_top-full-5 |
 | every level signs off | SIGNOFF PASS | slice, tile manager and top PASS | same sign-off runs |
 
-`signoff/pending` is empty. What is still open:
+`signoff/pending` holds one row of the project's own, `clean_signoff`. What is still open:
 
-- One clean `make signoff`, which rebuilds every level from this checkout
-  and runs the command and every own check, has not yet passed. The
-  layouts above were built stage by stage across commits; the first clean
-  runs stopped on a fault of the tile manager's clock tree stage
-  (`44a7c71`).
+- One clean `make signoff`, which rebuilds every level from a fresh
+  checkout and runs the command and every own check, has not passed
+  (`runs/clean-signoff.rst`, run clean-3 at `44a7c71`). Both partitions
+  reached GDS and the tile manager signed off, but the rebuilt slice misses
+  setup by 11.7 ps inside its merge (slice-route-4, built at `ebe9869`, met
+  it by +4.6 ps), and the top's ECO stage crashed in setup repair, inside
+  the global router's state after the stage clears it.
 - Release 1.0 waits on that run, and the hand-off views are to be written
-  again from its databases.
+  again from its databases. The views in `runs/handoff.rst` come from the
+  signed-off layouts above.
 - The spoke inputs meet setup by 2.3 ps at SS in psc_top-full-5, since the
   hold delay cells that flat timing asked for took most of their budget's
   room (`runs/top-route.rst`).
