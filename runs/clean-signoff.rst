@@ -110,11 +110,29 @@ stopped in setup repair after 4,338 s of the flow step::
 The stage drops the global routes read with the database before it
 repairs (``grt::clear_route_guides``), and a buffer-removal move then
 estimates the merged net from them. On top-eco-1 and top-eco-2 the repair
-had two endpoints and removed no buffer. In a scratch clone on the same
-database, ``-skip_buffer_removal`` moved the crash to the next move
-(``VTSwapSpeedMove`` through ``dbInst::swapMaster`` into
-``GlobalRouter::addDirtyNet``), so the global router's state after the
-clear is the likely cause. This was not fixed in this session.
+had two endpoints and removed no buffer. Three trials in a scratch clone on the same
+database, none committed:
+
+.. list-table:: Trials on the clean top's ECO stage
+   :header-rows: 1
+
+   * - change to ``eco.tcl``
+     - result
+   * - ``repair_timing -skip_buffer_removal``
+     - signal 11 in the next move: ``VTSwapSpeedMove``, ``dbInst::swapMaster``,
+       ``GRouteDbCbk::instItermsDirty``, ``GlobalRouter::addDirtyNet``
+   * - as above, and ``global_route -start_incremental`` after the clear
+     - ``[ERROR RSZ-0074] Failed to build tree from global routes for pin
+       'spoke_open$_DFF_P_/QN' ... found route to 1 pins, expected 2``
+   * - as the first, and ``estimate_parasitics -placement`` then the SPEF
+       read again after the clear
+     - signal 11 as in the first trial
+
+The global router keeps its database callbacks after
+``grt::clear_route_guides``, and any cell swap then reaches its cleared
+state. The stage needs either the routes kept (which stopped with GRT-0703
+on tm-eco-1) or the router's callbacks taken off; this was not fixed in
+this session.
 
 The top's sign-off and every step that needs the top did not run:
 
