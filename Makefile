@@ -108,7 +108,7 @@ ROUTED_STAGE ?= detail_route
 FINAL_FILES := $(foreach kind,odb def v,$(BUILD_DIR)/6_final.$(kind))
 CORNER_SPEF := $(foreach corner,ss tt ff,$(BUILD_DIR)/6_final_$(corner).spef)
 
-.PHONY: cts global_route detail_route eco final gds timing route_image views
+.PHONY: cts global_route detail_route eco swap final gds timing route_image views
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/scripts/cts.tcl
 	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(BUILD_DIR)/logs/cts.log; exit $${PIPESTATUS[0]}
@@ -125,8 +125,11 @@ $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb flow/scripts/detail
 $(BUILD_DIR)/detail_route.spef: $(BUILD_DIR)/detail_route.odb flow/scripts/extract.tcl
 	EXTRACT_STAGE=detail_route $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(BUILD_DIR)/logs/extract_detail_route.log; exit $${PIPESTATUS[0]}
 
-$(BUILD_DIR)/eco_route.odb: $(BUILD_DIR)/detail_route.odb $(BUILD_DIR)/detail_route.spef flow/scripts/eco.tcl
-	ROUTE_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco.log; exit $${PIPESTATUS[0]}
+$(BUILD_DIR)/eco_setup.odb: $(BUILD_DIR)/detail_route.odb $(BUILD_DIR)/detail_route.spef flow/scripts/eco.tcl
+	ECO_STEP=setup $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco_setup.log; exit $${PIPESTATUS[0]}
+
+$(BUILD_DIR)/eco_route.odb: $(BUILD_DIR)/eco_setup.odb $(BUILD_DIR)/detail_route.spef flow/scripts/eco.tcl
+	ECO_STEP=route ROUTE_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco.log; exit $${PIPESTATUS[0]}
 
 # Threshold swaps on the ECO's own extracted wires, which need no new wires
 $(BUILD_DIR)/eco_route.spef: $(BUILD_DIR)/eco_route.odb flow/scripts/extract.tcl
@@ -134,6 +137,10 @@ $(BUILD_DIR)/eco_route.spef: $(BUILD_DIR)/eco_route.odb flow/scripts/extract.tcl
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco_route.odb $(BUILD_DIR)/eco_route.spef flow/scripts/eco_swap.tcl
 	$(OPENROAD) flow/scripts/eco_swap.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco_swap.log; exit $${PIPESTATUS[0]}
+
+# Threshold swaps alone on the detailed route, used with ROUTED_STAGE=swap
+$(BUILD_DIR)/swap.odb: $(BUILD_DIR)/detail_route.odb $(BUILD_DIR)/detail_route.spef flow/scripts/eco_swap.tcl
+	SWAP_FROM=detail_route SWAP_TO=swap $(OPENROAD) flow/scripts/eco_swap.tcl 2>&1 | tee $(BUILD_DIR)/logs/swap.log; exit $${PIPESTATUS[0]}
 
 $(FINAL_FILES) &: $(BUILD_DIR)/$(ROUTED_STAGE).odb flow/scripts/final.tcl
 	ROUTED_STAGE=$(ROUTED_STAGE) $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(BUILD_DIR)/logs/final.log; exit $${PIPESTATUS[0]}
@@ -152,6 +159,7 @@ cts: $(BUILD_DIR)/cts.odb
 global_route: $(BUILD_DIR)/global_route.odb
 detail_route: $(BUILD_DIR)/detail_route.odb
 eco: $(BUILD_DIR)/eco.odb
+swap: $(BUILD_DIR)/swap.odb
 final: $(FINAL_FILES) $(BUILD_DIR)/6_final.gds
 gds: $(BUILD_DIR)/6_final.gds
 timing: $(CORNER_SPEF)

@@ -24,3 +24,6 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
+
+# The final database comes from threshold swaps alone on the routed one
+ROUTED_STAGE = swap

@@ -13,8 +13,21 @@ if {[info exists port_hold_margin] && ![info exists port_hold_cells]} {
   error "flow/$level/settings.tcl sets port_hold_margin without port_hold_cells"
 }
 
+# The stage runs in two sessions. The first (ECO_STEP=setup) repairs setup
+# on a global route of its own and writes eco_setup.odb; the second
+# (ECO_STEP=route) repairs slew and hold without global routes, and routes
+# the changed nets. Once the global router has routes in a session, a
+# buffer that goes in or out leaves a net whose routes miss its pins
+# (GRT-0703 at the top's input-endpoint delays, clean-3 trial), and the
+# router keeps them after grt::clear_route_guides.
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : ""}]
+if {$step ni {setup route}} {
+  error "ECO_STEP must be setup or route, not '$step'"
+}
+set state_file $build_dir/eco_setup.state
+
 set ::clock_tree_built 1
-open_corners_stage detail_route
+open_corners_stage [expr {$step eq "setup" ? "detail_route" : "eco_setup"}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 rename_cell_named_nets
@@ -26,15 +39,16 @@ rename_cell_named_nets
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/detail_route.spef
 }
-report_corner_slack eco_before
+report_corner_slack [expr {$step eq "setup" ? "eco_before" : "eco_setup"}]
 
 # Repair hold up to the flow's margin or to the hold slack that the routed
 # database already has, whichever is less, so that delay goes in only where
 # the repair's own changes cost hold. At the full margin it buffered 33
 # endpoints that tm-route-7 met by 9.3 to 15 ps, and their nets came to a
 # third of the nets that it routed again (tm-eco-4).
-set eco_hold_margin [expr {max(0.0, min($hold_margin, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]))}]
-puts [format "Repairing hold to %.1f ps" $eco_hold_margin]
+if {$step eq "setup"} {
+  set eco_hold_margin [expr {max(0.0, min($hold_margin, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]))}]
+}
 
 # Note each cell's layout, place and orientation, and each net's pins. The
 # threshold flavours of a cell differ only in their implant layer, so a swap
@@ -64,8 +78,22 @@ proc net_pins {} {
   }
   return $pins
 }
-set cells_before [cell_state]
-set pins_before [net_pins]
+# The first session notes them on the routed database, with the hold
+# target, for the second
+if {$step eq "setup"} {
+  set cells_before [cell_state]
+  set pins_before [net_pins]
+  set out [open $state_file w]
+  puts $out [list $eco_hold_margin $cells_before $pins_before]
+  close $out
+} else {
+  set handle [open $state_file]
+  lassign [read $handle] eco_hold_margin cells_before pins_before
+  close $handle
+  puts [format "Read the routed database's %d cells and %d nets from %s" \
+    [dict size $cells_before] [dict size $pins_before] $state_file]
+}
+puts [format "Repairing hold to %.1f ps" $eco_hold_margin]
 
 # Hold the cones between the ports and their first registers. The top was
 # timed and its hold repaired on the block's Liberty views, so a cell or
@@ -94,15 +122,47 @@ foreach net [dict keys $held_nets] {
 }
 puts "Holding [dict size $held_nets] nets and [dict size $held_cells] cells between the ports and their registers"
 
-# Drop the global routes read with the database. Repair would otherwise
-# update them for each changed net, which stops on this database
-# (GRT-0703). The guides stay on every net.
-grt::clear_route_guides
+# Give the global router routes of its own that reach the pins of this
+# database. The guides read with it do not reach them (GRT-0703 on the
+# first ECO trials), and with them cleared, the first threshold swap of a
+# setup repair stopped on signal 11 in the router's database callback
+# (clean-3). Repair times the nets that it changes on these routes, and
+# every other net on the extracted wires read above.
+if {$step eq "setup"} {
+  grt::clear_route_guides
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+  global_route -allow_congestion -congestion_report_file $report_dir/congestion_eco_repair.rpt
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/detail_route.spef
+  }
+  report_corner_slack eco_global_route
 
-# Repair slew, setup and hold on the extracted wires
+  # Repair setup, then slew and hold, on the extracted wires. Setup is repaired by
+  # sizing, threshold swaps and pin swaps only: a buffer's removal or a new
+  # buffer tree is built from the global routes of the driver's net, and the
+  # routes of a routed net do not reach all of its pins (RSZ-0074 on the
+  # clean top, 'found route to 1 pins, expected 2'; signal 11 in
+  # GlobalRouter::getPinGridPositions before the global route above).
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
+  set_dont_use [get_lib_cells $hold_cells]
+  foreach object [concat [dict keys $held_nets] [dict keys $held_cells]] {
+    $object setDoNotTouch 0
+  }
+  report_corner_slack eco_setup_repaired
+  save_stage eco_setup
+  exit
+}
+
+# The second session repairs slew, and hold below, with no global routes,
+# as the insertions of top-eco-2 and of every tile manager ECO ran. The
+# guides read with the database are dropped, since repair would update
+# them for each changed net, which stops (GRT-0703).
+grt::clear_route_guides
+set_dont_use [get_lib_cells $hold_cells]
 repair_design
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 foreach object [concat [dict keys $held_nets] [dict keys $held_cells]] {
   $object setDoNotTouch 0
 }

@@ -1,16 +1,19 @@
-# Threshold swaps on the routed ECO
+# Threshold swaps on a routed database: after the ECO stage's repair
+# (eco_route to eco), or alone on the detailed route (detail_route to swap)
 
 source [file join [file dirname [info script]] common.tcl]
+set from_stage [expr {[info exists ::env(SWAP_FROM)] ? $::env(SWAP_FROM) : "eco_route"}]
+set to_stage [expr {[info exists ::env(SWAP_TO)] ? $::env(SWAP_TO) : "eco"}]
 set ::clock_tree_built 1
-open_corners_stage eco_route
+open_corners_stage $from_stage
 set block [ord::get_db_block]
 rename_cell_named_nets
 
-# Time on the ECO's own wires, extracted in a session of their own
+# Time on the stage's own wires, extracted in a session of their own
 foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/eco_route.spef
+  read_spef -corner $corner $build_dir/$from_stage.spef
 }
-report_corner_slack eco_route
+report_corner_slack $from_stage
 
 # Hold the cells between the ports and their first registers, whose arcs
 # the top was timed on
@@ -39,16 +42,24 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Leave alone the held cells, the clock tree and masters the flow does not use
+# Leave alone the held cells, the clock tree and masters the flow does not
+# use. A don't-use pattern that the cell's own master matches as well does
+# not stop its swap: the flavours share the layout, and such a pattern keeps
+# synthesis from a cell that a later step puts in. The scan flops (SDF*)
+# are the case: the launch register of the slice's merge path was its
+# largest stage, 68 ps at LVT against 55 ps at SLVT, and the swap step left
+# it alone (clean-3, setup -11.7 ps at SS).
 proc can_swap {pin master} {
   global held_cells
-  set inst_name [get_full_name [get_cells -of_objects $pin]]
+  set cell [get_cells -of_objects $pin]
+  set inst_name [get_full_name $cell]
+  set current [get_property $cell ref_name]
   set net [[sta::sta_to_db_pin $pin] getNet]
   if {[dict exists $held_cells $inst_name] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
     return 0
   }
   foreach pattern $::env(DONT_USE) {
-    if {[string match $pattern $master]} {
+    if {[string match $pattern $master] && ![string match $pattern $current]} {
       return 0
     }
   }
@@ -64,24 +75,39 @@ while {1} {
     break
   }
 
-  # List the cells of the worst path by their own delay, largest first
+  # List the cells of the worst path by their own delay, largest first.
+  # The path's points start at the launch register's output, so its
+  # clock-to-output delay is not read: the launch register is tried first,
+  # and the capture register, whose setup time is no stage, last. The merge
+  # path of the slice gained 13 ps at its launch register and 3 ps at its
+  # capture register from LVT to SLVT, and nothing at its other cells, which
+  # were SLVT already (clean-3).
   set path [lindex [find_timing_paths -path_delay max -scenes ss -group_path_count 1] 0]
   set endpoint [get_full_name [get_property $path endpoint]]
   set stages {}
+  set launch {}
   set previous ""
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     set arrival [get_property $point arrival]
-    if {$previous ne "" && [get_property $pin direction] eq "output"} {
-      lappend stages [list $pin [expr {$arrival - $previous}]]
+    if {[get_property $pin direction] eq "output"} {
+      if {$previous ne ""} {
+        lappend stages [list $pin [expr {$arrival - $previous}]]
+      } else {
+        set launch [list $pin]
+      }
     }
     set previous $arrival
+  }
+  set candidates [concat $launch [lmap stage [lsort -real -decreasing -index 1 $stages] {lindex $stage 0}]]
+  set capture [get_pins -quiet $endpoint]
+  if {[llength $capture] == 1} {
+    lappend candidates $capture
   }
 
   # Take the first swap that gains setup at this endpoint and keeps hold
   set swapped 0
-  foreach stage [lsort -real -decreasing -index 1 $stages] {
-    set pin [lindex $stage 0]
+  foreach pin $candidates {
     set cell [get_cells -of_objects $pin]
     set inst_name [get_full_name $cell]
     set master [get_property $cell ref_name]
@@ -170,12 +196,12 @@ foreach round {1 2} {
 }
 puts "Pins over the slew limit after the swaps: [llength [slew_violators]]"
 
-set out [open $report_dir/eco_swap.rpt w]
+set out [open $report_dir/[expr {$to_stage eq "eco" ? "eco_swap" : $to_stage}].rpt w]
 foreach swap $swaps {
   puts $out [format "%s %s %s %.1f %.1f" {*}$swap]
 }
 close $out
 puts [format "Swapped %d cells, SLVT share %.1f%%" [llength $swaps] [expr {100.0 * $slvt_cells / $cells}]]
-report_corner_slack eco_after
+report_corner_slack ${to_stage}_after
 
-save_stage eco
+save_stage $to_stage
