@@ -230,14 +230,19 @@ proc delay_at_pin {pin_name target {cells ""}} {
 # extracted wire when the cell goes in, so the setup read after the insertion
 # leaves out the slow edge at the cell's input. An HB4xp67 behind a 19.6 fF
 # hop read +17.9 ps there and -78.5 ps routed (spoke_data[31], top-eco-2
-# trial).
+# trial). Up to three cells go in one after the other while the endpoint
+# is still under the target and its setup allows: one HB1xp67 left
+# spoke_data[43] at -2.0 ps of hold with 62.3 ps of setup (clean-3 trial).
 set port_delays 0
 foreach pin_name [dict keys $port_targets] {
-  if {[delay_at_pin $pin_name $port_hold_margin $port_hold_cells] ni {"" met}} {
+  for {set count 0} {$count < 3} {incr count} {
+    if {[delay_at_pin $pin_name $port_hold_margin $port_hold_cells] in {"" met}} {
+      break
+    }
     incr port_delays
   }
 }
-puts "Delayed $port_delays endpoints of input paths at their own pins"
+puts "Put $port_delays delay cells on the endpoints of input paths"
 
 # Leave the port paths out of hold repair by exceptions instead, because
 # hold repair stops on a held net that it would buffer (RSZ-3009)
