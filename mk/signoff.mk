@@ -6,7 +6,10 @@ SELFTEST_DIR ?= $(PROJECT_DIR)/build/checks/selftest
 FULL_OUT = build/signoff/$(1)_full
 FULL_REPORT = $(call FULL_OUT,$(1))/report.json
 
-# Options added to every sign-off run, such as --record, which rewrites runs/signoff.csv
+# Options added to every sign-off run, such as --record, which rewrites
+# runs/signoff.csv. --release compares the figures with that record and
+# cannot write it, so a release takes a --record run first and commits the
+# record, then --release (the sign-off command refused the two together).
 SIGNOFF_FLAGS ?=
 
 # Each step's log and result go to FULL_DIR, and a failed step does not stop the run

@@ -365,6 +365,21 @@ dict for {name pins} [net_pins] {
     dict set nets $name [$block findNet $name]
   }
 }
+# Route as well every signal net of two or more pins that has no wire. The
+# setup session's repair takes the wires off the nets of the cells that it
+# changes, a threshold swap among them, whose cell keeps its layout: the
+# fourth clean run's tile manager was left with 68 open nets.
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [dict exists $nets [$net getName]]} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    dict set nets [$net getName] $net
+    incr unwired
+  }
+}
+puts "Routing [dict size $nets] nets: $unwired of them have no wire and no changed cell"
 # Route the changed nets alone. Every other net keeps its wires without
 # guides. The changed nets get new guides from a global route of those nets,
 # which can meet a full gcell beside a pin, so the router settles them.
