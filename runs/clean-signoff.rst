@@ -145,3 +145,221 @@ the floorplan checks of both partitions, the four-state check on the RTL
 and its self-test, scan shift on both partitions and its self-test, the
 SLVT, IR and derate-step self-tests. The run took 3 h 7 min (14:43 to
 17:50). No clean ``make signoff`` has passed, so release 1.0 is not made.
+
+Fixes after clean-3, tried on its databases
+-------------------------------------------
+
+Each fix was tried in a scratch clone on clean-3's own databases (the
+slice's and the tile manager's detailed routes, the top's detailed route)
+before the next clean run.
+
+**The ECO stage in two sessions** (``e67fe56``). ``repair_timing`` on a
+routed database re-estimates the nets that it changes with the global
+router, and in clean-3's session the router had no routes that reach the
+pins: the guides read with the database were cleared, and a global route
+in the same session gave routes that miss the pins of nets that a later
+delay cell splits. Four trials on the top's database:
+
+.. list-table:: ECO trials on clean-3's top
+   :header-rows: 1
+
+   * - ``eco.tcl``
+     - result
+   * - a full ``global_route`` in the session before setup repair
+     - ``RSZ-0074`` in a buffer move: ``found route to 1 pins, expected 2``
+       on ``spoke_open$_DFF_P_/QN``
+   * - as above, setup repair without buffer moves
+       (``-skip_buffer_removal -skip_buffering -skip_gate_cloning``)
+     - setup repaired, -9.5 to +10.1 ps at SS, by 26 threshold swaps and a
+       pin swap; then ``GRT-0703`` at the first delay cell that was taken
+       out again
+   * - as above, with ``grt::clear_route_guides`` after setup repair
+     - ``GRT-0703`` as before: the router keeps its routes
+   * - setup repair in a session of its own (``ECO_STEP=setup``, writes
+       ``eco_setup.odb``), the rest in a second session without global
+       routes (``ECO_STEP=route``), as top-eco-2 ran
+     - runs through; results below
+
+The first session notes the routed database's cells and nets and the hold
+target in ``eco_setup.state`` for the second, which routes again every net
+whose cells changed against the routed database.
+
+**The slice's swap stage** (``e67fe56``). The launch register of the
+slice's worst path was its largest stage (68 ps clock to output at LVT)
+and the swap step never tried it: a path's points start at the register's
+output, and the scan flops match the don't-use pattern ``SDF*``, which is
+there to keep synthesis off them. The swap step now tries the launch
+register first and the capture register last, and lets a cell take
+another flavour where its own master matches the same don't-use pattern.
+The slice's final database now comes from this step alone on its detailed
+route (``ROUTED_STAGE = swap``): the flavours share their layout, so no
+wire changes.
+
+.. list-table:: Trials on clean-3's partitions (flow's own extraction, SS setup / FF hold)
+   :header-rows: 1
+
+   * - level
+     - before
+     - after
+     - what changed
+   * - slice, swap stage
+     - -11.7 / +9.3 ps
+     - +4.9 / +9.3 ps
+     - ``merge_side[1]``, ``u_merge.write_data[35]`` and
+       ``u_merge.queue[35]`` from SDFHx1 LVT to SLVT; SLVT share 11.7%
+   * - tile manager, ECO in two sessions
+     - -37.8 / +11.6 ps
+     - +5.2 / +10.5 ps
+     - setup session to +1.9 ps by 47 resizes (38 of them threshold
+       swaps); 1 router marker after two rounds; 5 swaps after routing
+
+.. list-table:: The ECO stage on clean-3's top (flow's own extraction)
+   :header-rows: 1
+
+   * - trial
+     - setup session
+     - input-endpoint delays
+     - router markers after two rounds
+     - after the swaps, SS setup / FF hold
+   * - two sessions (``e67fe56``)
+     - -9.5 to +10.1 ps at SS; FF hold -0.6 to -13.8 ps (threshold swaps
+       on the spoke input paths)
+     - one HB1xp67 on 60 endpoints, some left at -2.1 ps
+     - 12
+     - -6.0 / -3.0 ps
+   * - up to three delay cells an endpoint (``2c58116``)
+     - as above
+     - 88 cells on 60 endpoints
+     - 4
+     - -14.4 / +0.6 ps
+
+Neither trial closes the top. Two causes, read from the paths:
+
+- **The spoke inputs' window.** The budgets of the top's ports count from
+  the register nearest the mean clock arrival (``u_dn_mgr1``). The ingest
+  registers that take the spoke stream arrive 82 ps before it at SS and
+  68 ps after it at FF (637.6 against 720.0 ps, and 445.8 against
+  377.9 ps). A spoke input path therefore loses 82 ps of setup at SS and
+  68 ps of hold at FF at once, and the delay cells that bring FF hold to
+  the 15 ps port margin cost three times as much at SS. top-eco-2 has the
+  same shift (588.5 against 672.1 ps at SS, 413.6 against 350.9 ps at FF)
+  and met both by a few ps.
+- **The delay cells' setup estimate.** ``delay_at_pin`` read +27.0 ps of
+  setup at ``word_data[57]`` after its third cell, and the routed database
+  has -14.4 ps: the long net from the input buffer to the first delay cell
+  (7.8 fF) carries no parasitics once the cell splits it, and its slow
+  edge (43.4 ps) comes back only after routing. An estimate of the split
+  nets' wires (``est::estimate_parasitic_net`` on the new cell's nets)
+  changed none of the readings, and was not kept.
+- ``spoke_ready`` (from ``spoke_open``) lost 24 ps in the ECO's route: the
+  net into ``u_ingest/_1310_`` was routed again beside the new delay
+  cells, and the AND2's delay went from 25.5 to 48.8 ps.
+
+The slice trial's sign-off run (in the scratch clone, so without the lock)
+passed every check but the record: setup +4.9 ps at SS, hold +9.3 ps at
+FF, and its wire length 228,300 um against the 223,630 um of the recorded
+slice-route-4, outside the record's 4,470 um. A run with ``--record``
+writes the new figures.
+
+Fourth run (``2c58116``)
+------------------------
+
+``make signoff SIGNOFF_FLAGS="--release --record"`` in a fresh clone beside
+the project (so that the lock is compared), started 19:40.
+
+.. list-table:: Steps of the fourth run
+   :header-rows: 1
+
+   * - step
+     - result
+     - time (s)
+     - figures
+   * - flow/psc_slice
+     - PASS
+     - 2,983
+     - detailed route -2.1 ps at SS; the swap stage took ``merge_side[1]``,
+       ``u_fetch.issue_spoke[1]`` and ``u_fetch.issue_next_spoke[13]`` to
+       SLVT: +11.5 ps at SS, +9.5 ps hold at FF
+   * - flow/psc_tile_mgr
+     - PASS
+     - 5,145
+     - ECO: setup session -37.8 to +1.9 ps, 1 router marker after two
+       rounds, +5.2 ps after 5 swaps
+   * - signoff/psc_slice, signoff/psc_tile_mgr
+     - FAIL
+     - 0
+     - ``SIGNOFF ERROR: CI and releases compare figures with the record;
+       write it in a run of your own``
+
+   * - flow/psc_top
+     - PASS
+     - 4,749
+     - detailed route +3.3 ps at SS, +2.7 ps hold at FF; ECO setup session
+       +20.1 ps by 3 threshold swaps (FF hold -2.1 ps); 18 delay cells on 16
+       input endpoints; 0 router markers; +15.6 ps at SS and +2.7 ps hold at
+       FF after the route
+   * - signoff/psc_top
+     - FAIL
+     - 1
+     - the same ``SIGNOFF ERROR``
+
+The sign-off command takes ``--release`` and ``--record`` only in runs of
+their own, so the three levels' sign-offs were run again by hand on the
+same builds with ``--record`` alone:
+
+- ``psc_slice``: **SIGNOFF PASS**, 28 passed, the lock compared: setup
+  +11.5 ps at SS, hold +9.5 ps at FF, DRC and LVS pass. This is the first
+  slice built from a clean checkout that signs off.
+
+- ``psc_tile_mgr``: SIGNOFF FAIL, 25 passed; failed routing, LVS and
+  parasitics, on 68 open nets (``_19291_``: ``_35905_/A2`` on M1 does not
+  reach ``_35902_/Y``, and 67 more). The ECO's setup session took the
+  wires off these nets while it tried moves on their cells and left the
+  cells as they were, and the route session routed only the nets of
+  changed cells. Fixed in ``a548d7c``: the route session routes every
+  signal net of two or more pins that has no wire (95 nets on this tile
+  manager, 68 of them unwired). The ECO's route session and the steps
+  after it were run again at ``a548d7c`` on a copy of this build, from the
+  same ``eco_setup.odb`` (run tm-eco-9, in a scratch clone, so without the
+  lock): 1 router marker after two rounds, +5.0 ps at SS and +10.6 ps hold
+  at FF after the swaps, and a sign-off run that passed every check but the
+  record (27 passed): setup +8.7 ps, hold +10.6 ps, DRC, LVS, routing and
+  parasitics pass; its cell area (4,652.6 um2) and wire length
+  (241,340 um) lie outside the record of tm-eco-7 (4,931.8 um2,
+  249,070 um), as a new layout must until it is recorded.
+- ``psc_top``: SIGNOFF FAIL, 28 passed; failed only ``levels``, because
+  the tile manager's run says FAIL. Every check of the top itself passed,
+  with the lock compared: setup +12.9 ps at SS, hold +1.5 ps at FF, DRC
+  over the whole die, LVS, IR and the clocks.
+
+The own checks of the same ``make signoff``:
+
+.. code-block:: text
+
+   floorplan (three levels), xstate (RTL, final netlists, self-test)   PASS
+   scan_shift  psc_slice 4 chains 6038 flops, psc_tile_mgr 4 chains
+               6553 flops, psc_top 24 chains 34576 flops; self-test    PASS
+   slvt_share and its self-test                                       PASS
+   flat_timing   FAIL  func_ss setup -5.8 ps (spoke_data[35] to
+                       u_ingest/word_data[35]); func_ff and shift_ff hold
+                       -2.2 ps (m_axi_arready into the tile manager's
+                       AXI reader); parasitics of 68 drivers (the tile
+                       manager's open nets)
+   flat_timing/selftest, port_slack, abstract/selftest                PASS
+   ir_share   VDD 1.828% through a slice, VSS 1.669%                  PASS
+   STEPS FAIL: 4 of 24 steps failed, 0 of them open in signoff/pending
+
+The four failed steps are the three sign-off steps, which the command
+refused before checking anything, and flat timing. The run took 3 h 31 min
+of the flows and checks (19:40 to 23:13), with the three sign-offs run by
+hand alongside.
+
+So the fourth run leaves two things between a clean checkout and a
+release: the tile manager's open nets, fixed in ``a548d7c`` and seen to
+sign off on this build (tm-eco-9, all but the record), and flat timing at
+the spoke inputs and the AXI read handshake, which misses by 5.8 and
+2.2 ps. The spoke inputs' window is the cause named above: flat timing
+counts the budgets from the mean over every level's registers, and the
+ingest registers sit far from it at SS and at FF at once. No clean run has
+passed, so release 1.0 is not made.
+

@@ -405,3 +405,69 @@ blank until the run reaches the clock tree and routing.
      -
      -
      - :doc:`clean-signoff`
+   * - slice-swap-1
+     - ``psc_slice``
+     - ``e67fe56`` on clean-3's detailed route, scratch clone
+     - swap stage, GDS, a whole sign-off run without the lock
+     - +4.9
+     - 0
+     - +9.3 (FF)
+     - 0
+     - DRC and LVS pass
+     -
+     - :doc:`clean-signoff`
+   * - tm-eco-8
+     - ``psc_tile_mgr``
+     - ``e67fe56`` on clean-3's detailed route, scratch clone
+     - ECO in two sessions and swaps
+     - +5.2
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 1 router marker
+     -
+     - :doc:`clean-signoff`
+   * - top-eco-3
+     - ``psc_top``
+     - ``e67fe56`` on clean-3's detailed route, scratch clone
+     - ECO in two sessions and swaps
+     - -6.0
+     - -6.0
+     - -3.0 (FF)
+     - 0
+     - 12 router markers
+     -
+     - :doc:`clean-signoff`
+   * - top-eco-4
+     - ``psc_top``
+     - ``2c58116`` on clean-3's detailed route, scratch clone
+     - as top-eco-3, up to three delay cells an endpoint
+     - -14.4
+     - -20.4
+     - +0.6 (FF)
+     - 0
+     - 4 router markers
+     -
+     - :doc:`clean-signoff`
+   * - clean-4
+     - every level
+     - ``2c58116``, fresh clone beside the project
+     - ``make signoff``: every level to GDS and the own checks; the sign-off steps refused ``--release`` with ``--record`` and were run again by hand with ``--record``: slice SIGNOFF PASS, tile manager FAIL on 68 open nets, top see :doc:`clean-signoff`
+     - slice +11.5, tile manager +5.2 (flow), top +15.6 (flow)
+     - 0
+     - slice +9.5, top +2.7 (FF, flow)
+     - 0
+     - slice DRC and LVS pass; tile manager 68 opens
+     -
+     - :doc:`clean-signoff`
+   * - tm-eco-9
+     - ``psc_tile_mgr``
+     - ``a548d7c`` on clean-4's ``eco_setup.odb``, scratch clone
+     - ECO route session, swaps, GDS, a whole sign-off run without the lock
+     - +8.7
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 1 router marker; DRC and LVS pass
+     - 4,652.6
+     - :doc:`clean-signoff`

@@ -16,12 +16,18 @@ from its GDS: the four slices in two columns on the west, the tile manager
 east of them with its staging pair at mid-height, the SRAMs in grey, and the
 links and the spoke broadcast crossing the east slices on M6 (purple) and M7.
 
-Every level passes its sign-off run: the slice (psc_slice-full-7), the tile
-manager (psc_tile_mgr-full-9) and the top (psc_top-full-5), each SIGNOFF
-PASS, and flat timing across the levels passes at SS and FF in both modes.
-These layouts were built stage by stage; one clean `make signoff` that
-rebuilds every level has not yet passed (see below), so release 1.0 has not
-been made. Each figure below names the run that made it
+Every level passes its sign-off run on the layouts that were built stage by
+stage: the slice (psc_slice-full-7), the tile manager (psc_tile_mgr-full-9)
+and the top (psc_top-full-5), each SIGNOFF PASS, and flat timing across the
+levels passes at SS and FF in both modes. One clean `make signoff` that
+rebuilds every level from a fresh checkout has not yet passed, so release
+1.0 has not been made (`runs/clean-signoff.rst`): in the fourth clean run
+(`2c58116`) the rebuilt slice signs off (SIGNOFF PASS, setup +11.5 ps, hold
++9.5 ps, lock compared), but the tile manager was left with open nets by the
+ECO stage (fixed since), and flat timing misses at the top's spoke inputs.
+The flow at HEAD is not the one that built the signed-off layouts: the
+slice now ends with a threshold-swap stage, and the ECO stage runs in two
+sessions. Each figure below names the run that made it
 and the commit that the run built from. Timing through the SRAMs rests on
 their typical-only view with a 10% derate, so it is an estimate, and so are
 the SRAM power and IR drop.
@@ -60,17 +66,27 @@ the SRAM power and IR drop.
 
 - One clean `make signoff`, which rebuilds every level from a fresh
   checkout and runs the command and every own check, has not passed
-  (`runs/clean-signoff.rst`, run clean-3 at `44a7c71`). Both partitions
-  reached GDS and the tile manager signed off, but the rebuilt slice misses
-  setup by 11.7 ps inside its merge (slice-route-4, built at `ebe9869`, met
-  it by +4.6 ps), and the top's ECO stage crashed in setup repair, inside
-  the global router's state after the stage clears it.
-- Release 1.0 waits on that run, and the hand-off views are to be written
-  again from its databases. The views in `runs/handoff.rst` come from the
-  signed-off layouts above.
-- The spoke inputs meet setup by 2.3 ps at SS in psc_top-full-5, since the
-  hold delay cells that flat timing asked for took most of their budget's
-  room (`runs/top-route.rst`).
+  (`runs/clean-signoff.rst`). In the fourth run (clean-4 at `2c58116`)
+  every level reached GDS and the rebuilt slice signs off; the tile
+  manager's ECO stage left 68 nets open, which `a548d7c` fixes (the fixed
+  stage on the same build, tm-eco-9, passes every check but the record);
+  the top passes every check of its own (setup +12.9 ps, hold +1.5 ps)
+  and fails only on the tile manager's run; flat timing misses by 5.8 ps
+  of setup at the spoke inputs and 2.2 ps of hold at the AXI read
+  handshake. The run's sign-off steps stopped at once: the command takes
+  `--release` and `--record` only in runs of their own, so they were run
+  again by hand with `--record`.
+- Release 1.0 waits on a clean run that passes, and the hand-off views are
+  to be written again from its databases. The views in `runs/handoff.rst`
+  come from the signed-off layouts above.
+- The spoke inputs have a narrow window. The ingest registers that take
+  them arrive about 82 ps before the port budgets' reference register at
+  SS and 65 to 70 ps after it at FF, so each spoke path loses both at
+  once. psc_top-full-5 meets setup there by 2.3 ps; the top rebuilt in
+  clean-3 missed it by 14.4 ps after its ECO (top-eco-4), while the one
+  rebuilt in clean-4 met it. The ECO's delay cells also read their setup
+  without the wire of the net that they split (+27.0 ps read, -14.4 ps
+  routed at `word_data[57]`).
 
 The partitions' Liberty views carry the constraints' on-chip-variation
 derates on their input constraints, which the model generator leaves out
@@ -81,7 +97,13 @@ The top is clocked from its own trunk of buffers along the channels
 driver at the source and a receiver where they leave the slice
 (`runs/top-route.rst`). The tile manager and the top were closed by the
 ECO stage (`make eco ROUTED_STAGE=eco`, `runs/tm-eco.rst`,
-`runs/top-route.rst`).
+`runs/top-route.rst`). The stage now runs in two sessions: setup repair by
+sizing and threshold swaps on a global route of its own, then slew and hold
+repair and the route of the changed and unwired nets without one
+(`flow/scripts/eco.tcl`). The slice's final database comes from threshold
+swaps alone on its detailed route (`make swap`, `ROUTED_STAGE = swap` in
+`flow/psc_slice/config.mk`), which may give a scan flop another flavour;
+slice-route-4 was built before this stage.
 
 The RTL was frozen at `c42f21f` and changed once since, at the top only,
 for review case R2-4 (`spoke_ready` now changes only at a clock edge;
@@ -119,11 +141,11 @@ the steps that passed and failed.
 |---|---|
 | `make synth LEVEL=psc_slice` | ORFS synthesis at SS, `build/psc_slice/1_synth.v` |
 | `make place LEVEL=psc_slice` | own stages through detailed placement, with the floorplan check |
-| `make final timing abstract LEVEL=psc_slice` | clock tree, routing, fill, GDS, SPEF at SS, TT and FF, and the LEF and Liberty views for the top |
+| `make final timing abstract LEVEL=psc_slice` | clock tree, routing, threshold swaps (the slice) or the ECO stage (the tile manager and the top), fill, GDS, SPEF at SS, TT and FF, and the LEF and Liberty views for the top |
 | `make abstract LEVEL=psc_slice ABSTRACT_DB=place` | placement-stage LEF and Liberty, for a top built before its partitions are routed |
 | `make place LEVEL=psc_top` | the top on the partitions' views, with its floorplan check (channels, edge margin, partition and port pins) |
 | `signoff run signoff/psc_slice.toml` | the sign-off command at one level |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the project's own checks, with a summary table in `build/full_signoff/summary.txt` (hours) |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the project's own checks, with a summary table in `build/full_signoff/summary.txt` (hours); `SIGNOFF_FLAGS=--record` writes the record of new layouts, and `--release` is a run of its own after it |
 | `make handoff` | the hand-off views of every level in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF and SDC by mode, with a manifest of the commit, the runs and a sha256 for each file |
 | `make handoff-check` | reads the views back: the top's timing in a fresh `sta` session against the flat run within 2 ps, LEF and Liberty in openroad, GDS in KLayout; `make handoff-selftest` sees it fail on three bad views (`runs/handoff.rst`) |
 
