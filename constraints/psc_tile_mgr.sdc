@@ -46,6 +46,20 @@ set axi_in [get_ports {m_axi_awready m_axi_wready m_axi_bvalid m_axi_bid[*] m_ax
 set axi_out [get_ports {m_axi_awvalid m_axi_awid[*] m_axi_awaddr[*] m_axi_awlen[*] m_axi_awsize[*] m_axi_awburst[*] m_axi_wvalid m_axi_wdata[*] m_axi_wstrb[*] m_axi_wlast m_axi_bready m_axi_arvalid m_axi_arid[*] m_axi_araddr[*] m_axi_arlen[*] m_axi_arsize[*] m_axi_arburst[*] m_axi_rready}]
 set_input_delay {*}$outside -max 400 $axi_in
 set_input_delay {*}$outside -min 0 $axi_in
+
+# Flow only: the flow's repairs keep 35 ps more hold on the AXI handshake
+# inputs than the budget asks. The top delays an input that misses hold at
+# this partition's pin, but not m_axi_arready, whose setup there leaves no
+# room (28.5 ps at SS in the top's ECO), so its hold must come from the
+# short branch inside. In the fourth clean run m_axi_arready into
+# u_axi_reader.m_axi_arvalid had +36.2 ps of hold at FF here and -2.2 ps in
+# flat timing, where the AXI reader's registers arrive 80 ps after the mean
+# over all levels against 31 ps after this partition's own. Sign-off, flat
+# timing and the timing views read the budget itself.
+if {[info exists ::flow_margins] && $::flow_margins &&
+    !([info exists abstract_view] && $abstract_view)} {
+  set_input_delay {*}$outside -min -35 [get_ports {m_axi_arready m_axi_awready m_axi_wready m_axi_rvalid m_axi_bvalid}]
+}
 set_output_delay {*}$outside -max 400 $axi_out
 set_output_delay {*}$outside -min -40 $axi_out
 

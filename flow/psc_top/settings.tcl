@@ -191,7 +191,25 @@ set partition_clock_buffer BUFx12_ASAP7_75t_L
 set setup_margin 10
 set hold_margin 15
 set hold_buffer_percent 40
-set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# The top's hold cells are SLVT. A delay cell's SS delay over its FF delay
+# is what a path pays in setup at SS for each ps of hold at FF: in the
+# kit's tables 1.65 to 1.83 for the SLVT cells and 1.91 to 2.20 for the RVT
+# ones, and on the spoke inputs of the fourth clean run 2.6 to 3.1 for the
+# RVT cells in place (hold8481, an HB4xp67_R, 108.4 ps at SS and 34.7 ps at
+# FF). Those inputs' window is narrow because their registers are clocked
+# 93 ps before the top's mean at SS and 52 ps after it at FF, and their
+# RVT cells left 12.9 ps of setup at SS for 10.8 ps of hold at FF flat.
+set hold_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+# Delay cells of the input-path hold step after the global route, with
+# their delay in ps at FF, and at SS behind the slow edge of another delay
+# cell: the RVT cells' figures read from the top's global routes, scaled by
+# the kit's tables (0.74 at FF, 0.64 at SS)
+set port_delay_cells {
+  HB1xp67_ASAP7_75t_SL 11 29
+  HB2xp67_ASAP7_75t_SL 16 39
+  HB3xp67_ASAP7_75t_SL 20 57
+  HB4xp67_ASAP7_75t_SL 31 71
+}
 
 # The ECO stage may change the top's port paths, whose budgets face the
 # chip, and delays an endpoint behind a port path with the first of these
@@ -201,8 +219,8 @@ set eco_hold_ports 0
 # corner, since flat timing counts the input budgets from a mean arrival
 # 10.6 ps earlier at SS than the top's own runs (top-eco-1)
 set port_hold_margin 15
-set port_hold_cells {HB1xp67_ASAP7_75t_R}
-set load_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set port_hold_cells {HB1xp67_ASAP7_75t_SL}
+set load_delay_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
 
 # Routing
 # The partitions' abstracts block M1 to M5 over them, so only M6 and M7 cross them.

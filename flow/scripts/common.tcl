@@ -31,6 +31,9 @@ proc read_libraries {} {
 proc read_constraints {{mode ""}} {
   global project_dir level
   set sdc $project_dir/constraints/$level[expr {$mode eq "" ? "" : "_$mode"}].sdc
+  # The flow's own reading, without a mode, takes the constraints' flow-only
+  # margins; a mode's file, as sign-off and flat timing read it, does not
+  set ::flow_margins [expr {$mode eq ""}]
   sta::redirect_string_begin
   set failed [catch {read_sdc $sdc} result]
   set messages [sta::redirect_string_end]

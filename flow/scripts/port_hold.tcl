@@ -44,12 +44,16 @@ proc port_endpoints {} {
 }
 
 # Delay cells with their delay in ps at FF, and at SS behind the slow edge
-# of another delay cell, as read from the top's global routes
+# of another delay cell, as read from the top's global routes, unless the
+# level's settings name its own (port_delay_cells)
 set delay_cells {
   HB1xp67_ASAP7_75t_R 15 45
   HB2xp67_ASAP7_75t_R 22 62
   HB3xp67_ASAP7_75t_R 27 90
   HB4xp67_ASAP7_75t_R 42 115
+}
+if {[info exists port_delay_cells]} {
+  set delay_cells $port_delay_cells
 }
 
 proc repair_port_hold {hold_margin setup_margin rounds} {
