@@ -27,7 +27,7 @@ set_input_delay {*}$outside -max 460 $spoke_in
 set_input_delay {*}$outside -min 0 $spoke_in
 set_output_delay {*}$outside -max 460 [get_ports spoke_ready]
 
-# Flow only: the flow's repairs keep 25 ps more setup on the spoke inputs than
+# Flow only: the flow's repairs keep 20 ps more setup on the spoke inputs than
 # the budget asks. Flat timing counts the budget from the mean arrival over
 # the registers of all levels, which came 18.7 ps later at SS than the top's
 # own mean in the fourth clean run (spoke_data[35]: +12.9 ps in the top's
@@ -36,7 +36,7 @@ set_output_delay {*}$outside -max 460 [get_ports spoke_ready]
 # timing and the timing views read the budget itself.
 if {[info exists ::flow_margins] && $::flow_margins &&
     !([info exists abstract_view] && $abstract_view)} {
-  set_input_delay {*}$outside -max [expr {460 + 25}] $spoke_in
+  set_input_delay {*}$outside -max [expr {460 + 20}] $spoke_in
 }
 set_output_delay {*}$outside -min 0 [get_ports spoke_ready]
 

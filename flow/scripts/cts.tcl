@@ -182,7 +182,18 @@ report_corner_slack cts_before_repair
 # are freed for hold, where one of them does the work of several buffers.
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# A level that names its own input-path delay cells (port_delay_cells)
+# leaves its input paths to the input-path hold step after the global route,
+# which delays them with those cells: hold repair strung up to seven BUFx2
+# on a spoke input of the top (2.5 ps of SS setup for each ps of FF hold,
+# t6 trial), where one SLVT delay cell costs about 1.8.
+if {[info exists port_delay_cells]} {
+  set_false_path -hold -from [all_inputs -no_clocks]
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {[info exists port_delay_cells]} {
+  unset_path_exceptions -hold -from [all_inputs -no_clocks]
+}
 set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 check_placement -verbose
