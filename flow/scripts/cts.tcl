@@ -191,8 +191,12 @@ if {[info exists port_delay_cells]} {
   set_false_path -hold -from [all_inputs -no_clocks]
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+# Taking the exception off also takes off the constraints' own hold
+# exceptions from inputs (rst_n's false path and the enables' multicycle:
+# -3,307 ps of hold at scan_en, t6 trial), so the constraints are read again
 if {[info exists port_delay_cells]} {
   unset_path_exceptions -hold -from [all_inputs -no_clocks]
+  read_constraints
 }
 set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
