@@ -363,3 +363,98 @@ counts the budgets from the mean over every level's registers, and the
 ingest registers sit far from it at SS and at FF at once. No clean run has
 passed, so release 1.0 is not made.
 
+
+Fixes before the fifth run
+--------------------------
+
+Both flat misses of the fourth run were read from its paths
+(``make flat-timing`` on clean-4's build, and the same sessions with every
+input port's worst path listed).
+
+- **Spoke inputs.** In the top's own sign-off, the ingest registers are
+  clocked 93.2 ps before the budgets' reference register at SS (573.0
+  against 666.2 ps) and 52.4 ps after it at FF (401.9 against 349.5 ps),
+  so a spoke path pays for its FF hold in SS setup. Its delay cells were
+  RVT and paid 2.6 to 3.1 ps of SS setup for each ps of FF hold in place
+  (``hold8481``, an HB4xp67_R, 108.4 ps at SS and 34.7 ps at FF); the
+  kit's tables give 1.91 to 2.20 for the RVT delay cells and 1.65 to 1.83
+  for the SLVT ones. Flat timing then counts the budget from a reference
+  18.7 ps later at SS than the top's own, which took
+  ``spoke_data[35]`` from +12.9 ps (psc_top sign-off) to -5.8 ps.
+- **AXI read handshake.** ``m_axi_arready`` reaches both
+  ``u_axi_reader.m_axi_arvalid`` (short, the hold path) and the address
+  registers (long: +5.6 ps of setup at SS flat). The top delays an input
+  that misses hold at the tile manager's pin, but its ECO could not delay
+  this one: the pin's setup in the top's view had 28.5 ps, under the cost
+  of one delay cell. In the tile manager alone the hold path had +36.2 ps
+  at FF, and flat -2.2 ps, because the AXI reader's registers arrive 80 ps
+  after the mean over all levels against 31 ps after the tile manager's
+  own.
+
+Changes (``c4b52f6``, ``d80ce93``, ``f7f74b9``):
+
+- The flow reads flow-only margins from the constraints
+  (``::flow_margins``, set by ``read_constraints`` without a mode; the
+  modes' files, which sign-off and flat timing read, and the timing views
+  leave them out): 20 ps more setup on the spoke inputs, and 35 ps more
+  hold on the tile manager's AXI handshake inputs, so that the hold of
+  ``m_axi_arready`` comes from the short branch inside the tile manager.
+- The top's hold cells are the SLVT delay cells. Its input paths are left
+  out of the generic hold repair after the tree and after the global route
+  (``port_delay_cells`` in ``flow/psc_top/settings.tcl``), and the
+  input-path step after the global route delays them with those cells
+  from its own table. The constraints are read again after that repair,
+  because taking the exception off also took off ``rst_n``'s hold false
+  path and the scan enables' hold multicycle (-3,307 ps of hold at
+  ``scan_en`` in the first trial's clock-tree report).
+
+Trial t6, on clean-4's placed top with clean-4's partition views (scratch
+clone), through the clock tree and the global route only. A second trial at
+``d80ce93`` was stopped in the global route's input-path step, which worked
+on the scan-enable pins after the exception fault above.
+
+.. list-table:: The top's input paths after the global route
+   :header-rows: 1
+
+   * - build
+     - spoke setup at SS (ps)
+     - worst hold at FF (ps)
+     - delay cells of the input-path step
+   * - clean-4 (``2c58116``)
+     - -2.1
+     - +5.2
+     - 56
+   * - t6 at ``c4b52f6``: generic repair with SLVT delay cells only, the
+       flow's spoke margin at 25 ps
+     - +27.3 (+2.3 on the flow's margin)
+     - +4.2 (spoke), chains of up to seven BUFx2
+     - 0
+   * - t6 at ``f7f74b9``: input paths left to the input-path step, margin
+       20 ps
+     - +34.9 (+14.9 on the flow's margin)
+     - +10.3 (a link path); spoke +14.5
+     - 333 on 219 endpoints in three rounds
+
+The run of ``make signoff`` started at ``c4b52f6`` was stopped by hand
+when the first trial showed the BUFx2 chains. The one started at
+``d80ce93`` was stopped, 10 minutes in, by the command that stopped the
+second trial, which also matched the tile manager's global route; its
+commit also carried the exception fault above. The fifth run is the one
+started at ``f7f74b9``.
+
+Fifth run (``f7f74b9``)
+-----------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone beside the project
+(``/work/release``, so that the lock is compared), started 00:13.
+
+- ``psc_slice``: detailed route -6.5 ps at SS; the swap stage moved three
+  registers to SLVT (``u_fetch.delay_cell[18]``,
+  ``u_fetch.issue_next_spoke[13]``, ``u_merge.queue[37]``), +10.1 ps.
+  Sign-off: **SIGNOFF PASS**, 28 passed, lock compared, setup +10.1 ps at
+  SS, hold +9.9 ps at FF, cell area 5,981.2 um2, wire 228,330 um.
+- ``psc_tile_mgr``: detailed route clean after 32 passes (one M3 spacing marker from the 7th pass to the 31st); the ECO's
+  setup session took -21.8 ps to +5.9 ps, its route session routed 33 nets
+  (13 unwired) to 0 router violations, +6.5 ps after the swaps. Sign-off:
+  **SIGNOFF PASS**, 28 passed, lock compared, setup +9.7 ps, hold
+  +13.2 ps, cell area 4,651.6 um2, wire 242,100 um.

@@ -471,3 +471,25 @@ blank until the run reaches the clock tree and routing.
      - 1 router marker; DRC and LVS pass
      - 4,652.6
      - :doc:`clean-signoff`
+   * - clean-5
+     - every level
+     - ``f7f74b9``, fresh clone beside the project
+     - ``make signoff SIGNOFF_FLAGS=--record``: every level to GDS, SIGNOFF PASS at ``psc_slice``, ``psc_tile_mgr`` and ``psc_top`` with the lock compared; own checks see :doc:`clean-signoff`
+     - slice +10.1, tile manager +9.7, top +10.1 (sign-off)
+     - 0
+     - slice +9.9, tile manager +13.2, top +9.0 (FF, sign-off)
+     - 0
+     - DRC and LVS pass at every level
+     - slice 5,981.2; tile manager 4,651.6; top 2,774.3 (own cells)
+     - :doc:`clean-signoff`
+   * - top-6
+     - ``psc_top``
+     - ``2fabfc1`` (output-port drivers placed at their ports) on clean-5's partitions, scratch clone
+     - global route, then stopped
+     - -1.1 (flow margins)
+     - -1.7
+     - +11.9 (FF)
+     -
+     -
+     -
+     - :doc:`clean-signoff`
