@@ -482,6 +482,39 @@ blank until the run reaches the clock tree and routing.
      - DRC and LVS pass at every level
      - slice 5,981.2; tile manager 4,651.6; top 2,774.3 (own cells)
      - :doc:`clean-signoff`
+   * - slice-clean-5
+     - ``psc_slice``
+     - ``f7f74b9``, fresh clone beside the project (clean-5)
+     - GDS, views; psc_slice-clean-5 SIGNOFF PASS, lock compared, recorded
+     - +10.1
+     - 0
+     - +9.9 (FF)
+     - 0
+     - DRC and LVS pass
+     - 5,981.2
+     - :doc:`clean-signoff`
+   * - tm-clean-5
+     - ``psc_tile_mgr``
+     - ``f7f74b9``, fresh clone beside the project (clean-5)
+     - GDS, views; psc_tile_mgr-clean-5 SIGNOFF PASS, lock compared, recorded
+     - +9.7
+     - 0
+     - +13.2 (FF)
+     - 0
+     - DRC and LVS pass
+     - 4,651.6
+     - :doc:`clean-signoff`
+   * - top-clean-5
+     - ``psc_top``
+     - ``f7f74b9``, fresh clone beside the project (clean-5)
+     - GDS; psc_top-clean-5 SIGNOFF PASS, lock compared, recorded
+     - +10.1
+     - 0
+     - +9.0 (FF)
+     - 0
+     - DRC and LVS pass
+     - 2,774.3 (own cells)
+     - :doc:`clean-signoff`
    * - top-6
      - ``psc_top``
      - ``2fabfc1`` (output-port drivers placed at their ports) on clean-5's partitions, scratch clone
