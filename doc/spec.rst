@@ -474,25 +474,25 @@ and each outline is the final database's die.
    * - ``psc_slice``
      - 24,000
      - 39,071
-     - 42,762
+     - 42,879
      - 152.064 x 152.55
-     - slice-route-4, psc_slice-full-7
+     - slice-clean-5, psc_slice-clean-5
    * - ``psc_tile_mgr``
      - 19,000
      - 24,340
-     - 33,528
+     - 30,803
      - 92.61 x 136.08
-     - tm-eco-7, psc_tile_mgr-full-9
+     - tm-clean-5, psc_tile_mgr-clean-5
    * - ``psc_top`` (own cells)
      - 10,000
      - 10,508
-     - 15,194
+     - 15,433
      - 426.762 x 325.35
-     - top-eco-2, psc_top-full-5
+     - top-clean-5, psc_top-clean-5
    * - all levels
      - 125,000
      - 191,132
-     - 219,770
+     - 217,752
      -
      -
 

@@ -458,3 +458,78 @@ Fifth run (``f7f74b9``)
   (13 unwired) to 0 router violations, +6.5 ps after the swaps. Sign-off:
   **SIGNOFF PASS**, 28 passed, lock compared, setup +9.7 ps, hold
   +13.2 ps, cell area 4,651.6 um2, wire 242,100 um.
+- ``psc_top``: the placement and the global route read the reset bound
+  into ``m_axi_awvalid`` at -62.0 and -64.9 ps (the reset gate stood north
+  of the tile manager, and its output crossed back through two hop
+  buffers), but after the detailed route the extracted top met every path:
+  +11.1 ps at SS on the flow's margins (``eco_before``), +7.6 ps of hold at
+  FF. The ECO's setup session changed nothing; its route session put 101
+  SLVT delay cells on 100 input-path endpoints that had under 15 ps of hold
+  at FF and routed 203 nets to 0 router violations (+11.1 ps, +9.0 ps hold
+  at FF on the flow's margins). The registers' clock spread is 51.6 ps at SS
+  and 33.2 ps at FF. Sign-off: **SIGNOFF PASS**, 29 passed, lock compared,
+  ``levels`` met: setup +10.1 ps at SS (``m_axi_awready`` and
+  ``m_axi_wready`` into the tile manager), hold +9.0 ps at FF
+  (``u_up_slice1`` into the tile manager), IR 1.21%, DRC over the whole die
+  and LVS pass, cell area 2,774.3 um2 of the top's own cells.
+
+The three flows took 3,244 s (slice), 6,769 s (tile manager, the partitions
+side by side) and 6,109 s (top), and the three sign-offs 2,278, 1,433 and
+1,938 s.
+
+Two slips during the run, neither of which touched its results: at 04:22 a
+command that should have drawn the top's picture from the finished GDS
+started the top's synthesis in a second clone that shared the build folder,
+and was stopped after ORFS had rewritten two intermediate files of
+synthesis (``1_1_yosys_canonicalize.rtlil`` and ``clock_period.txt``);
+``1_synth.v`` and every later file are the run's own. And a trial of the
+output-port drivers' placement (top-6, at ``d5d876d``, the change of
+``2fabfc1``) ran beside the run on a copy of clean-5's placed top: +27.4 ps
+on the reset bound after placement, -1.1 ps after the global route (the
+tile manager's AXI handshake pins); it was stopped when the run's own top
+met the bound after detailed routing, and the change was withdrawn
+(``69f8a9f``), so the flow at HEAD is the one that built clean-5.
+
+Own checks of the fifth run
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. code-block:: text
+
+   floorplan (three levels, each with its fault)                       PASS
+   xstate (RTL 219 s, final netlists 98 s, self-test)                  PASS
+   scan_shift  psc_slice 4 chains 6038 flops, psc_tile_mgr 4 chains
+               6553 flops, psc_top 24 chains 34576 flops (1269 s);
+               self-test                                               PASS
+   slvt_share  top 22.7%, slice 12.6%, tile manager 8.5%, all 12.8%
+               of 217,752 cells; self-test                             PASS
+   flat_timing func_ss  FLAT FAIL: setup -8.3 ps, TNS -49.1 ps
+               func_ff  FLAT PASS: hold +9.0 ps
+               SHIFT_AND_REST
+
+The flat setup misses are 15 endpoints at SS, all in the tile manager's
+AXI handshake: ``m_axi_awready`` into ``u_axi_writer.m_axi_awvalid`` and
+``m_axi_wready`` into ``u_axi_writer.m_axi_wvalid`` (-8.3 ps each), and
+``m_axi_arready`` into ``u_axi_reader.m_axi_araddr[*]`` (-5.0 ps and up).
+The write-handshake inputs carry two HB4xp67_R delay cells each inside the
+tile manager (``hold4699`` before the input buffer and ``hold4700`` after
+it, 110.3 and 128.2 ps at SS): the flow-only hold margin of 35 ps that
+``f7f74b9`` set on the five AXI handshake inputs made the tile manager's
+hold repair put them there, on the input net that the setup path shares,
+because the hold path and the setup path of these inputs end at the same
+register. In clean-4 the same inputs had +29.2 ps (``m_axi_awready``) and
++15.9 ps (``m_axi_wready``) of setup in flat timing. The margin was meant
+for ``m_axi_arready``, whose hold path (to ``m_axi_arvalid``) is apart
+from its setup paths; its flat hold, -2.2 ps in clean-4, is now at least
+the FF run's worst hold (+9.0 ps, at ``u_up_slice1``), but its setup paths to the address registers lost
+10.6 ps (+5.6 to -5.0 ps), which was not traced in this session. The spoke
+inputs, which missed by 5.8 ps in clean-4, are not among the misses.
+
+Release runs
+^^^^^^^^^^^^
+
+With the record of the run committed (``bb31142``), ``signoff run
+--release`` ran at each level on clean-5's build from a second fresh clone
+beside the project, each with its own ``--out``: ``psc_slice`` SIGNOFF PASS
+(29 passed), ``psc_tile_mgr`` SIGNOFF PASS (29 passed), ``psc_top`` SIGNOFF
+PASS (30 passed), the record compared at every level. Release 1.0 is still
+not made, because flat timing, one of the project's own checks, misses.

@@ -1,8 +1,31 @@
 Hand-off views and their read-back
 ==================================
 
-Views of the signed-off layouts
--------------------------------
+Views of the fifth clean run
+----------------------------
+
+``make handoff HANDOFF_RUNS="psc_slice=slice-clean-5
+psc_tile_mgr=tm-clean-5 psc_top=top-clean-5"`` wrote the views at
+``d156355`` (clean tree, a second fresh clone whose ``build`` is clean-5's)
+from the layouts of the fifth clean ``make signoff`` (``f7f74b9``), which
+sign off at every level. The folder has 40 files, and the manifest names
+the three runs. ``make handoff-check`` against the run's flat timing
+(``build/flat/after`` of clean-5, whose SS run fails) printed::
+
+  timing ss: setup WNS -8.36 ps, flat -8.3 ps, difference -0.06 ps, within 2.0 ps
+  timing ss: hold WNS 24.95 ps, flat 24.9 ps, difference +0.05 ps, within 2.0 ps
+  timing ss: setup TNS -50.2 ps (flat -49.1), hold TNS 0.0 ps (flat 0.0)
+  timing ff: setup WNS 155.31 ps, flat 155.3 ps, difference +0.01 ps, within 2.0 ps
+  timing ff: hold WNS 8.95 ps, flat 9.0 ps, difference -0.05 ps, within 2.0 ps
+  HANDOFF CHECK PASS: manifest, timing, views, gds, slack within 2.0 ps of the flat run
+
+so the handed-over netlists, SPEF and SDC reproduce the flat figures, the
+miss included. ``make handoff-selftest`` was not run again on these views.
+These views are not a release: flat
+timing of the same build misses (``runs/clean-signoff.rst``).
+
+Views of the stage-by-stage layouts
+-----------------------------------
 
 ``make handoff`` wrote the views at ``450f8f0`` (clean tree) from the
 layouts that sign off at every level: slice-route-4 (psc_slice-full-7),

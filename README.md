@@ -9,84 +9,82 @@ memory over a 256-bit AXI4 master. The top `psc_top` holds four hardened
 slices `psc_slice` (ten SRAMs each) and a hardened tile manager
 `psc_tile_mgr` (two SRAMs).
 
-![Routed top, top-eco-2](runs/psc_top_route.png)
+![Routed top, top-clean-5](runs/psc_top_route.png)
 
-The routed top of run top-eco-2, drawn by `flow/scripts/route_image.py`
-from its GDS: the four slices in two columns on the west, the tile manager
+The routed top of run top-clean-5 (the fifth clean run), drawn by
+`flow/scripts/route_image.py` from its GDS: the four slices in two columns on the west, the tile manager
 east of them with its staging pair at mid-height, the SRAMs in grey, and the
 links and the spoke broadcast crossing the east slices on M6 (purple) and M7.
 
-Every level passes its sign-off run on the layouts that were built stage by
-stage: the slice (psc_slice-full-7), the tile manager (psc_tile_mgr-full-9)
-and the top (psc_top-full-5), each SIGNOFF PASS, and flat timing across the
-levels passes at SS and FF in both modes. One clean `make signoff` that
-rebuilds every level from a fresh checkout has not yet passed, so release
-1.0 has not been made (`runs/clean-signoff.rst`): in the fourth clean run
-(`2c58116`) the rebuilt slice signs off (SIGNOFF PASS, setup +11.5 ps, hold
-+9.5 ps, lock compared), but the tile manager was left with open nets by the
-ECO stage (fixed since), and flat timing misses at the top's spoke inputs.
-The flow at HEAD is not the one that built the signed-off layouts: the
-slice now ends with a threshold-swap stage, and the ECO stage runs in two
-sessions. Each figure below names the run that made it
-and the commit that the run built from. Timing through the SRAMs rests on
-their typical-only view with a 10% derate, so it is an estimate, and so are
-the SRAM power and IR drop.
+One clean `make signoff`, run from a fresh clone at `f7f74b9` (clean-5,
+`runs/clean-signoff.rst`), rebuilt every level to GDS and gave SIGNOFF PASS
+at `psc_slice`, `psc_tile_mgr` and `psc_top`, with the lock compared and the
+record written (`runs/signoff.csv`). The own checks of the same run pass (floorplan,
+four-state, scan shift through all 24 chains, SLVT share, IR share and
+every self-test) but one: flat timing misses setup at SS by 8.3 ps at the
+tile manager's AXI write handshake (`m_axi_awready` and `m_axi_wready` into
+`u_axi_writer`) and by 5.0 ps at `m_axi_arready` into the AXI reader's
+address registers. The cause is a fix of this session: the tile manager's
+flow-only hold margin on its AXI handshake inputs, meant for the read
+handshake's hold miss of the fourth run, put two RVT delay cells (238 ps at
+SS) on each write-handshake input net. Release 1.0 is therefore not made. Each figure below
+names the run that made it and the commit that the run built from. Timing
+through the SRAMs rests on their typical-only view with a 10% derate, so it
+is an estimate, and so are the SRAM power and IR drop.
 
 | target | specification's limit | measured | run, commit |
 |---|---|---|---|
-| clock, setup at SS, mode func | 841.7 ps (1.188 GHz), WNS >= 0 | slice +4.6 ps; tile manager +10.8 ps; top +2.3 ps | slice-route-4 (`ebe9869`) and psc_slice-full-7; tm-eco-7 (`517058b` on tm-route-7) and psc_tile_mgr-full-9; top-eco-2 (`e605c44` on top-route-7, `a09a8f9`, partition views of `bb6df70`) and psc_top-full-5 |
-| hold at FF, mode func | met | slice +5.6 ps; tile manager +8.2 ps; top +8.3 ps | same runs |
-| flat timing across both levels, four slice contexts | setup and hold met at SS and FF | FLAT PASS in all four runs: setup +4.6 ps at SS (inside the slices), hold +5.6 ps at FF; the up-link stage into the tile manager +51.4 ps | `make flat-timing FLAT_STAGE=after` on top-eco-2, slice-route-4, tm-eco-7 (`e605c44`) |
+| clock, setup at SS, mode func | 841.7 ps (1.188 GHz), WNS >= 0 | slice +10.1 ps; tile manager +9.7 ps; top +10.1 ps | clean-5 (`f7f74b9`, fresh clone, `make signoff`): its sign-off runs psc_slice-clean-5, psc_tile_mgr-clean-5, psc_top-clean-5 |
+| hold at FF, mode func | met | slice +9.9 ps; tile manager +13.2 ps; top +9.0 ps | same runs |
+| flat timing across both levels, four slice contexts | setup and hold met at SS and FF | **not met** in clean-5: setup -8.3 ps at SS (`m_axi_awready`, `m_axi_wready` into the tile manager's AXI writer; `m_axi_arready` -5.0 ps), FLAT_FF; the spoke inputs meet. Met before on the stage-by-stage layouts (top-eco-2, slice-route-4, tm-eco-7: +4.6 ps setup, +5.6 ps hold) | `make flat-timing FLAT_STAGE=after` in clean-5's `make signoff` (`f7f74b9`); `runs/flat-timing.rst` for top-eco-2 |
 | port slack of every group, every context, before and after the rebudget | recorded | recorded in `runs/flat-timing.rst`, before the rebudget and after it on top-eco-2 | flat before (top-route-1, `4eb470d`) and after (top-eco-2, `e605c44`) |
-| one slice constraint set and abstract for all four placements | unchanged in every context | one set; the slice signs off on it (SIGNOFF PASS) | psc_slice-full-7 on slice-route-4 (`ebe9869`) |
-| uncertainty | setup 25 ps, hold 8 ps | 25 ps and 8 ps in every level's SDC, held by the sign-off command's `sdc` check at 3 corners | psc_slice-full-7, psc_tile_mgr-full-9, psc_top-full-5 |
-| input and output delay | spoke 460 ps, AXI4 340 ps, frame tick and status 380 ps | budgets as specified, met in the top's sign-off | psc_top-full-5 on top-eco-2 |
+| one slice constraint set and abstract for all four placements | unchanged in every context | one set; the slice signs off on it (SIGNOFF PASS), and the top on its views | psc_slice-clean-5, psc_top-clean-5 |
+| uncertainty | setup 25 ps, hold 8 ps | 25 ps and 8 ps in every level's SDC, held by the sign-off command's `sdc` check at 3 corners | psc_slice-clean-5, psc_tile_mgr-clean-5, psc_top-clean-5 |
+| input and output delay | spoke 460 ps, AXI4 340 ps, frame tick and status 380 ps | budgets as specified, met in the top's sign-off; the flow alone keeps 20 ps more setup on the spoke inputs and 35 ps more hold on the tile manager's AXI handshake inputs (flow-only blocks in `constraints/`) | psc_top-clean-5 |
 | no asynchronous clocks | one clock | `clk` only; 0 unlisted crossings at every level (the top lists `rst_n` and 80 constant outputs) | same sign-off runs |
 | scan shift at 200 MHz, mode shift | setup and hold met | met at every level in its sign-off run | same sign-off runs |
-| full scan | every flip-flop but the synchronizer | 34,576 scan flops in 24 chains (967 to 1,639 a chain); the shift simulation at 5.0 ns passes through every chain | `make scan-shift LEVEL=psc_top CHECK_STAGE=6_final` on top-eco-2, slice-route-4, tm-eco-7 |
+| full scan | every flip-flop but the synchronizer | 34,576 scan flops in 24 chains (967 to 1,639 a chain); the shift simulation at 5.0 ns passes through every chain | clean-5 (`make scan-shift LEVEL=psc_top CHECK_STAGE=6_final` in its `make signoff`) |
 | clock gating | gates in the RTL | 8 clock gates a slice, 50 in the tile manager, 24 in the top | final netlists of the same runs |
-| starting utilization, slice and tile manager | 56% | 55.7% and 55.8% | slice-route-4, tm-route-7 (floorplan check) |
-| SLVT share of cells | <= 32% | slice 11.9%, tile manager 7.7%, top 20.4%, all 11.8% (219,770 cells) | slice-route-4, tm-eco-7, top-eco-2 (`make slvt-share CHECK_STAGE=6_final`) |
+| starting utilization, slice and tile manager | 56% | 55.7% and 55.8% (floorplan check); 58.1% and 62.1% placed at the end | clean-5 |
+| SLVT share of cells | <= 32% | slice 12.6%, tile manager 8.5%, top 22.7%, all 12.8% (217,752 cells) | clean-5 (`make slvt-share CHECK_STAGE=6_final` in its `make signoff`) |
 | static IR drop per rail, partition and top added | <= 2.5% (1.0% partition, 1.5% top) | VDD 1.89% through a slice and 1.63% through the tile manager (top 1.22%, slice 0.67%, tile manager 0.42%); VSS 1.69% and 1.56% (IR PASS) | psc_top-full-5, psc_slice-full-7, psc_tile_mgr-full-9 (`make ir-share`) |
 | spoke latency, port to every slice's line banks | <= 5 cycles | 5 | bench `workload`, psc_slice-full-7 and psc_top-full-5 |
 | max-hold merge with forwarding, decay included | one cycle | one register stage (`psc_merge`, the held window `queue[1:0]`, then `write_data`); unit bench at 2 and 3 lanes passes, and fails on a copy without forwarding; worst path into the window +10.4 ps at SS | `make merge-bench` and `make merge-selftest` (`5ea206e`); `scripts/merge_timing.tcl` on slice-route-4 (`runs/merge.rst`) |
 | pixels per cycle per slice, eight-view workload | >= 1.0 | 1.859 (1.102 at a 700-cycle read latency) | bench `workload`, psc_slice-full-7 and psc_top-full-5 |
-| size | about 125,000 cells, 42 SRAMs | 219,770 placed cells without taps, 42 SRAMs | slice-route-4, tm-eco-7, top-eco-2 (`make slvt-share`) |
-| die area (locked goal) | slice 23,430, tile manager 12,730, top 140,240 um2 | 23,197; 12,602; 138,847 um2 | slice-route-4, tm-eco-7, top-eco-2 (psc_top-full-5) |
+| size | about 125,000 cells, 42 SRAMs | 217,752 placed cells without taps, 42 SRAMs | clean-5 (`make slvt-share`) |
+| die area (locked goal) | slice 23,430, tile manager 12,730, top 140,240 um2 | 23,197; 12,602; 138,847 um2 | same sign-off runs |
 | pins on the die edge | spoke stream west, AXI4 east, frame tick and status north; slice ports east | as required (`doc/integration.rst`, generated by `scripts/pin_table.py`) | top-route-7; slice-route-4 (floorplan check) |
 | channels between partitions | <= 10 um | 9.88 to 9.98 um (`scripts/check_top_floorplan.tcl`) | top-route-7 |
-| routing layers | partitions M1 to M5, top M1 to M7 | no net above M5 in either partition, none above M7 in the top | psc_slice-full-7, psc_tile_mgr-full-9, psc_top-full-5 |
-| port registers within 5% of the period of their mean | 42.1 ps | slice 36.1 ps; tile manager 12.2 ps; top 20.3 ps | psc_slice-full-7, psc_tile_mgr-full-9, psc_top-full-5 |
-| coverage, lines and branches | >= 90% | slice 100% and 99.6%; tile manager 98.8% and 98.6%; top 99.6% and 99.1% | psc_slice-full-7, psc_tile_mgr-full-9, psc_top-full-5 |
+| routing layers | partitions M1 to M5, top M1 to M7 | no net above M5 in either partition, none above M7 in the top | same sign-off runs |
+| port registers within 5% of the period of their mean | 42.1 ps | slice 34.4 ps; tile manager 10.7 ps; top 20.2 ps | same sign-off runs |
+| coverage, lines and branches | >= 90% | slice 100% and 99.6%; tile manager 98.8% and 98.6%; top 99.6% and 99.1% | same sign-off runs |
 | mutants caught (all / control) | 85% / 70% | slice 96.7% / 95%; tile manager 100% / 90%; top 96.7% / 95% | same sign-off runs |
-| DRC and LVS, every level | no violation beyond a stock block's, LVS clean | DRC and LVS pass at all three levels | psc_slice-full-7, psc_tile_mgr-full-9, psc_top-full-5 |
-| every level signs off | SIGNOFF PASS | slice, tile manager and top PASS | same sign-off runs |
+| DRC and LVS, every level | no violation beyond a stock block's, LVS clean | DRC and LVS pass at all three levels | same sign-off runs |
+| every level signs off | SIGNOFF PASS | slice, tile manager and top PASS, lock compared, from one clean `make signoff` | same sign-off runs |
 
-`signoff/pending` holds one row of the project's own, `clean_signoff`. What is still open:
+`signoff/pending` holds one row of the project's own, `clean_signoff` (flat timing of the clean run). What is still open:
 
-- One clean `make signoff`, which rebuilds every level from a fresh
-  checkout and runs the command and every own check, has not passed
-  (`runs/clean-signoff.rst`). In the fourth run (clean-4 at `2c58116`)
-  every level reached GDS and the rebuilt slice signs off; the tile
-  manager's ECO stage left 68 nets open, which `a548d7c` fixes (the fixed
-  stage on the same build, tm-eco-9, passes every check but the record);
-  the top passes every check of its own (setup +12.9 ps, hold +1.5 ps)
-  and fails only on the tile manager's run; flat timing misses by 5.8 ps
-  of setup at the spoke inputs and 2.2 ps of hold at the AXI read
-  handshake. The run's sign-off steps stopped at once: the command takes
-  `--release` and `--record` only in runs of their own, so they were run
-  again by hand with `--record`.
-- Release 1.0 waits on a clean run that passes, and the hand-off views are
-  to be written again from its databases. The views in `runs/handoff.rst`
-  come from the signed-off layouts above.
-- The spoke inputs have a narrow window. The ingest registers that take
-  them arrive about 82 ps before the port budgets' reference register at
-  SS and 65 to 70 ps after it at FF, so each spoke path loses both at
-  once. psc_top-full-5 meets setup there by 2.3 ps; the top rebuilt in
-  clean-3 missed it by 14.4 ps after its ECO (top-eco-4), while the one
-  rebuilt in clean-4 met it. The ECO's delay cells also read their setup
-  without the wire of the net that they split (+27.0 ps read, -14.4 ps
-  routed at `word_data[57]`).
+- Flat timing of the clean run (above). The tile manager's flow-only
+  hold margin (`constraints/psc_tile_mgr.sdc`) should go on
+  `m_axi_arready` alone, whose hold path ends at `u_axi_reader.m_axi_arvalid`
+  apart from its setup paths, or its delay cells should go on that branch;
+  then one more clean run. The spoke inputs, which missed by 5.8 ps in
+  clean-4, now meet flat timing with the top's SLVT delay cells and its
+  flow-only setup margin.
+- Release 1.0: `signoff run --release` was run at
+  every level on clean-5's build, and `make handoff` wrote the views from
+  it (`runs/handoff.rst`), but the release waits on flat timing.
+- The ECO's route rounds can leave router markers, which only the sign-off
+  DRC judges (none in clean-5). Rebuilds are not bit-identical at fixed
+  thread counts (the slice's global-route TNS was -576.4 ps in clean-4 and
+  -577.6 ps in clean-5). The ECO's slew swap has never been tried on a bad
+  input, and hop detection skips scan nets. In `flow/scripts/eco.tcl` the
+  route session takes its hold exception off the input paths with
+  `unset_path_exceptions`, which also drops the constraints' own hold
+  exceptions from inputs for the rest of that session; nothing is timed
+  there after it, but the clock-tree and global-route stages now read the
+  constraints again after the same step. Flow code is duplicated in the
+  clock trunks, the pad loops, the flavour swap and the hand-off `sha256`.
 
 The partitions' Liberty views carry the constraints' on-chip-variation
 derates on their input constraints, which the model generator leaves out
