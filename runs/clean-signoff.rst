@@ -504,7 +504,14 @@ Own checks of the fifth run
                of 217,752 cells; self-test                             PASS
    flat_timing func_ss  FLAT FAIL: setup -8.3 ps, TNS -49.1 ps
                func_ff  FLAT PASS: hold +9.0 ps
-               SHIFT_AND_REST
+               shift_ss FLAT PASS (setup +86.6 ps), shift_ff FLAT PASS
+               (hold +9.0 ps)
+   flat_timing/selftest, port_slack (worst hold 11.2 ps),
+   abstract/selftest                                                  PASS
+   ir_share   VDD 1.808% through a slice, VSS 1.669%; self-test       PASS
+   STEPS FAIL: 1 of 24 steps failed (flat_timing)
+
+The flows and checks took 00:13 to 05:25.
 
 The flat setup misses are 15 endpoints at SS, all in the tile manager's
 AXI handshake: ``m_axi_awready`` into ``u_axi_writer.m_axi_awvalid`` and

@@ -36,8 +36,8 @@ is an estimate, and so are the SRAM power and IR drop.
 |---|---|---|---|
 | clock, setup at SS, mode func | 841.7 ps (1.188 GHz), WNS >= 0 | slice +10.1 ps; tile manager +9.7 ps; top +10.1 ps | clean-5 (`f7f74b9`, fresh clone, `make signoff`): its sign-off runs psc_slice-clean-5, psc_tile_mgr-clean-5, psc_top-clean-5 |
 | hold at FF, mode func | met | slice +9.9 ps; tile manager +13.2 ps; top +9.0 ps | same runs |
-| flat timing across both levels, four slice contexts | setup and hold met at SS and FF | **not met** in clean-5: setup -8.3 ps at SS (`m_axi_awready`, `m_axi_wready` into the tile manager's AXI writer; `m_axi_arready` -5.0 ps), FLAT_FF; the spoke inputs meet. Met before on the stage-by-stage layouts (top-eco-2, slice-route-4, tm-eco-7: +4.6 ps setup, +5.6 ps hold) | `make flat-timing FLAT_STAGE=after` in clean-5's `make signoff` (`f7f74b9`); `runs/flat-timing.rst` for top-eco-2 |
-| port slack of every group, every context, before and after the rebudget | recorded | recorded in `runs/flat-timing.rst`, before the rebudget and after it on top-eco-2 | flat before (top-route-1, `4eb470d`) and after (top-eco-2, `e605c44`) |
+| flat timing across both levels, four slice contexts | setup and hold met at SS and FF | **not met** in clean-5: setup -8.3 ps at SS (`m_axi_awready`, `m_axi_wready` into the tile manager's AXI writer; `m_axi_arready` -5.0 ps); func_ff (hold +9.0 ps), shift_ss and shift_ff pass; the spoke inputs meet. Met before on the stage-by-stage layouts (top-eco-2, slice-route-4, tm-eco-7: +4.6 ps setup, +5.6 ps hold) | `make flat-timing FLAT_STAGE=after` in clean-5's `make signoff` (`f7f74b9`); `runs/flat-timing.rst` for top-eco-2 |
+| port slack of every group, every context, before and after the rebudget | recorded | recorded in `runs/flat-timing.rst` before the rebudget and after it on top-eco-2; clean-5's port-slack step passed (worst hold 11.2 ps, tile manager link down, func FF), its table not committed | flat before (top-route-1, `4eb470d`) and after (top-eco-2, `e605c44`); clean-5 |
 | one slice constraint set and abstract for all four placements | unchanged in every context | one set; the slice signs off on it (SIGNOFF PASS), and the top on its views | psc_slice-clean-5, psc_top-clean-5 |
 | uncertainty | setup 25 ps, hold 8 ps | 25 ps and 8 ps in every level's SDC, held by the sign-off command's `sdc` check at 3 corners | psc_slice-clean-5, psc_tile_mgr-clean-5, psc_top-clean-5 |
 | input and output delay | spoke 460 ps, AXI4 340 ps, frame tick and status 380 ps | budgets as specified, met in the top's sign-off; the flow alone keeps 20 ps more setup on the spoke inputs and 35 ps more hold on the tile manager's AXI handshake inputs (flow-only blocks in `constraints/`) | psc_top-clean-5 |
@@ -47,7 +47,7 @@ is an estimate, and so are the SRAM power and IR drop.
 | clock gating | gates in the RTL | 8 clock gates a slice, 50 in the tile manager, 24 in the top | final netlists of the same runs |
 | starting utilization, slice and tile manager | 56% | 55.7% and 55.8% (floorplan check); 58.1% and 62.1% placed at the end | clean-5 |
 | SLVT share of cells | <= 32% | slice 12.6%, tile manager 8.5%, top 22.7%, all 12.8% (217,752 cells) | clean-5 (`make slvt-share CHECK_STAGE=6_final` in its `make signoff`) |
-| static IR drop per rail, partition and top added | <= 2.5% (1.0% partition, 1.5% top) | VDD 1.89% through a slice and 1.63% through the tile manager (top 1.22%, slice 0.67%, tile manager 0.42%); VSS 1.69% and 1.56% (IR PASS) | psc_top-full-5, psc_slice-full-7, psc_tile_mgr-full-9 (`make ir-share`) |
+| static IR drop per rail, partition and top added | <= 2.5% (1.0% partition, 1.5% top) | VDD 1.81% through a slice and 1.68% through the tile manager (top 1.21%, slice 0.60%, tile manager 0.47%); VSS 1.67% and 1.59% (IR PASS) | clean-5 (`make ir-share` on psc_top-clean-5, psc_slice-clean-5, psc_tile_mgr-clean-5) |
 | spoke latency, port to every slice's line banks | <= 5 cycles | 5 | bench `workload`, psc_slice-full-7 and psc_top-full-5 |
 | max-hold merge with forwarding, decay included | one cycle | one register stage (`psc_merge`, the held window `queue[1:0]`, then `write_data`); unit bench at 2 and 3 lanes passes, and fails on a copy without forwarding; worst path into the window +10.4 ps at SS | `make merge-bench` and `make merge-selftest` (`5ea206e`); `scripts/merge_timing.tcl` on slice-route-4 (`runs/merge.rst`) |
 | pixels per cycle per slice, eight-view workload | >= 1.0 | 1.859 (1.102 at a 700-cycle read latency) | bench `workload`, psc_slice-full-7 and psc_top-full-5 |
