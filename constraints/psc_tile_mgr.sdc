@@ -47,18 +47,30 @@ set axi_out [get_ports {m_axi_awvalid m_axi_awid[*] m_axi_awaddr[*] m_axi_awlen[
 set_input_delay {*}$outside -max 400 $axi_in
 set_input_delay {*}$outside -min 0 $axi_in
 
-# Flow only: the flow's repairs keep 35 ps more hold on the AXI handshake
-# inputs than the budget asks. The top delays an input that misses hold at
-# this partition's pin, but not m_axi_arready, whose setup there leaves no
-# room (28.5 ps at SS in the top's ECO), so its hold must come from the
-# short branch inside. In the fourth clean run m_axi_arready into
-# u_axi_reader.m_axi_arvalid had +36.2 ps of hold at FF here and -2.2 ps in
-# flat timing, where the AXI reader's registers arrive 80 ps after the mean
-# over all levels against 31 ps after this partition's own. Sign-off, flat
-# timing and the timing views read the budget itself.
+# Flow only: margins that the flow's repairs keep on the AXI handshake
+# inputs beyond the budget. Sign-off, flat timing and the timing views read
+# the budget itself.
+# - Hold, 35 ps, on m_axi_arready alone. The top delays an input that misses
+#   hold at this partition's pin, but not m_axi_arready, whose setup there
+#   leaves no room, so its hold must come from the short branch inside (to
+#   u_axi_reader.m_axi_arvalid), apart from its setup paths. In the fourth
+#   clean run that path had +36.2 ps of hold at FF here and -2.2 ps in flat
+#   timing, where the AXI reader's registers arrive 80 ps after the mean over
+#   all levels against 31 ps after this partition's own. On m_axi_awready
+#   and m_axi_wready the hold and setup paths end at the same register: the
+#   same margin there made the hold repair put two HB4xp67 cells on each
+#   input net in the fifth clean run (110 and 128 ps at SS), and flat timing
+#   missed setup by 8.3 ps.
+# - Setup, 25 ps, on m_axi_arready, m_axi_awready and m_axi_wready. In the
+#   fifth clean run flat timing found these paths 14.5 to 18.2 ps slower
+#   than this partition's own run did (+9.5 ps here against -5.0 ps flat
+#   into u_axi_reader.m_axi_araddr, +9.9 against -8.3 into
+#   u_axi_writer.m_axi_awvalid). The margin also keeps the hold repair from
+#   spending their setup slack.
 if {[info exists ::flow_margins] && $::flow_margins &&
     !([info exists abstract_view] && $abstract_view)} {
-  set_input_delay {*}$outside -min -35 [get_ports {m_axi_arready m_axi_awready m_axi_wready m_axi_rvalid m_axi_bvalid}]
+  set_input_delay {*}$outside -min -35 [get_ports m_axi_arready]
+  set_input_delay {*}$outside -max 425 [get_ports {m_axi_arready m_axi_awready m_axi_wready}]
 }
 set_output_delay {*}$outside -max 400 $axi_out
 set_output_delay {*}$outside -min -40 $axi_out

@@ -53,56 +53,51 @@ signoff:
 	$(STEP) flow/psc_tile_mgr -- $(FLOW_MAKE) final timing abstract LEVEL=psc_tile_mgr & \
 	wait
 
-# Build the top while the partitions are signed off, then sign off the top
+# Build the top while the partitions are signed off and their own checks
+# run (the checks one after another, mostly single-threaded, on the cores
+# that the top's flow leaves free)
 	$(STEP) flow/psc_top $(call NEEDS,psc_slice psc_tile_mgr) -- $(FLOW_MAKE) final timing LEVEL=psc_top & \
-	$(STEP) signoff/psc_slice --verdict '^SIGNOFF PASS' $(call NEEDS,psc_slice) -- \
-	  signoff run signoff/psc_slice.toml -j 4 --out $(call FULL_OUT,psc_slice) $(SIGNOFF_FLAGS) & \
+	( $(STEP) signoff/psc_slice --verdict '^SIGNOFF PASS' $(call NEEDS,psc_slice) -- \
+	    signoff run signoff/psc_slice.toml -j 4 --out $(call FULL_OUT,psc_slice) $(SIGNOFF_FLAGS); \
+	  $(STEP) ir_share/selftest $(call NEEDS,psc_slice) -- $(FLOW_MAKE) ir-selftest SELFTEST_DIR=$(FULL_DIR)/selftest \
+	    IR_SELFTEST_REPORT=$(call FULL_REPORT,psc_slice) ) & \
 	$(STEP) signoff/psc_tile_mgr --verdict '^SIGNOFF PASS' $(call NEEDS,psc_tile_mgr) -- \
 	  signoff run signoff/psc_tile_mgr.toml -j 4 --out $(call FULL_OUT,psc_tile_mgr) $(SIGNOFF_FLAGS) & \
+	( $(STEP) floorplan/psc_slice $(call NEEDS,psc_slice) -- $(FLOW_MAKE) check_floorplan LEVEL=psc_slice; \
+	  $(STEP) floorplan/psc_tile_mgr $(call NEEDS,psc_tile_mgr) -- $(FLOW_MAKE) check_floorplan LEVEL=psc_tile_mgr; \
+	  $(STEP) xstate/rtl -- $(FLOW_MAKE) xstate CHECK_DIR=$(FULL_DIR)/rtl; \
+	  $(STEP) xstate/selftest -- $(FLOW_MAKE) xstate-selftest CHECK_DIR=$(FULL_DIR)/selftest; \
+	  $(STEP) scan_shift/psc_slice $(call NEEDS,psc_slice) -- \
+	    $(FLOW_MAKE) scan-shift LEVEL=psc_slice CHECK_STAGE=6_final CHECK_DIR=$(FULL_DIR)/final; \
+	  $(STEP) scan_shift/psc_tile_mgr $(call NEEDS,psc_tile_mgr) -- \
+	    $(FLOW_MAKE) scan-shift LEVEL=psc_tile_mgr CHECK_STAGE=6_final CHECK_DIR=$(FULL_DIR)/final; \
+	  $(STEP) scan_shift/selftest $(call NEEDS,psc_slice) -- \
+	    $(FLOW_MAKE) scan-selftest LEVEL=psc_slice CHECK_STAGE=6_final CHECK_DIR=$(FULL_DIR)/selftest; \
+	  $(STEP) slvt_share/selftest $(call NEEDS,psc_slice) -- $(FLOW_MAKE) slvt-selftest SELFTEST_DIR=$(FULL_DIR)/selftest; \
+	  $(STEP) abstract/selftest $(call NEEDS,psc_slice) -- \
+	    $(FLOW_MAKE) abstract-selftest LEVEL=psc_slice ABSTRACT_SELFTEST_DIR=$(FULL_DIR)/selftest/abstract ) & \
 	wait
+
+# Sign off the top, and beside it the checks that read every level's final
+# database: the four-state and scan checks, then the flat timing and its
+# record. The derate step's self-test (above) refuses a model that does
+# not follow from the slacks.
 	$(STEP) signoff/psc_top --verdict '^SIGNOFF PASS' $(call NEEDS,psc_top) -- \
-	  signoff run signoff/psc_top.toml -j 8 --out $(call FULL_OUT,psc_top) $(SIGNOFF_FLAGS)
-
-# Floorplan and scan targets
-	$(STEP) floorplan/psc_slice $(call NEEDS,psc_slice) -- $(FLOW_MAKE) check_floorplan LEVEL=psc_slice
-	$(STEP) floorplan/psc_tile_mgr $(call NEEDS,psc_tile_mgr) -- $(FLOW_MAKE) check_floorplan LEVEL=psc_tile_mgr
-	$(STEP) floorplan/psc_top $(call NEEDS,psc_top) -- $(FLOW_MAKE) check_floorplan LEVEL=psc_top
-
-# Four-state reset check on the RTL and on the final netlists
-	$(STEP) xstate/rtl -- $(FLOW_MAKE) xstate CHECK_DIR=$(FULL_DIR)/rtl
-	$(STEP) xstate/final $(call NEEDS,$(ALL_LEVELS)) -- $(FLOW_MAKE) xstate CHECK_DIR=$(FULL_DIR)/final \
-	  XSTATE_NETLISTS="$(foreach level,$(ALL_LEVELS),build/$(level)/6_final.v)"
-	$(STEP) xstate/selftest -- $(FLOW_MAKE) xstate-selftest CHECK_DIR=$(FULL_DIR)/selftest
-
-# Scan shift through every chain of the final databases
-	$(STEP) scan_shift/psc_slice $(call NEEDS,psc_slice) -- \
-	  $(FLOW_MAKE) scan-shift LEVEL=psc_slice CHECK_STAGE=6_final CHECK_DIR=$(FULL_DIR)/final
-	$(STEP) scan_shift/psc_tile_mgr $(call NEEDS,psc_tile_mgr) -- \
-	  $(FLOW_MAKE) scan-shift LEVEL=psc_tile_mgr CHECK_STAGE=6_final CHECK_DIR=$(FULL_DIR)/final
-	$(STEP) scan_shift/psc_top $(call NEEDS,$(ALL_LEVELS)) -- \
-	  $(FLOW_MAKE) scan-shift LEVEL=psc_top CHECK_STAGE=6_final CHECK_DIR=$(FULL_DIR)/final
-	$(STEP) scan_shift/selftest $(call NEEDS,psc_slice) -- \
-	  $(FLOW_MAKE) scan-selftest LEVEL=psc_slice CHECK_STAGE=6_final CHECK_DIR=$(FULL_DIR)/selftest
-
-# SLVT share of the final databases
-	$(STEP) slvt_share $(call NEEDS,$(ALL_LEVELS)) -- $(FLOW_MAKE) slvt-share CHECK_STAGE=6_final
-	$(STEP) slvt_share/selftest $(call NEEDS,psc_slice) -- $(FLOW_MAKE) slvt-selftest SELFTEST_DIR=$(FULL_DIR)/selftest
-
-# Flat timing, its self-test and the port-slack record
-	$(STEP) flat_timing $(call NEEDS,$(ALL_LEVELS)) -- $(FLOW_MAKE) flat-timing FLAT_STAGE=$(SIGNOFF_FLAT_STAGE)
-	$(STEP) flat_timing/selftest $(call NEEDS,$(ALL_LEVELS)) -- $(FLOW_MAKE) flat-selftest
-	$(STEP) port_slack $(call NEEDS,$(ALL_LEVELS)) -- $(FLOW_MAKE) port-slack FLAT_STAGE=$(SIGNOFF_FLAT_STAGE)
-
-# The derate step of the partitions' timing views refuses a model that does
-# not follow from the slacks
-	$(STEP) abstract/selftest $(call NEEDS,psc_slice) -- \
-	  $(FLOW_MAKE) abstract-selftest LEVEL=psc_slice ABSTRACT_SELFTEST_DIR=$(FULL_DIR)/selftest/abstract
+	  signoff run signoff/psc_top.toml -j 8 --out $(call FULL_OUT,psc_top) $(SIGNOFF_FLAGS) & \
+	( $(STEP) floorplan/psc_top $(call NEEDS,psc_top) -- $(FLOW_MAKE) check_floorplan LEVEL=psc_top; \
+	  $(STEP) xstate/final $(call NEEDS,$(ALL_LEVELS)) -- $(FLOW_MAKE) xstate CHECK_DIR=$(FULL_DIR)/final \
+	    XSTATE_NETLISTS="$(foreach level,$(ALL_LEVELS),build/$(level)/6_final.v)"; \
+	  $(STEP) slvt_share $(call NEEDS,$(ALL_LEVELS)) -- $(FLOW_MAKE) slvt-share CHECK_STAGE=6_final; \
+	  $(STEP) scan_shift/psc_top $(call NEEDS,$(ALL_LEVELS)) -- \
+	    $(FLOW_MAKE) scan-shift LEVEL=psc_top CHECK_STAGE=6_final CHECK_DIR=$(FULL_DIR)/final ) & \
+	( $(STEP) flat_timing $(call NEEDS,$(ALL_LEVELS)) -- $(FLOW_MAKE) flat-timing FLAT_STAGE=$(SIGNOFF_FLAT_STAGE); \
+	  $(STEP) flat_timing/selftest $(call NEEDS,$(ALL_LEVELS)) -- $(FLOW_MAKE) flat-selftest; \
+	  $(STEP) port_slack $(call NEEDS,$(ALL_LEVELS)) -- $(FLOW_MAKE) port-slack FLAT_STAGE=$(SIGNOFF_FLAT_STAGE) ) & \
+	wait
 
 # IR drop of both levels together, from the sign-off runs above
 	$(STEP) ir_share $(call NEEDS,$(ALL_LEVELS)) -- $(FLOW_MAKE) ir-share IR_TOP_REPORT=$(call FULL_REPORT,psc_top) \
 	  IR_SLICE_REPORT=$(call FULL_REPORT,psc_slice) IR_MANAGER_REPORT=$(call FULL_REPORT,psc_tile_mgr)
-	$(STEP) ir_share/selftest $(call NEEDS,psc_slice) -- $(FLOW_MAKE) ir-selftest SELFTEST_DIR=$(FULL_DIR)/selftest \
-	  IR_SELFTEST_REPORT=$(call FULL_REPORT,psc_slice)
 
 	set -o pipefail; bash scripts/signoff_steps.sh summary $(FULL_DIR) $(SIGNOFF_STEPS) | tee $(FULL_DIR)/summary.txt
 
