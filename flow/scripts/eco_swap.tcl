@@ -15,14 +15,14 @@ foreach corner {ss ff} {
 }
 report_corner_slack $from_stage
 
-# Hold the cells between the ports and their first registers, whose arcs
-# the top was timed on
-set held_cells {}
-foreach cone [eco_port_cones $clock_port] {
-  foreach inst [lindex $cone 1] {
-    dict set held_cells [$inst getName] 1
-  }
-}
+# The cells between the ports and their first registers are swapped as
+# well. A swap keeps the cell's place, layout and wires, and every level's
+# timing views are written from the database that this stage saves, so the
+# top is timed on the swapped arcs. With those cells held, the loop below
+# stopped at its first endpoint in clean-6's tile manager: s1_up_valid into
+# g_slice[1].u_link_up.up_ready, -31.3 ps at SS on the extracted wires
+# against +73.8 ps on the placement's estimate, through NAND2x1 cells that
+# drive 13 to 14 fF.
 
 # Give each cell of a setup path a faster threshold flavour, one at a time,
 # where it gains setup slack and keeps the hold slack at the fast corner.
@@ -50,12 +50,10 @@ foreach inst [$block getInsts] {
 # largest stage, 68 ps at LVT against 55 ps at SLVT, and the swap step left
 # it alone (clean-3, setup -11.7 ps at SS).
 proc can_swap {pin master} {
-  global held_cells
   set cell [get_cells -of_objects $pin]
-  set inst_name [get_full_name $cell]
   set current [get_property $cell ref_name]
   set net [[sta::sta_to_db_pin $pin] getNet]
-  if {[dict exists $held_cells $inst_name] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
     return 0
   }
   foreach pattern $::env(DONT_USE) {
