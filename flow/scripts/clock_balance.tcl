@@ -49,12 +49,35 @@ proc find_latest {net arrivals} {
 proc pad_branches {net shift target step cell} {
   set block [ord::get_db_block]
   set added 0
+  set branches 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [info exists ::latest([[$iterm getInst] getName])]} {
+      incr branches
+    }
+  }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![info exists ::latest([$inst getName])] || $::latest([$inst getName]) eq ""} {
+    if {![$iterm isInputSignal]} {
       continue
     }
-    set count [expr {int(floor(($target - $::latest([$inst getName]) - $shift) / $step))}]
+    # A register that the tree put on a net beside deeper branches is padded
+    # at its own clock pin; registers on a leaf net are left to the leaf's
+    # pad. Only the branches' inputs were padded before, and in clean-7's
+    # tile manager g_slice[0].u_link_dn.header_q[2], alone beside 14 buffers
+    # on a net two buffers below its gate, stayed 44.2 ps before the mean of
+    # the port registers at SS, over the 42.1 ps limit.
+    set sink [$inst getName]/[[$iterm getMTerm] getName]
+    if {[dict exists $::sink_arrivals $sink]} {
+      if {!$branches} {
+        continue
+      }
+      set early [dict get $::sink_arrivals $sink]
+    } elseif {[info exists ::latest([$inst getName])] && $::latest([$inst getName]) ne ""} {
+      set early $::latest([$inst getName])
+    } else {
+      continue
+    }
+    set count [expr {int(floor(($target - $early - $shift) / $step))}]
     set count [expr {min($count, 6)}]
     lassign [$inst getLocation] x y
     for {set i 0} {$i < $count} {incr i} {
@@ -75,7 +98,9 @@ proc pad_branches {net shift target step cell} {
       $buffer setPlacementStatus PLACED
       incr added
     }
-    incr added [pad_branches [output_net $inst] [expr {$shift + max($count, 0) * $step}] $target $step $cell]
+    if {![dict exists $::sink_arrivals $sink]} {
+      incr added [pad_branches [output_net $inst] [expr {$shift + max($count, 0) * $step}] $target $step $cell]
+    }
   }
   return $added
 }
@@ -96,6 +121,7 @@ proc balance_clock_tree {clock corner tolerance step cell rounds} {
       break
     }
     array unset ::latest
+    set ::sink_arrivals $arrivals
     find_latest $root $arrivals
     set added [pad_branches $root 0.0 [lindex $times end] $step $cell]
     puts "Added $added delay buffers"
