@@ -540,3 +540,130 @@ beside the project, each with its own ``--out``: ``psc_slice`` SIGNOFF PASS
 (29 passed), ``psc_tile_mgr`` SIGNOFF PASS (29 passed), ``psc_top`` SIGNOFF
 PASS (30 passed), the record compared at every level. Release 1.0 is still
 not made, because flat timing, one of the project's own checks, misses.
+
+Sixth run (``431d6c6``, stopped)
+--------------------------------
+
+Two changes from clean-5's paths went into it:
+
+- The tile manager's flow-only hold margin (35 ps) is on
+  ``m_axi_arready`` alone, and the three AXI handshake inputs
+  ``m_axi_arready``, ``m_axi_awready`` and ``m_axi_wready`` carry 25 ps of
+  flow-only setup margin (``constraints/psc_tile_mgr.sdc``). Flat timing of
+  clean-5 read these paths 14.5 to 18.2 ps slower than the tile manager's
+  own sign-off did (+9.5 ps against -5.0 ps into
+  ``u_axi_reader.m_axi_araddr[22]``, +9.9 ps against -8.3 ps into
+  ``u_axi_writer.m_axi_awvalid``).
+- ``make signoff`` runs the partitions' own checks beside the top's flow,
+  and the top's checks beside its sign-off run, instead of about an hour of
+  checks one after another after the top's sign-off (clean-5: 04:20 to
+  05:23).
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone beside the project,
+started 05:48; CI ran beside it from 05:59 to 06:16.
+
+- ``psc_slice``: flow PASS in 4,113 s. Global route -30.1 ps at SS,
+  detailed route -11.7 ps, and the swap stage took it to +4.9 ps with
+  three registers of ``u_merge`` made SLVT. It was not signed off.
+- ``psc_tile_mgr``: flow PASS in 6,932 s. The handshake inputs came out as
+  intended: one HB4xp67_R on each of ``m_axi_awready`` and ``m_axi_wready``
+  (two each in clean-5) and none on ``m_axi_arready``'s input net. Its
+  hold cell is on the ``m_axi_arvalid`` branch (``hold5507``). The hold
+  repair also put an HB4xp67_R before ``u_axi_reader.m_axi_araddr[9]``.
+  That may come from the same margin, which holds on every path from the
+  port; it was not traced. The global route met the flow's margins within
+  0.2 ps.
+
+  After the detailed route (0 violations), one port path missed by far
+  more than the repairs could reach: ``s1_up_valid`` into
+  ``g_slice[1].u_link_up.up_ready``, -31.3 ps at SS on the extracted
+  wires.
+  - On the same database, the placement's wire estimate gives that path
+    +73.8 ps.
+  - Its data path grows from 496 to 604 ps. Three NAND2x1 cells drive 12.5
+    to 14.3 fF there, against 9.2 to 11.6 fF on the estimate.
+  - Its capture clock arrives 16 ps earlier.
+
+  The ECO stage holds the cells between the ports and their first
+  registers, so neither its setup session nor the swap stage could touch
+  that path. The setup session left it as the one endpoint under the
+  margin. The route session ended at -52.6 ps, TNS -344.5 ps, on the
+  staging write bank's ``wdata_q`` paths. The swap stage made three swaps
+  and stopped at ``up_ready``: -23.8 ps, TNS -80.5 ps, on the flow's
+  margins.
+
+The run was stopped at 07:46, after the tile manager's flow, as its
+sign-off would fail. The top had reached its power grid.
+
+Trial t7: the swap stage on a copy of clean-6's ``eco_route.odb``, with the
+port-path cells no longer held (``f476cac``).
+
+- It swapped 22 cells, ending at +11.0 ps at SS on the flow's margins,
+  TNS 0. Hold at FF was +7.5 ps, as before. SLVT came to 7.9%.
+- ``s1_up_valid``'s path went from -31.7 to +31.0 ps: ``_34249_``
+  NAND2x1_R to LVT, then ``_39198_`` AND3x1_R to LVT.
+- The write bank's paths were fixed by OA211x2 cells made LVT.
+- The hold cell before ``m_axi_araddr[9]`` was made LVT (+0.8 to +27.7 ps).
+
+A swap keeps the cell's place, layout and wires. Every level's timing views
+are written from the stage's output, so the top is timed on the swapped
+arcs. The ECO's setup session and its hold repair still hold those cells.
+
+Seventh run (``f476cac``)
+-------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone beside the project,
+started 07:47. CI ran beside it from 09:01 to 09:16.
+
+- ``psc_slice``: flow PASS in 3,698 s, the same figures as clean-6 up to the
+  swap stage (+4.9 ps). Sign-off: **SIGNOFF PASS**, 28 passed, lock
+  compared. Setup +4.9 ps at SS (``merge_side[1]`` into
+  ``u_merge.write_data[35]``), hold +9.3 ps at FF, port registers within
+  34.0 ps of their mean, IR 0.60% (VDD) and 0.55% (VSS), DRC and LVS
+  pass.
+- ``psc_tile_mgr``: flow PASS in 6,609 s.
+  - The same figures as clean-6 up to the ECO's route session (-52.6 ps).
+  - The swap stage, now free to swap port-path cells, did as in trial t7:
+    22 swaps, +11.0 ps at SS on the flow's margins.
+  - Sign-off: **SIGNOFF FAIL**, 27 passed, failed ``clocks``. One port
+    register of 1,744, ``g_slice[0].u_link_dn.header_q[2]``, arrives at
+    271.8 ps at SS, 44.2 ps before the mean of 316.0 ps; the limit is
+    42.1 ps.
+  - Every other check passes: setup +11.0 ps at SS, hold +10.6 ps at FF,
+    IR 0.41% (VDD) and 0.44% (VSS), DRC and LVS.
+
+The register sits alone beside 14 buffers on
+``clknet_1_1__leaf_g_slice[0].u_link_dn.slot_clk``, two BUFx16f below the
+link's slot gate. The tile manager's balancer
+(``flow/scripts/clock_balance.tcl``) delayed only the inputs of branches,
+at their latest sink, so a register beside deeper branches could not be
+delayed. After its first round the spread stayed at 61.7 to 64.2 ps, where
+clean-5's reached 26.1 ps. Clean-5's tree was not searched for a register
+placed so.
+
+The balancer now delays such a register at its own clock pin (``002dc29``);
+registers on a leaf net are still left to the leaf's delay. Trial t8 ran
+the clock-tree stage alone on clean-7's placed tile manager:
+
+.. list-table:: The tile manager's clock tree at SS, before and after the change
+   :header-rows: 1
+
+   * - tree
+     - sinks' arrival (ps)
+     - spread (ps)
+     - delay buffers
+     - setup at SS, hold at FF (ps)
+   * - clean-7 (``f476cac``)
+     - 269.5 to 333.4, mean 321.7
+     - 63.9
+     - 266
+     - +6.7, +11.5
+   * - t8 (``002dc29``)
+     - 313.2 to 333.4, mean 321.7
+     - 20.2
+     - 271
+     - +6.8, +11.5
+
+A full tile-manager flow at ``002dc29`` (trial t9, scratch clone,
+``make final timing abstract LEVEL=psc_tile_mgr`` at the clean run's thread
+counts) was started at 10:20.

@@ -526,3 +526,80 @@ blank until the run reaches the clock tree and routing.
      -
      -
      - :doc:`clean-signoff`
+   * - clean-6
+     - every level
+     - ``431d6c6``, fresh clone beside the project
+     - ``make signoff SIGNOFF_FLAGS=--record``, stopped after the partitions' flows: the tile manager's swap stage stopped at a held port path
+     - slice +4.9, tile manager -23.8 (flow's margins)
+     - tile manager -80.5
+     - slice +9.3, tile manager +7.5 (FF)
+     - 0
+     - 0 router violations at both partitions
+     - slice 5,981.4; tile manager 4,668.0
+     - :doc:`clean-signoff`
+   * - slice-clean-6
+     - ``psc_slice``
+     - ``431d6c6``, fresh clone beside the project (clean-6)
+     - GDS, views; not signed off (run stopped)
+     - +4.9
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0 router violations
+     - 5,981.4
+     - :doc:`clean-signoff`
+   * - tm-clean-6
+     - ``psc_tile_mgr``
+     - ``431d6c6``, fresh clone beside the project (clean-6)
+     - GDS, views; not signed off (run stopped): ``s1_up_valid`` into ``g_slice[1].u_link_up.up_ready`` -31.3 ps after the detailed route, the port path held from the ECO
+     - -23.8 (flow's margins)
+     - -80.5
+     - +7.5 (FF)
+     - 0
+     - 0 router violations
+     - 4,668.0
+     - :doc:`clean-signoff`
+   * - tm-swap-t7
+     - ``psc_tile_mgr``
+     - ``f476cac`` (port-path cells swapped too) on clean-6's ``eco_route.odb``, scratch copy
+     - swap stage only
+     - +11.0 (flow's margins)
+     - 0
+     - +7.5 (FF)
+     -
+     -
+     -
+     - :doc:`clean-signoff`
+   * - slice-clean-7
+     - ``psc_slice``
+     - ``f476cac``, fresh clone beside the project (clean-7)
+     - GDS, views; psc_slice-clean-7 SIGNOFF PASS, lock compared, recorded
+     - +4.9
+     - 0
+     - +9.3 (FF)
+     - 0
+     - DRC and LVS pass
+     - 5,981.4
+     - :doc:`clean-signoff`
+   * - tm-clean-7
+     - ``psc_tile_mgr``
+     - ``f476cac``, fresh clone beside the project (clean-7)
+     - GDS, views; psc_tile_mgr-clean-7 SIGNOFF FAIL on ``clocks``: one port register 44.2 ps before the mean at SS (limit 42.1 ps)
+     - +11.0
+     - 0
+     - +10.6 (FF)
+     - 0
+     - DRC and LVS pass
+     - 4,668.0
+     - :doc:`clean-signoff`
+   * - tm-cts-t8
+     - ``psc_tile_mgr``
+     - ``002dc29`` (balancer delays a register beside deeper branches) on clean-7's ``place.odb``, scratch copy
+     - clock tree; spread 20.2 ps at SS against 63.9 ps
+     - +6.8
+     - 0
+     - +11.5 (FF)
+     -
+     -
+     -
+     - :doc:`clean-signoff`

@@ -19,18 +19,27 @@ links and the spoke broadcast crossing the east slices on M6 (purple) and M7.
 One clean `make signoff`, run from a fresh clone at `f7f74b9` (clean-5,
 `runs/clean-signoff.rst`), rebuilt every level to GDS and gave SIGNOFF PASS
 at `psc_slice`, `psc_tile_mgr` and `psc_top`, with the lock compared and the
-record written (`runs/signoff.csv`). The own checks of the same run pass (floorplan,
-four-state, scan shift through all 24 chains, SLVT share, IR share and
-every self-test) but one: flat timing misses setup at SS by 8.3 ps at the
-tile manager's AXI write handshake (`m_axi_awready` and `m_axi_wready` into
-`u_axi_writer`) and by 5.0 ps at `m_axi_arready` into the AXI reader's
-address registers. The cause is a fix of this session: the tile manager's
-flow-only hold margin on its AXI handshake inputs, meant for the read
-handshake's hold miss of the fourth run, put two RVT delay cells (238 ps at
-SS) on each write-handshake input net. Release 1.0 is therefore not made. Each figure below
-names the run that made it and the commit that the run built from. Timing
-through the SRAMs rests on their typical-only view with a 10% derate, so it
-is an estimate, and so are the SRAM power and IR drop.
+record written (`runs/signoff.csv`). The own checks of the same run pass
+(floorplan, four-state, scan shift through all 24 chains, SLVT share, IR
+share and every self-test) but one: flat timing misses setup at SS by 8.3 ps
+at the tile manager's AXI write handshake (`m_axi_awready` and
+`m_axi_wready` into `u_axi_writer`) and by 5.0 ps at `m_axi_arready` into
+the AXI reader's address registers. The tile manager's flow-only hold margin
+on those inputs had put two RVT delay cells (238 ps at SS) on each
+write-handshake input net. The margin is now on `m_axi_arready` alone, with
+25 ps of flow-only setup margin on the three handshake inputs (`431d6c6`).
+The sixth run (clean-6), from that commit, was stopped after the
+partitions' flows. The detailed route had made one of the tile manager's
+port paths 31.3 ps slow (`s1_up_valid` into `u_link_up.up_ready`). The
+threshold-swap stage held port-path cells, so it could not repair that path
+and ended at -23.8 ps. The stage now swaps those cells as well (`f476cac`).
+On a copy of clean-6's routed tile manager it ends at +11.0 ps. The seventh
+run (clean-7) started from that commit at 07:47; its state is in the list
+below the table. Release
+1.0 is therefore not made. Each figure below names the run that made it and
+the commit that the run built from. Timing through the SRAMs rests on their
+typical-only view with a 10% derate, so it is an estimate, and so are the
+SRAM power and IR drop.
 
 | target | specification's limit | measured | run, commit |
 |---|---|---|---|
@@ -40,7 +49,7 @@ is an estimate, and so are the SRAM power and IR drop.
 | port slack of every group, every context, before and after the rebudget | recorded | recorded in `runs/flat-timing.rst` before the rebudget and after it on top-eco-2; clean-5's port-slack step passed (worst hold 11.2 ps, tile manager link down, func FF), its table not committed | flat before (top-route-1, `4eb470d`) and after (top-eco-2, `e605c44`); clean-5 |
 | one slice constraint set and abstract for all four placements | unchanged in every context | one set; the slice signs off on it (SIGNOFF PASS), and the top on its views | psc_slice-clean-5, psc_top-clean-5 |
 | uncertainty | setup 25 ps, hold 8 ps | 25 ps and 8 ps in every level's SDC, held by the sign-off command's `sdc` check at 3 corners | psc_slice-clean-5, psc_tile_mgr-clean-5, psc_top-clean-5 |
-| input and output delay | spoke 460 ps, AXI4 340 ps, frame tick and status 380 ps | budgets as specified, met in the top's sign-off; the flow alone keeps 20 ps more setup on the spoke inputs and 35 ps more hold on the tile manager's AXI handshake inputs (flow-only blocks in `constraints/`) | psc_top-clean-5 |
+| input and output delay | spoke 460 ps, AXI4 340 ps, frame tick and status 380 ps | budgets as specified, met in the top's sign-off; the flow alone keeps 20 ps more setup on the spoke inputs and, in the tile manager, 35 ps more hold on `m_axi_arready` and 25 ps more setup on `m_axi_arready`, `m_axi_awready` and `m_axi_wready` (from `431d6c6`) (flow-only blocks in `constraints/`) | psc_top-clean-5 |
 | no asynchronous clocks | one clock | `clk` only; 0 unlisted crossings at every level (the top lists `rst_n` and 80 constant outputs) | same sign-off runs |
 | scan shift at 200 MHz, mode shift | setup and hold met | met at every level in its sign-off run | same sign-off runs |
 | full scan | every flip-flop but the synchronizer | 34,576 scan flops in 24 chains (967 to 1,639 a chain); the shift simulation at 5.0 ns passes through every chain | clean-5 (`make scan-shift LEVEL=psc_top CHECK_STAGE=6_final` in its `make signoff`) |
@@ -64,21 +73,30 @@ is an estimate, and so are the SRAM power and IR drop.
 
 `signoff/pending` holds one row of the project's own, `clean_signoff` (flat timing of the clean run). What is still open:
 
-- Flat timing of the clean run (above). The tile manager's flow-only
-  hold margin (`constraints/psc_tile_mgr.sdc`) should go on
-  `m_axi_arready` alone, whose hold path ends at `u_axi_reader.m_axi_arvalid`
-  apart from its setup paths, or its delay cells should go on that branch;
-  then one more clean run. The spoke inputs, which missed by 5.8 ps in
-  clean-4, now meet flat timing with the top's SLVT delay cells and its
-  flow-only setup margin.
+- Flat timing of the clean run (above), and the seventh clean run
+  (clean-7, `f476cac`). In clean-7 `psc_slice` gives SIGNOFF PASS (setup
+  +4.9 ps at SS, hold +9.3 ps at FF). `psc_tile_mgr` gives SIGNOFF FAIL on
+  one check, `clocks`: one port register of 1,744
+  (`g_slice[0].u_link_dn.header_q[2]`) arrives 44.2 ps before the mean at
+  SS, against the 42.1 ps limit. Its setup (+11.0 ps), hold (+10.6 ps), IR,
+  DRC and LVS pass. The clock balancer could delay only the inputs of
+  branches, and this register sat alone beside 14 buffers. It now delays
+  such a register at its own pin (`002dc29`). On clean-7's placed tile
+  manager the tree's spread at SS is 20.2 ps against 63.9 ps (trial t8,
+  `runs/clean-signoff.rst`). That commit has not had a clean run; the
+  next clean `make signoff` is built from it. The state of clean-7's top
+  is in `runs/clean-signoff.rst`.
 - Release 1.0: `signoff run --release` was run at
   every level on clean-5's build, and `make handoff` wrote the views from
-  it (`runs/handoff.rst`), but the release waits on flat timing.
+  it (`runs/handoff.rst`), but the release waits on one clean run in which
+  every step passes.
 - The ECO's route rounds can leave router markers, which only the sign-off
   DRC judges (none in clean-5). Rebuilds are not bit-identical at fixed
   thread counts (the slice's global-route TNS was -576.4 ps in clean-4 and
-  -577.6 ps in clean-5). The ECO's slew swap has never been tried on a bad
-  input, and hop detection skips scan nets. In `flow/scripts/eco.tcl` the
+  -577.6 ps in clean-5). The swap stage's slew swap has never been tried on a bad
+  input, and hop detection skips scan nets. The ECO's setup session and
+  its hold repair still hold the cells between the ports and their first
+  registers; only the swap stage now changes them. In `flow/scripts/eco.tcl` the
   route session takes its hold exception off the input paths with
   `unset_path_exceptions`, which also drops the constraints' own hold
   exceptions from inputs for the rest of that session; nothing is timed
