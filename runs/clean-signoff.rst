@@ -578,6 +578,7 @@ started 05:48; CI ran beside it from 05:59 to 06:16.
   more than the repairs could reach: ``s1_up_valid`` into
   ``g_slice[1].u_link_up.up_ready``, -31.3 ps at SS on the extracted
   wires.
+
   - On the same database, the placement's wire estimate gives that path
     +73.8 ps.
   - Its data path grows from 496 to 604 ps. Three NAND2x1 cells drive 12.5
@@ -622,6 +623,7 @@ started 07:47. CI ran beside it from 09:01 to 09:16.
   34.0 ps of their mean, IR 0.60% (VDD) and 0.55% (VSS), DRC and LVS
   pass.
 - ``psc_tile_mgr``: flow PASS in 6,609 s.
+
   - The same figures as clean-6 up to the ECO's route session (-52.6 ps).
   - The swap stage, now free to swap port-path cells, did as in trial t7:
     22 swaps, +11.0 ps at SS on the flow's margins.
@@ -664,6 +666,81 @@ the clock-tree stage alone on clean-7's placed tile manager:
      - 271
      - +6.8, +11.5
 
-A full tile-manager flow at ``002dc29`` (trial t9, scratch clone,
+Trial t9 is a whole tile-manager flow at ``002dc29`` in a scratch clone:
 ``make final timing abstract LEVEL=psc_tile_mgr`` at the clean run's thread
-counts) was started at 10:20.
+counts, from 10:20 to 12:30.
+
+- The registers' spread at SS is 20.2 ps after the clock tree, 27.3 ps
+  after the global route, and 34.4 ps on the final database (301.3 to
+  335.7 ps, mean 315.3 ps).
+- The global route left +2.4 ps at SS on the flow's margins.
+- The ECO went from -40.3 ps to -10.5 ps (setup session) and -10.4 ps
+  (route session). The swap stage ended at +10.5 ps.
+- A sign-off run on it, in the scratch clone so without the lock (``signoff
+  run signoff/psc_tile_mgr.toml -j 8``): **SIGNOFF PASS**, 28 passed.
+  Setup +10.5 ps at SS, hold +12.4 ps at FF. The port registers are
+  within 20.4 ps of their mean at SS, against 44.2 ps in clean-7. This is
+  a trial, not a clean run: the top was not rebuilt on it, and flat timing
+  was not run.
+
+The top and the checks on every level's final database:
+
+- ``psc_top``: flow PASS in 7,733 s. The ECO stage left +1.3 ps at SS on
+  the flow's margins (20 ps on the spoke inputs) and +5.7 ps of hold at FF.
+  Sign-off: **SIGNOFF FAIL**, 28 passed, failed ``levels`` alone, because
+  the tile manager's run failed. Setup +21.0 ps at SS (``spoke_data[18]``
+  into ``u_ingest.word_data[18]``), hold +5.7 ps at FF, IR 1.24% (VDD),
+  DRC and LVS pass.
+- Flat timing (``make flat-timing FLAT_STAGE=after``): **FLAT FAIL** in two
+  of four runs.
+
+  - func_ss: setup -8.4 ps, TNS -15.0 ps. The misses are the spoke inputs
+    ``spoke_data[18]`` (-8.4 ps) and ``spoke_data[52]`` (-6.7 ps) into
+    ``u_ingest.word_data``. ``spoke_data[18]`` carries four SLVT delay
+    cells, 190 ps at SS: two HB4xp67 and one HB2xp67 from the input-path
+    step, and one HB1xp67 from the ECO's route session. Its capture
+    register arrives at 631.6 ps at SS, 124 ps before the budgets'
+    reference register (``u_tile_mgr/reset_n_q`` at 756.0 ps). The same
+    gap was about 93 ps in clean-5.
+  - func_ff: hold -0.2 ps at one endpoint, ``m_axi_rdata[2]`` into
+    ``u_tile_mgr/u_axi_reader.beat_data_q[2]``.
+  - shift_ss: FLAT PASS. shift_ff: FLAT FAIL, hold -0.2 ps on the same
+    endpoint.
+  - The AXI handshake inputs that missed in clean-5 are not among the
+    misses.
+- The other checks pass:
+
+  - floorplan at three levels;
+  - four-state on the RTL and on the final netlists;
+  - scan shift: 24 chains, 34,576 flops, 1,462 s;
+  - SLVT share;
+  - the flat-timing self-test;
+  - the port-slack record: worst hold -0.2 ps, tile manager AXI group,
+    func FF;
+  - IR share: VDD 1.83% through a slice, VSS 1.67%;
+  - every other self-test.
+
+The make's summary: STEPS FAIL, 3 of 24 steps failed (the tile manager's
+and the top's sign-off, flat timing). The flows and checks took 07:47 to
+12:29. The top's sign-off reads ``spoke_data[18]`` at +21.0 ps, and flat
+timing reads it at -8.4 ps. Flat timing takes the input budgets from the
+mean clock arrival over every level's registers, where the top's own run
+takes the top's registers and its partitions' views.
+
+Flat timing of the clean runs has now missed in three builds, each time at
+a top input path:
+
+- clean-4: the spoke inputs by 5.8 ps of setup and ``m_axi_arready`` by
+  2.2 ps of hold;
+- clean-5: the AXI handshake inputs by 8.3 ps of setup;
+- clean-7: the spoke inputs by 8.4 ps of setup and ``m_axi_rdata[2]`` by
+  0.2 ps of hold.
+
+The spoke inputs' cause is the one that the integration notes give for
+clean-5. The ingest registers arrive before the budgets' reference at SS:
+124 ps in clean-7, about 93 ps in clean-5. In clean-5 they arrived about
+52 ps after it at FF; clean-7's FF figure was not read. So each spoke path
+pays for its FF hold in SS setup. The delay cells that the ECO's last hold
+repair adds spend the 20 ps margin that the top's flow keeps. The top's
+tree would have to bring the ingest registers nearer to the reference at
+both corners; that was not tried.

@@ -603,3 +603,36 @@ blank until the run reaches the clock tree and routing.
      -
      -
      - :doc:`clean-signoff`
+   * - clean-7
+     - every level
+     - ``f476cac``, fresh clone beside the project
+     - ``make signoff SIGNOFF_FLAGS=--record``: every level to GDS; SIGNOFF PASS at ``psc_slice``, FAIL at ``psc_tile_mgr`` (``clocks``) and at ``psc_top`` (``levels`` alone); flat timing fails (setup -8.4 ps at SS, hold -0.2 ps at FF); STEPS FAIL, 3 of 24
+     - slice +4.9, tile manager +11.0, top +21.0 (sign-off)
+     - 0
+     - slice +9.3, tile manager +10.6, top +5.7 (FF, sign-off)
+     - 0
+     - DRC and LVS pass at every level
+     - slice 5,981.4; tile manager 4,668.0; top 2,770.6 (own cells)
+     - :doc:`clean-signoff`
+   * - top-clean-7
+     - ``psc_top``
+     - ``f476cac``, fresh clone beside the project (clean-7)
+     - GDS; psc_top-clean-7 SIGNOFF FAIL on ``levels`` alone (the tile manager's run failed)
+     - +21.0
+     - 0
+     - +5.7 (FF)
+     - 0
+     - DRC and LVS pass
+     - 2,770.6 (own cells)
+     - :doc:`clean-signoff`
+   * - tm-t9
+     - ``psc_tile_mgr``
+     - ``002dc29``, scratch clone, the clean run's thread counts
+     - GDS, views; a sign-off run without the lock: SIGNOFF PASS, port registers within 20.4 ps of their mean at SS
+     - +10.5 (flow's margins)
+     - 0
+     - +12.4 (FF, sign-off)
+     - 0
+     - DRC and LVS pass
+     - 4,672.5
+     - :doc:`clean-signoff`

@@ -45,7 +45,7 @@ SRAM power and IR drop.
 |---|---|---|---|
 | clock, setup at SS, mode func | 841.7 ps (1.188 GHz), WNS >= 0 | slice +10.1 ps; tile manager +9.7 ps; top +10.1 ps | clean-5 (`f7f74b9`, fresh clone, `make signoff`): its sign-off runs psc_slice-clean-5, psc_tile_mgr-clean-5, psc_top-clean-5 |
 | hold at FF, mode func | met | slice +9.9 ps; tile manager +13.2 ps; top +9.0 ps | same runs |
-| flat timing across both levels, four slice contexts | setup and hold met at SS and FF | **not met** in clean-5: setup -8.3 ps at SS (`m_axi_awready`, `m_axi_wready` into the tile manager's AXI writer; `m_axi_arready` -5.0 ps); func_ff (hold +9.0 ps), shift_ss and shift_ff pass; the spoke inputs meet. Met before on the stage-by-stage layouts (top-eco-2, slice-route-4, tm-eco-7: +4.6 ps setup, +5.6 ps hold) | `make flat-timing FLAT_STAGE=after` in clean-5's `make signoff` (`f7f74b9`); `runs/flat-timing.rst` for top-eco-2 |
+| flat timing across both levels, four slice contexts | setup and hold met at SS and FF | **not met** in clean-5: setup -8.3 ps at SS (`m_axi_awready`, `m_axi_wready` into the tile manager's AXI writer; `m_axi_arready` -5.0 ps); func_ff (hold +9.0 ps), shift_ss and shift_ff pass; the spoke inputs meet. Met before on the stage-by-stage layouts (top-eco-2, slice-route-4, tm-eco-7: +4.6 ps setup, +5.6 ps hold); **not met** in clean-7 either: setup -8.4 ps at SS (`spoke_data[18]`), hold -0.2 ps at FF (`m_axi_rdata[2]`); missed in three clean builds, so listed with its best figure (-5.8 ps, clean-4) in `signoff/pending` | `make flat-timing FLAT_STAGE=after` in clean-5's `make signoff` (`f7f74b9`); `runs/flat-timing.rst` for top-eco-2; clean-7 (`f476cac`) |
 | port slack of every group, every context, before and after the rebudget | recorded | recorded in `runs/flat-timing.rst` before the rebudget and after it on top-eco-2; clean-5's port-slack step passed (worst hold 11.2 ps, tile manager link down, func FF), its table not committed | flat before (top-route-1, `4eb470d`) and after (top-eco-2, `e605c44`); clean-5 |
 | one slice constraint set and abstract for all four placements | unchanged in every context | one set; the slice signs off on it (SIGNOFF PASS), and the top on its views | psc_slice-clean-5, psc_top-clean-5 |
 | uncertainty | setup 25 ps, hold 8 ps | 25 ps and 8 ps in every level's SDC, held by the sign-off command's `sdc` check at 3 corners | psc_slice-clean-5, psc_tile_mgr-clean-5, psc_top-clean-5 |
@@ -71,21 +71,35 @@ SRAM power and IR drop.
 | DRC and LVS, every level | no violation beyond a stock block's, LVS clean | DRC and LVS pass at all three levels | same sign-off runs |
 | every level signs off | SIGNOFF PASS | slice, tile manager and top PASS, lock compared, from one clean `make signoff` | same sign-off runs |
 
-`signoff/pending` holds one row of the project's own, `clean_signoff` (flat timing of the clean run). What is still open:
+`signoff/pending` holds two rows of the project's own: `clean_signoff` (no clean run has passed every step) and `flat_timing` (flat timing of a clean run, missed in three clean builds, best figure -5.8 ps of setup at SS in clean-4). What is still open:
 
 - Flat timing of the clean run (above), and the seventh clean run
-  (clean-7, `f476cac`). In clean-7 `psc_slice` gives SIGNOFF PASS (setup
-  +4.9 ps at SS, hold +9.3 ps at FF). `psc_tile_mgr` gives SIGNOFF FAIL on
-  one check, `clocks`: one port register of 1,744
-  (`g_slice[0].u_link_dn.header_q[2]`) arrives 44.2 ps before the mean at
-  SS, against the 42.1 ps limit. Its setup (+11.0 ps), hold (+10.6 ps), IR,
-  DRC and LVS pass. The clock balancer could delay only the inputs of
-  branches, and this register sat alone beside 14 buffers. It now delays
-  such a register at its own pin (`002dc29`). On clean-7's placed tile
-  manager the tree's spread at SS is 20.2 ps against 63.9 ps (trial t8,
-  `runs/clean-signoff.rst`). That commit has not had a clean run; the
-  next clean `make signoff` is built from it. The state of clean-7's top
-  is in `runs/clean-signoff.rst`.
+  (clean-7, `f476cac`, 07:47 to 12:29, STEPS FAIL, 3 of 24):
+  - `psc_slice`: SIGNOFF PASS (setup +4.9 ps at SS, hold +9.3 ps at FF).
+  - `psc_tile_mgr`: SIGNOFF FAIL on one check, `clocks`. One port register
+    of 1,744 (`g_slice[0].u_link_dn.header_q[2]`) arrives 44.2 ps before
+    the mean at SS, against the 42.1 ps limit. Setup (+11.0 ps), hold
+    (+10.6 ps), IR, DRC and LVS pass. The clock balancer could delay only
+    the inputs of branches, and this register sat alone beside 14
+    buffers. It now delays such a register at its own pin (`002dc29`). On
+    clean-7's placed tile manager the tree's spread at SS is 20.2 ps
+    against 63.9 ps (trial t8). A whole tile-manager flow at that commit
+    (trial t9, scratch clone, without the lock) gives SIGNOFF PASS, with
+    the port registers within 20.4 ps of their mean; the top was not
+    rebuilt on it.
+  - `psc_top`: SIGNOFF FAIL on `levels` alone, because the tile manager's
+    run failed. Setup +21.0 ps, hold +5.7 ps, IR 1.24%, DRC and LVS pass.
+  - Flat timing fails: setup -8.4 ps at SS on the spoke inputs, and hold
+    -0.2 ps at FF on `m_axi_rdata[2]` into the tile manager. The other
+    own checks pass (IR share VDD 1.83%, SLVT, scan, four-state,
+    floorplan, self-tests).
+  - Flat timing of the clean runs has now missed in three builds
+    (clean-4, clean-5, clean-7), each time at a top input path. The spoke
+    inputs' cause stays: the ingest registers arrive 93 to 124 ps before
+    the budgets' reference at SS, and after it at FF. So their FF hold is
+    paid in SS setup, and the top's last hold repair spends the flow's
+    20 ps margin. Bringing those registers nearer the reference in the
+    top's tree has not been tried.
 - Release 1.0: `signoff run --release` was run at
   every level on clean-5's build, and `make handoff` wrote the views from
   it (`runs/handoff.rst`), but the release waits on one clean run in which
