@@ -738,9 +738,46 @@ a top input path:
 
 The spoke inputs' cause is the one that the integration notes give for
 clean-5. The ingest registers arrive before the budgets' reference at SS:
-124 ps in clean-7, about 93 ps in clean-5. In clean-5 they arrived about
-52 ps after it at FF; clean-7's FF figure was not read. So each spoke path
-pays for its FF hold in SS setup. The delay cells that the ECO's last hold
+124 ps in clean-7, about 93 ps in clean-5. At FF they arrive after it: about
+52 ps in clean-5, and 75.7 ps in clean-7. The FF figure of clean-7 was read
+after the run from its flat hold report (``func_ff/paths_hold.rpt``): the
+reference register ``u_slice3/u_row_seed.partial[0][7]`` at 370.9 ps, and
+``u_ingest/word_data[1]`` at 446.6 ps. That spoke path carries 88 ps of
+delay at FF (one BUFx2 and three SLVT delay cells) and meets hold by 1.6 ps.
+Of the 20 worst hold paths in that report, eight are spoke inputs, at
++1.6 to +2.4 ps, while the worst spoke setup at SS is -8.4 ps. So each spoke
+path pays for its FF hold in SS setup, and the delay cells leave those
+paths a few ps between the two checks. More room has to come from the
+clock tree. The delay cells that the ECO's last hold
 repair adds spend the 20 ps margin that the top's flow keeps. The top's
 tree would have to bring the ingest registers nearer to the reference at
 both corners; that was not tried.
+
+Eighth run (``c417134``)
+------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone beside the project
+(``/work/release``, so that the lock is compared), started 13:03. Its flow
+is that of ``002dc29``; the commits after it change records and documents
+only.
+
+- ``psc_slice``: flow PASS in 3,654 s. The swap stage ended at +10.1 ps at
+  SS and +9.9 ps of hold at FF, the figures of clean-5. Sign-off
+  (1,906 s): **SIGNOFF PASS**, 28 passed, lock compared, recorded. Setup
+  +10.1 ps at SS, hold +9.9 ps at FF, port registers within 34.4 ps of
+  their mean at SS, IR 0.60% (VDD) and 0.55% (VSS), DRC and LVS pass.
+- ``psc_tile_mgr``: flow PASS in 6,443 s. The clock tree, global route and
+  ECO gave trial t9's figures: spread 20.2 ps at SS after the tree, 34.4 ps
+  on the final database, ECO +10.5 ps at SS on the flow's margins. Sign-off
+  (1,172 s): **SIGNOFF PASS**, 28 passed, lock compared, recorded. Setup
+  +10.5 ps at SS, hold +10.3 ps at FF, port registers within 20.4 ps of
+  their mean at SS (``g_slice[1].u_link_up.write_data[21]``), IR 0.40%
+  (VDD) and 0.42% (VSS), DRC and LVS pass.
+- ``psc_top``: flow PASS in 4,425 s (7,733 s in clean-7). The ECO stage
+  left +15.2 ps at SS on the flow's margins and +13.4 ps of hold at FF.
+  Sign-off (1,521 s): **SIGNOFF PASS**, 29 passed, lock compared,
+  recorded, ``levels`` met. Setup +35.8 ps at SS, hold +10.9 ps at FF,
+  port registers within 14.8 ps of their mean at SS, IR 1.25% (VDD) and
+  1.12% (VSS), DRC and LVS pass.
+- The record that the three ``--record`` sign-offs wrote is
+  ``runs/signoff.csv``.

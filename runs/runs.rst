@@ -636,3 +636,47 @@ blank until the run reaches the clock tree and routing.
      - DRC and LVS pass
      - 4,672.5
      - :doc:`clean-signoff`
+   * - slice-clean-8
+     - ``psc_slice``
+     - ``c417134``, fresh clone beside the project (clean-8)
+     - GDS, views; psc_slice-clean-8 SIGNOFF PASS, lock compared, recorded
+     - +10.1
+     - 0
+     - +9.9 (FF)
+     - 0
+     - DRC and LVS pass
+     - 5,981.2
+     - :doc:`clean-signoff`
+   * - tm-clean-8
+     - ``psc_tile_mgr``
+     - ``c417134``, fresh clone beside the project (clean-8)
+     - GDS, views; psc_tile_mgr-clean-8 SIGNOFF PASS, lock compared, recorded; port registers within 20.4 ps of their mean at SS
+     - +10.5
+     - 0
+     - +10.3 (FF)
+     - 0
+     - DRC and LVS pass
+     - 4,672.5
+     - :doc:`clean-signoff`
+   * - top-clean-8
+     - ``psc_top``
+     - ``c417134``, fresh clone beside the project (clean-8)
+     - GDS; psc_top-clean-8 SIGNOFF PASS, lock compared, recorded, every level met
+     - +35.8
+     - 0
+     - +10.9 (FF)
+     - 0
+     - DRC and LVS pass
+     - 2,754.7 (own cells)
+     - :doc:`clean-signoff`
+   * - clean-8
+     - every level
+     - ``c417134``, fresh clone beside the project
+     - ``make signoff SIGNOFF_FLAGS=--record``: every level to GDS; SIGNOFF PASS at ``psc_slice``, ``psc_tile_mgr`` and ``psc_top``; flat timing fails (setup -88.7 ps at SS, two scan inputs of the tile manager in mode func); STEPS FAIL, 1 of 24, open in ``signoff/pending``
+     - slice +10.1, tile manager +10.5, top +35.8 (sign-off)
+     - 0
+     - slice +9.9, tile manager +10.3, top +10.9 (FF, sign-off)
+     - 0
+     - DRC and LVS pass at every level
+     - slice 5,981.2; tile manager 4,672.5; top 2,754.7 (own cells)
+     - :doc:`clean-signoff`
