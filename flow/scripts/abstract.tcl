@@ -168,6 +168,44 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   incr tied
 }
 
+# Give every data input the kit's limit on an input edge. The model's
+# constraints are scalars, taken at an edge of 0, so the top's timing sees
+# no cost of a slow edge at a partition pin, while inside the partition the
+# first cell pays for it. With no limit on the pin, the top's repairs left
+# 237 um of unbuffered wire into two of the tile manager's scan inputs, 461
+# and 543 ps edges at SS, which its first delay cell turned into -88.7 ps of
+# flat setup at SS (clean-8). The limit is the kit's default_max_transition
+# for its cells' pins, so the top's repairs and the sign-off's electrical
+# check hold a partition pin to the same edge as any cell input.
+set max_input_transition 320.0
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+set limited 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_sources} {
+    continue
+  }
+  set start [string first "pin(\"[$bterm getName]\")" $text]
+  if {$start < 0} {
+    error "no pin [$bterm getName] in $lib"
+  }
+  set direction "direction : input;"
+  set at [string first $direction $text $start]
+  if {$at < 0} {
+    error "pin [$bterm getName] in $lib has no input direction"
+  }
+  set at [expr {$at + [string length $direction]}]
+  set text "[string range $text 0 [expr {$at - 1}]]\n      max_transition : $max_input_transition;[string range $text $at end]"
+  incr limited
+}
+if {!$limited} {
+  error "no data input in $lib to limit"
+}
+
 # Give the inputs' setup and hold constraints the on-chip variation derates.
 # write_timing_model leaves the constraints' set_timing_derate out, while
 # the top derates only its own side of a path, and the model's output arcs
@@ -324,4 +362,4 @@ set file [open $lib w]
 puts -nonewline $file $text
 close $file
 file delete $model
-puts "Wrote $lib ($corner corner, $tied tied outputs, derated input constraints)"
+puts "Wrote $lib ($corner corner, $tied tied outputs, $limited inputs limited to $max_input_transition ps edges, derated input constraints)"
