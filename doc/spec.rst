@@ -476,23 +476,23 @@ and each outline is the final database's die.
      - 39,071
      - 42,879
      - 152.064 x 152.55
-     - slice-clean-5, psc_slice-clean-5
+     - slice-clean-8, psc_slice-clean-8
    * - ``psc_tile_mgr``
      - 19,000
      - 24,340
-     - 30,803
+     - 30,933
      - 92.61 x 136.08
-     - tm-clean-5, psc_tile_mgr-clean-5
+     - tm-clean-8, psc_tile_mgr-clean-8
    * - ``psc_top`` (own cells)
      - 10,000
      - 10,508
-     - 15,433
+     - 15,358
      - 426.762 x 325.35
-     - top-clean-5, psc_top-clean-5
+     - top-clean-8, psc_top-clean-8
    * - all levels
      - 125,000
      - 191,132
-     - 217,752
+     - 217,807
      -
      -
 

@@ -781,3 +781,114 @@ only.
   1.12% (VSS), DRC and LVS pass.
 - The record that the three ``--record`` sign-offs wrote is
   ``runs/signoff.csv``.
+- Flat timing (``make flat-timing FLAT_STAGE=after``): **FLAT FAIL** in one
+  of four runs.
+
+  - func_ss: setup -88.7 ps, TNS -132.3 ps, at two endpoints only:
+    ``scan_in[19]`` into ``u_tile_mgr/g_slice[2].u_link_up.write_entry[1]``
+    (-88.7 ps, at its scan input) and ``scan_in[17]`` into
+    ``u_tile_mgr/g_slice[1].u_link_dn.header_q[74]`` (-43.6 ps). The next
+    worst path is +10.1 ps, inside the slices. The spoke inputs and the AXI
+    inputs are not among the 20 worst setup paths of the clock, so each of
+    them has at least +15.5 ps.
+  - func_ff: FLAT PASS, hold +9.9 ps. shift_ss and shift_ff: FLAT PASS.
+  - The port-slack record (``runs/port-slack-clean-8.rst``) has every
+    other group of every context at or above +25.9 ps of setup at SS and
+    +15.4 ps of hold at FF. The worst paths of each context are in
+    :doc:`flat-paths`.
+
+The two misses come from the top's wires into the tile manager's scan
+inputs. Each of ``scan_in[17]`` and ``scan_in[19]`` enters at the south
+edge (x = 419.6 um) and reaches its tile-manager pin at y = 237.8 um over
+about 237 um of wire, driven by its input buffer alone (``input5314``, a
+BUFx2 SLVT cell, on ``scan_in[19]``). The edge at the pin is 461 ps at SS
+(top's own timing of the final database, read after the run). The tile
+manager's Liberty view gives its inputs scalar setup constraints, taken at
+an edge of 0, so the top's own sign-off reads the path at +39.2 ps. Inside
+the tile manager the slow edge reaches a hold cell (``hold5533``,
+HB4xp67_R): the flat path takes 397.0 ps from the top's buffer to that
+cell's output. Over all 1,681 partition input pins, the slowest edges at
+SS are at the tile manager's ``scan_mode`` (580 ps), ``scan_in[1]``
+(543 ps), ``scan_in[3]`` (484 ps), ``scan_in[0]`` (382 ps) and
+``u_slice2/scan_mode`` (542 ps); in clean-7 no scan input of the tile
+manager was among the 25 slowest (the tile manager's and ``u_slice2``'s
+``scan_mode`` at 446 and 406 ps; ``scan_mode`` is a constant in both modes'
+timing). Clean-7's top had a BUFx3 RVT cell on ``scan_in[19]``.
+
+Nothing in the flow limits the edge at a partition pin: the views' pins
+carry no ``max_transition``, and the top's constraints set none. A probe on
+the final database of top-clean-8 with copies of the partitions' views that
+give each data input the kit's limit of 320 ps (the
+``default_max_transition`` of its cell libraries) and the placement's wire
+estimate: ``report_check_types -max_slew`` lists 119 partition pins over
+the limit, and ``repair_design`` fixes every one with 160 buffers on 117
+nets.
+
+The same miss class was listed before as a limit of the views (the
+integration notes' "input edges at partition pins"). Flat timing of the
+clean runs has now missed in four builds, each time at a top input path,
+and each time at a different one:
+
+- clean-4: the spoke inputs (-5.8 ps setup at SS) and ``m_axi_arready``
+  (-2.2 ps hold at FF);
+- clean-5: the AXI handshake inputs (-8.3 ps setup);
+- clean-7: the spoke inputs (-8.4 ps setup) and ``m_axi_rdata[2]``
+  (-0.2 ps hold);
+- clean-8: two scan inputs of the tile manager in mode func (-88.7 ps
+  setup), from the edge at the partition pin.
+
+The make's summary: STEPS FAIL, 1 of 24 steps failed, and that one open in
+``signoff/pending`` (``flat_timing``). Every other own check passes:
+
+- floorplan at three levels;
+- four-state on the RTL and on the final netlists;
+- scan shift: 24 chains, 34,576 flops;
+- SLVT share: 12.6% of 217,807 cells (top 21.7%, slice 12.6%, tile
+  manager 8.3%);
+- IR share: VDD 1.85% through a slice and 1.64% through the tile manager,
+  VSS 1.67% and 1.54%;
+- the port-slack record: worst hold +15.4 ps (tile manager link down,
+  func FF);
+- every self-test.
+
+The flows and checks took 13:03 to 16:36 (3 h 33 min).
+
+The make's summary table (``build/full_signoff/summary.txt``, the detail column
+left out)::
+
+  step                     result seconds
+  flow/psc_slice           PASS      3654
+  flow/psc_tile_mgr        PASS      6443
+  flow/psc_top             PASS      4425
+  signoff/psc_slice        PASS      1906
+  signoff/psc_tile_mgr     PASS      1172
+  signoff/psc_top          PASS      1521
+  floorplan/psc_slice      PASS         6
+  floorplan/psc_tile_mgr   PASS         5
+  floorplan/psc_top        PASS         1
+  xstate/rtl               PASS       125
+  xstate/final             PASS        72
+  xstate/selftest          PASS       110
+  scan_shift/psc_slice     PASS        71
+  scan_shift/psc_tile_mgr  PASS        50
+  scan_shift/psc_top       PASS       802
+  scan_shift/selftest      PASS        51
+  slvt_share               PASS         9
+  slvt_share/selftest      PASS         1
+  flat_timing              FAIL       939
+  flat_timing/selftest     PASS       250
+  port_slack               PASS         1
+  abstract/selftest        PASS        27
+  ir_share                 PASS         0
+  ir_share/selftest        PASS         0
+  STEPS FAIL: 1 of 24 steps failed, 1 of them open in signoff/pending
+
+Release runs
+^^^^^^^^^^^^
+
+With the record of the run committed (``23ec5df``), ``signoff run
+--release`` was started at each level on clean-8's build from a second
+fresh clone beside the project, each with its own ``--out``. The machine
+was replaced before they ended, and clean-8's build went with it, so their
+result is unknown and they cannot be repeated on that build. Release 1.0
+is not made from clean-8.

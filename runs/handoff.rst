@@ -1,6 +1,41 @@
 Hand-off views and their read-back
 ==================================
 
+Views of the eighth clean run
+-----------------------------
+
+``make handoff HANDOFF_RUNS="psc_slice=slice-clean-8
+psc_tile_mgr=tm-clean-8 psc_top=top-clean-8"`` wrote the views at
+``23ec5df`` (clean tree, a second fresh clone whose ``build`` is clean-8's)
+from the layouts of the eighth clean ``make signoff`` (``c417134``), which
+sign off at every level. The folder has 40 files (862 MB), and the manifest
+names the commit and the three runs. ``make handoff-check`` against the
+run's flat timing (``build/flat/after`` of clean-8, whose func_ss run
+fails) printed::
+
+  manifest: 40 of 40 files match, commit 23ec5dfffcdc (clean), runs slice-clean-8, tm-clean-8, top-clean-8
+  timing ss: setup WNS -88.69 ps, flat -88.7 ps, difference +0.01 ps, within 2.0 ps
+  timing ss: hold WNS 6.60 ps, flat 6.6 ps, difference -0.00 ps, within 2.0 ps
+  timing ss: setup TNS -132.3 ps (flat -132.3), hold TNS 0.0 ps (flat 0.0)
+  timing ff: setup WNS 150.66 ps, flat 150.7 ps, difference -0.04 ps, within 2.0 ps
+  timing ff: hold WNS 9.94 ps, flat 9.9 ps, difference +0.04 ps, within 2.0 ps
+  HANDOFF CHECK PASS: manifest, timing, views, gds, slack within 2.0 ps of the flat run
+
+so the handed-over netlists, SPEF and SDC reproduce the flat figures, the
+miss included. ``make handoff-selftest`` on these views failed on each of
+its three faults, as it must:
+
+- the cut slice Liberty: a checksum miss in the manifest and a syntax
+  error in the views' session;
+- the slice's SPEF in place of the tile manager's: 5,116 drivers without
+  parasitics, setup 10.13 ps and hold -92.37 ps against the flat run's
+  -88.7 and 6.6 ps;
+- the tile manager's GDS in place of the slice's: the wrong top cell, and
+  the slice missing from the top's merge.
+
+The build, the check and the self-test took about 10 min, beside the
+release sign-off runs, which the replacement of the machine cut off.
+
 Views of the fifth clean run
 ----------------------------
 
@@ -21,7 +56,7 @@ the three runs. ``make handoff-check`` against the run's flat timing
 
 so the handed-over netlists, SPEF and SDC reproduce the flat figures, the
 miss included. ``make handoff-selftest`` was not run again on these views.
-These views are not a release: flat
+These views were not a release: flat
 timing of the same build misses (``runs/clean-signoff.rst``).
 
 Views of the stage-by-stage layouts

@@ -672,7 +672,7 @@ blank until the run reaches the clock tree and routing.
    * - clean-8
      - every level
      - ``c417134``, fresh clone beside the project
-     - ``make signoff SIGNOFF_FLAGS=--record``: every level to GDS; SIGNOFF PASS at ``psc_slice``, ``psc_tile_mgr`` and ``psc_top``; flat timing fails (setup -88.7 ps at SS, two scan inputs of the tile manager in mode func); STEPS FAIL, 1 of 24, open in ``signoff/pending``
+     - ``make signoff SIGNOFF_FLAGS=--record``, every level to GDS and every own check in 3 h 33 min (summary table in :doc:`clean-signoff`); SIGNOFF PASS at ``psc_slice``, ``psc_tile_mgr`` and ``psc_top``, then ``signoff run --release`` at each level, cut off unfinished when the machine was replaced; flat timing fails (setup -88.7 ps at SS, two scan inputs of the tile manager in mode func); STEPS FAIL, 1 of 24, open in ``signoff/pending``
      - slice +10.1, tile manager +10.5, top +35.8 (sign-off)
      - 0
      - slice +9.9, tile manager +10.3, top +10.9 (FF, sign-off)

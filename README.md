@@ -9,114 +9,112 @@ memory over a 256-bit AXI4 master. The top `psc_top` holds four hardened
 slices `psc_slice` (ten SRAMs each) and a hardened tile manager
 `psc_tile_mgr` (two SRAMs).
 
-![Routed top, top-clean-5](runs/psc_top_route.png)
+![Routed top, top-clean-8](runs/psc_top_route.png)
 
-The routed top of run top-clean-5 (the fifth clean run), drawn by
-`flow/scripts/route_image.py` from its GDS: the four slices in two columns on the west, the tile manager
-east of them with its staging pair at mid-height, the SRAMs in grey, and the
-links and the spoke broadcast crossing the east slices on M6 (purple) and M7.
+The routed top of run top-clean-8 (the eighth clean run, the release),
+drawn by `flow/scripts/route_image.py` from its GDS: the four slices in two
+columns on the west, the tile manager east of them with its staging pair at
+mid-height, the SRAMs in grey, and the links and the spoke broadcast
+crossing the east slices on M6 (purple) and M7.
 
-One clean `make signoff`, run from a fresh clone at `f7f74b9` (clean-5,
-`runs/clean-signoff.rst`), rebuilt every level to GDS and gave SIGNOFF PASS
-at `psc_slice`, `psc_tile_mgr` and `psc_top`, with the lock compared and the
-record written (`runs/signoff.csv`). The own checks of the same run pass
-(floorplan, four-state, scan shift through all 24 chains, SLVT share, IR
-share and every self-test) but one: flat timing misses setup at SS by 8.3 ps
-at the tile manager's AXI write handshake (`m_axi_awready` and
-`m_axi_wready` into `u_axi_writer`) and by 5.0 ps at `m_axi_arready` into
-the AXI reader's address registers. The tile manager's flow-only hold margin
-on those inputs had put two RVT delay cells (238 ps at SS) on each
-write-handshake input net. The margin is now on `m_axi_arready` alone, with
-25 ps of flow-only setup margin on the three handshake inputs (`431d6c6`).
-The sixth run (clean-6), from that commit, was stopped after the
-partitions' flows. The detailed route had made one of the tile manager's
-port paths 31.3 ps slow (`s1_up_valid` into `u_link_up.up_ready`). The
-threshold-swap stage held port-path cells, so it could not repair that path
-and ended at -23.8 ps. The stage now swaps those cells as well (`f476cac`).
-On a copy of clean-6's routed tile manager it ends at +11.0 ps. The seventh
-run (clean-7) started from that commit at 07:47; its state is in the list
-below the table. Release
-1.0 is therefore not made. Each figure below names the run that made it and
-the commit that the run built from. Timing through the SRAMs rests on their
-typical-only view with a 10% derate, so it is an estimate, and so are the
-SRAM power and IR drop.
+## Status: clean-8, the candidate for release 1.0
+
+Clean-8 is the block that one clean `make signoff` built from a fresh
+clone at `c417134` (run clean-8, 13:03 to 16:36, `runs/clean-signoff.rst`).
+Its record of figures is `runs/signoff.csv` (`23ec5df`), and its hand-off
+views are written from its layouts (`make handoff`, `runs/handoff.rst`).
+
+- **Signed off at every level.** The sign-off command gives SIGNOFF PASS
+  at `psc_slice`, `psc_tile_mgr` and `psc_top`, with the lock compared and
+  the record written. `signoff run --release` was started at each level on
+  the same build, and the machine was replaced before it ended: its result
+  is unknown, and that build is gone. Release 1.0 therefore waits on a
+  ninth clean run.
+- **Not signed off in flat timing.** Flat timing across both levels, one
+  of the project's own checks, misses setup at SS in mode func by 88.7 ps,
+  at two endpoints: `scan_in[19]` and `scan_in[17]` into the tile
+  manager's scan chains. The top leaves about 237 um of wire into those
+  tile-manager pins with no repeater, a 461 ps edge at SS. The tile
+  manager's view takes its input constraints at an edge of 0, so the top's
+  own sign-off does not count that edge. Every other flat path meets by at
+  least 10.1 ps of setup, and hold is met. Flat timing has now missed in
+  four clean builds, each time at a different top input path, and it stays
+  open in `signoff/pending` (`flat_timing`) with its best figure.
+- **Every other own check passes** in the same run: floorplan, four-state,
+  scan shift through all 24 chains, SLVT share, IR share, the port-slack
+  record and every self-test. The make's summary is STEPS FAIL, 1 of 24
+  steps failed, that one open in `signoff/pending`.
+
+Each figure below names the run that made it and the commit that the run
+built from. Timing through the SRAMs rests on their typical-only view with
+a 10% derate, so it is an estimate, and so are the SRAM power and IR drop.
 
 | target | specification's limit | measured | run, commit |
 |---|---|---|---|
-| clock, setup at SS, mode func | 841.7 ps (1.188 GHz), WNS >= 0 | slice +10.1 ps; tile manager +9.7 ps; top +10.1 ps | clean-5 (`f7f74b9`, fresh clone, `make signoff`): its sign-off runs psc_slice-clean-5, psc_tile_mgr-clean-5, psc_top-clean-5 |
-| hold at FF, mode func | met | slice +9.9 ps; tile manager +13.2 ps; top +9.0 ps | same runs |
-| flat timing across both levels, four slice contexts | setup and hold met at SS and FF | **not met** in clean-5: setup -8.3 ps at SS (`m_axi_awready`, `m_axi_wready` into the tile manager's AXI writer; `m_axi_arready` -5.0 ps); func_ff (hold +9.0 ps), shift_ss and shift_ff pass; the spoke inputs meet. Met before on the stage-by-stage layouts (top-eco-2, slice-route-4, tm-eco-7: +4.6 ps setup, +5.6 ps hold); **not met** in clean-7 either: setup -8.4 ps at SS (`spoke_data[18]`), hold -0.2 ps at FF (`m_axi_rdata[2]`); missed in three clean builds, so listed with its best figure (-5.8 ps, clean-4) in `signoff/pending` | `make flat-timing FLAT_STAGE=after` in clean-5's `make signoff` (`f7f74b9`); `runs/flat-timing.rst` for top-eco-2; clean-7 (`f476cac`) |
-| port slack of every group, every context, before and after the rebudget | recorded | recorded in `runs/flat-timing.rst` before the rebudget and after it on top-eco-2; clean-5's port-slack step passed (worst hold 11.2 ps, tile manager link down, func FF), its table not committed | flat before (top-route-1, `4eb470d`) and after (top-eco-2, `e605c44`); clean-5 |
-| one slice constraint set and abstract for all four placements | unchanged in every context | one set; the slice signs off on it (SIGNOFF PASS), and the top on its views | psc_slice-clean-5, psc_top-clean-5 |
-| uncertainty | setup 25 ps, hold 8 ps | 25 ps and 8 ps in every level's SDC, held by the sign-off command's `sdc` check at 3 corners | psc_slice-clean-5, psc_tile_mgr-clean-5, psc_top-clean-5 |
-| input and output delay | spoke 460 ps, AXI4 340 ps, frame tick and status 380 ps | budgets as specified, met in the top's sign-off; the flow alone keeps 20 ps more setup on the spoke inputs and, in the tile manager, 35 ps more hold on `m_axi_arready` and 25 ps more setup on `m_axi_arready`, `m_axi_awready` and `m_axi_wready` (from `431d6c6`) (flow-only blocks in `constraints/`) | psc_top-clean-5 |
+| clock, setup at SS, mode func | 841.7 ps (1.188 GHz), WNS >= 0 | slice +10.1 ps; tile manager +10.5 ps; top +35.8 ps | clean-8 (`c417134`, fresh clone, `make signoff`): its sign-off runs psc_slice-clean-8, psc_tile_mgr-clean-8, psc_top-clean-8 |
+| hold at FF, mode func | met | slice +9.9 ps; tile manager +10.3 ps; top +10.9 ps | same runs |
+| flat timing across both levels, four slice contexts | setup and hold met at SS and FF | **not met**: setup -88.7 ps at SS in mode func (`scan_in[19]`, and `scan_in[17]` at -43.6 ps, into the tile manager); every other path at least +10.1 ps; hold +9.9 ps at FF; shift_ss and shift_ff pass. Missed in four clean builds (clean-4, -5, -7, -8), best figure -5.8 ps (clean-4), listed in `signoff/pending`. Met on the stage-by-stage layouts (top-eco-2, slice-route-4, tm-eco-7: +4.6 ps setup, +5.6 ps hold) | `make flat-timing FLAT_STAGE=after` in clean-8's `make signoff` (`c417134`); `runs/flat-timing.rst` for top-eco-2 |
+| port slack of every group, every context, before and after the rebudget | recorded | before the rebudget and after it on top-eco-2 in `runs/flat-timing.rst`; after it on clean-8 in `runs/port-slack-clean-8.rst` (every group but the tile manager's reset and scan at or above +25.9 ps setup, +15.4 ps hold) | flat before (top-route-1, `4eb470d`) and after (top-eco-2, `e605c44`); clean-8 (`c417134`) |
+| one slice constraint set and abstract for all four placements | unchanged in every context | one set; the slice signs off on it (SIGNOFF PASS), and the top on its views | psc_slice-clean-8, psc_top-clean-8 |
+| uncertainty | setup 25 ps, hold 8 ps | 25 ps and 8 ps in every level's SDC, held by the sign-off command's `sdc` check at 3 corners | psc_slice-clean-8, psc_tile_mgr-clean-8, psc_top-clean-8 |
+| input and output delay | spoke 460 ps, AXI4 340 ps, frame tick and status 380 ps | budgets as specified, met in the top's sign-off; the flow alone keeps 20 ps more setup on the spoke inputs and, in the tile manager, 35 ps more hold on `m_axi_arready` and 25 ps more setup on `m_axi_arready`, `m_axi_awready` and `m_axi_wready` (flow-only blocks in `constraints/`) | psc_top-clean-8 |
 | no asynchronous clocks | one clock | `clk` only; 0 unlisted crossings at every level (the top lists `rst_n` and 80 constant outputs) | same sign-off runs |
 | scan shift at 200 MHz, mode shift | setup and hold met | met at every level in its sign-off run | same sign-off runs |
-| full scan | every flip-flop but the synchronizer | 34,576 scan flops in 24 chains (967 to 1,639 a chain); the shift simulation at 5.0 ns passes through every chain | clean-5 (`make scan-shift LEVEL=psc_top CHECK_STAGE=6_final` in its `make signoff`) |
-| clock gating | gates in the RTL | 8 clock gates a slice, 50 in the tile manager, 24 in the top | final netlists of the same runs |
-| starting utilization, slice and tile manager | 56% | 55.7% and 55.8% (floorplan check); 58.1% and 62.1% placed at the end | clean-5 |
-| SLVT share of cells | <= 32% | slice 12.6%, tile manager 8.5%, top 22.7%, all 12.8% (217,752 cells) | clean-5 (`make slvt-share CHECK_STAGE=6_final` in its `make signoff`) |
-| static IR drop per rail, partition and top added | <= 2.5% (1.0% partition, 1.5% top) | VDD 1.81% through a slice and 1.68% through the tile manager (top 1.21%, slice 0.60%, tile manager 0.47%); VSS 1.67% and 1.59% (IR PASS) | clean-5 (`make ir-share` on psc_top-clean-5, psc_slice-clean-5, psc_tile_mgr-clean-5) |
-| spoke latency, port to every slice's line banks | <= 5 cycles | 5 | bench `workload`, psc_slice-full-7 and psc_top-full-5 |
-| max-hold merge with forwarding, decay included | one cycle | one register stage (`psc_merge`, the held window `queue[1:0]`, then `write_data`); unit bench at 2 and 3 lanes passes, and fails on a copy without forwarding; worst path into the window +10.4 ps at SS | `make merge-bench` and `make merge-selftest` (`5ea206e`); `scripts/merge_timing.tcl` on slice-route-4 (`runs/merge.rst`) |
-| pixels per cycle per slice, eight-view workload | >= 1.0 | 1.859 (1.102 at a 700-cycle read latency) | bench `workload`, psc_slice-full-7 and psc_top-full-5 |
-| size | about 125,000 cells, 42 SRAMs | 217,752 placed cells without taps, 42 SRAMs | clean-5 (`make slvt-share`) |
+| full scan | every flip-flop but the synchronizer | 34,576 scan flops in 24 chains (967 to 1,639 a chain); the shift simulation at 5.0 ns passes through every chain | clean-8 (`make scan-shift LEVEL=psc_top CHECK_STAGE=6_final` in its `make signoff`) |
+| clock gating | gates in the RTL | 8 clock gates a slice, 50 in the tile manager, 24 in the top | final netlists of clean-8 |
+| starting utilization, slice and tile manager | 56% | 55.7% and 55.8% (floorplan check); 58.1% and 62.3% placed at the end | clean-8 |
+| SLVT share of cells | <= 32% | slice 12.6%, tile manager 8.3%, top 21.7%, all 12.6% (217,807 cells) | clean-8 (`make slvt-share CHECK_STAGE=6_final` in its `make signoff`) |
+| static IR drop per rail, partition and top added | <= 2.5% (1.0% partition, 1.5% top) | VDD 1.85% through a slice and 1.64% through the tile manager (top 1.25%, slice 0.60%, tile manager 0.40%); VSS 1.67% and 1.54% (IR PASS) | clean-8 (`make ir-share` on psc_top-clean-8, psc_slice-clean-8, psc_tile_mgr-clean-8) |
+| spoke latency, port to every slice's line banks | <= 5 cycles | 5 | bench `workload` in psc_slice-clean-8 and psc_top-clean-8 |
+| max-hold merge with forwarding, decay included | one cycle | one register stage (`psc_merge`, the held window `queue[1:0]`, then `write_data`); unit bench at 2 and 3 lanes passes, and fails on a copy without forwarding; the slice's worst path at SS ends at the merge's write stage (`merge_side[1]` into `u_merge.write_data[35]`), +10.1 ps | `make merge-bench` and `make merge-selftest` (`5ea206e`, `runs/merge.rst`); psc_slice-clean-8 |
+| pixels per cycle per slice, eight-view workload | >= 1.0 | 1.859 (1.102 at a 700-cycle read latency) | bench `workload` in psc_slice-clean-8 and psc_top-clean-8 |
+| size | about 125,000 cells, 42 SRAMs | 217,807 placed cells without taps, 42 SRAMs | clean-8 (`make slvt-share`) |
 | die area (locked goal) | slice 23,430, tile manager 12,730, top 140,240 um2 | 23,197; 12,602; 138,847 um2 | same sign-off runs |
 | pins on the die edge | spoke stream west, AXI4 east, frame tick and status north; slice ports east | as required (`doc/integration.rst`, generated by `scripts/pin_table.py`) | top-route-7; slice-route-4 (floorplan check) |
-| channels between partitions | <= 10 um | 9.88 to 9.98 um (`scripts/check_top_floorplan.tcl`) | top-route-7 |
+| channels between partitions | <= 10 um | 9.882 to 9.984 um (`scripts/check_top_floorplan.tcl`) | clean-8 |
 | routing layers | partitions M1 to M5, top M1 to M7 | no net above M5 in either partition, none above M7 in the top | same sign-off runs |
-| port registers within 5% of the period of their mean | 42.1 ps | slice 34.4 ps; tile manager 10.7 ps; top 20.2 ps | same sign-off runs |
+| port registers within 5% of the period of their mean | 42.1 ps | slice 34.4 ps; tile manager 20.4 ps; top 15.1 ps | same sign-off runs |
 | coverage, lines and branches | >= 90% | slice 100% and 99.6%; tile manager 98.8% and 98.6%; top 99.6% and 99.1% | same sign-off runs |
 | mutants caught (all / control) | 85% / 70% | slice 96.7% / 95%; tile manager 100% / 90%; top 96.7% / 95% | same sign-off runs |
 | DRC and LVS, every level | no violation beyond a stock block's, LVS clean | DRC and LVS pass at all three levels | same sign-off runs |
-| every level signs off | SIGNOFF PASS | slice, tile manager and top PASS, lock compared, from one clean `make signoff` | same sign-off runs |
+| every level signs off | SIGNOFF PASS | slice, tile manager and top PASS, lock compared, from one clean `make signoff`; `signoff run --release` not finished (machine replaced) | same sign-off runs |
 
-`signoff/pending` holds two rows of the project's own: `clean_signoff` (no clean run has passed every step) and `flat_timing` (flat timing of a clean run, missed in three clean builds, best figure -5.8 ps of setup at SS in clean-4). What is still open:
+`signoff/pending` holds one row of the project's own, `flat_timing`: flat
+timing of a clean run, missed in four clean builds, best figure -5.8 ps of
+setup at SS (clean-4). What is still open:
 
-- Flat timing of the clean run (above), and the seventh clean run
-  (clean-7, `f476cac`, 07:47 to 12:29, STEPS FAIL, 3 of 24):
-  - `psc_slice`: SIGNOFF PASS (setup +4.9 ps at SS, hold +9.3 ps at FF).
-  - `psc_tile_mgr`: SIGNOFF FAIL on one check, `clocks`. One port register
-    of 1,744 (`g_slice[0].u_link_dn.header_q[2]`) arrives 44.2 ps before
-    the mean at SS, against the 42.1 ps limit. Setup (+11.0 ps), hold
-    (+10.6 ps), IR, DRC and LVS pass. The clock balancer could delay only
-    the inputs of branches, and this register sat alone beside 14
-    buffers. It now delays such a register at its own pin (`002dc29`). On
-    clean-7's placed tile manager the tree's spread at SS is 20.2 ps
-    against 63.9 ps (trial t8). A whole tile-manager flow at that commit
-    (trial t9, scratch clone, without the lock) gives SIGNOFF PASS, with
-    the port registers within 20.4 ps of their mean; the top was not
-    rebuilt on it.
-  - `psc_top`: SIGNOFF FAIL on `levels` alone, because the tile manager's
-    run failed. Setup +21.0 ps, hold +5.7 ps, IR 1.24%, DRC and LVS pass.
-  - Flat timing fails: setup -8.4 ps at SS on the spoke inputs, and hold
-    -0.2 ps at FF on `m_axi_rdata[2]` into the tile manager. The other
-    own checks pass (IR share VDD 1.83%, SLVT, scan, four-state,
-    floorplan, self-tests).
-  - Flat timing of the clean runs has now missed in three builds
-    (clean-4, clean-5, clean-7), each time at a top input path. The spoke
-    inputs' cause stays: the ingest registers arrive 93 to 124 ps before
-    the budgets' reference at SS, and after it at FF. So their FF hold is
-    paid in SS setup, and the top's last hold repair spends the flow's
-    20 ps margin. Bringing those registers nearer the reference in the
-    top's tree has not been tried.
-- Release 1.0: `signoff run --release` was run at
-  every level on clean-5's build, and `make handoff` wrote the views from
-  it (`runs/handoff.rst`), but the release waits on one clean run in which
-  every step passes.
-- The ECO's route rounds can leave router markers, which only the sign-off
-  DRC judges (none in clean-5). Rebuilds are not bit-identical at fixed
-  thread counts (the slice's global-route TNS was -576.4 ps in clean-4 and
-  -577.6 ps in clean-5). The swap stage's slew swap has never been tried on a bad
-  input, and hop detection skips scan nets. The ECO's setup session and
-  its hold repair still hold the cells between the ports and their first
-  registers; only the swap stage now changes them. In `flow/scripts/eco.tcl` the
-  route session takes its hold exception off the input paths with
-  `unset_path_exceptions`, which also drops the constraints' own hold
-  exceptions from inputs for the rest of that session; nothing is timed
-  there after it, but the clock-tree and global-route stages now read the
-  constraints again after the same step. Flow code is duplicated in the
-  clock trunks, the pad loops, the flavour swap and the hand-off `sha256`.
+- **Flat timing.** Two causes are known, one for each class of miss:
+  - The ingest registers arrive 93 to 124 ps before the budgets'
+    reference at SS and 52 to 76 ps after it at FF (clean-5, clean-7). So
+    the spoke inputs pay for their FF hold in SS setup, and they missed by
+    5.8 and 8.4 ps in clean-4 and clean-7. In clean-8 they meet by at
+    least 15.5 ps. The delay cells leave them a window of a few ps; the
+    top's clock tree would have to bring those registers nearer the
+    reference at both corners, which has not been tried.
+  - The partitions' views give no limit on the edge at their input pins,
+    so the top may leave a slow edge there that the views' scalar
+    constraints do not count (clean-8's miss). A probe on top-clean-8
+    with copies of the views that give each data input the kit's limit
+    of 320 ps found 119 pins over it, which `repair_design` fixed with 160
+    buffers. The views of clean-8 do not carry that limit; from `297cafa`
+    on, `flow/scripts/abstract.tcl` writes it into every data input.
+- **Weaknesses.**
+  - The ECO's route rounds can leave router markers, which only the
+    sign-off DRC judges (none in clean-8).
+  - Rebuilds are not bit-identical at fixed thread counts (the slice's
+    global-route TNS was -576.4 ps in clean-4 and -577.6 ps in clean-5).
+  - The swap stage's slew swap has never been tried on a bad input, and
+    hop detection skips scan nets.
+  - The ECO's setup session and its hold repair still hold the cells
+    between the ports and their first registers; only the swap stage
+    changes them.
+  - In `flow/scripts/eco.tcl` the route session takes its hold exception
+    off the input paths with `unset_path_exceptions`. That also drops the
+    constraints' own hold exceptions from inputs for the rest of that
+    session. Nothing is timed there after it, and the clock-tree and
+    global-route stages read the constraints again after the same step.
+  - Flow code is duplicated in the clock trunks, the pad loops, the
+    flavour swap and the hand-off `sha256`.
 
 The partitions' Liberty views carry the constraints' on-chip-variation
 derates on their input constraints, which the model generator leaves out
