@@ -418,11 +418,44 @@ proc route_round {nets round passes} {
       $net setNonDefaultRule NULL
     }
   }
-  detailed_route -output_drc $report_dir/eco_drc_$round.rpt -droute_end_iter $passes -verbose 1
+  # The router can stop on a pin without an access point (DRT-1231) on a
+  # net that keeps its wires, beside a new or moved cell (top-clean-9: the
+  # SE pins of two registers of u_up_slice0 beside new delay cells). Take
+  # those nets' wires off as well and route the round again.
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $report_dir/eco_drc_$round.rpt -droute_end_iter $passes -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
   foreach {net rule} $rules {
     $net setNonDefaultRule $rule
   }
+  if {$failed} {
+    set added {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+      set at [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$at - 1}]]]
+      if {$inst eq "NULL"} {
+        error "no cell for the pin $pin of the router's DRT-1231"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$at + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "no net on the pin $pin of the router's DRT-1231"
+      }
+      set net [$iterm getNet]
+      if {![dict exists $nets [$net getName]]} {
+        dict set nets [$net getName] $net
+        lappend added [$net getName]
+      }
+    }
+    if {![llength $added]} {
+      error "the router stopped in round $round, not on a pin without access point of a kept net: $message"
+    }
+    puts "Round $round: the router found pins without an access point on [llength $added] kept nets ([join $added {, }]); routing the round again with their wires taken off"
+    return [route_round $nets $round $passes]
+  }
   puts "Round $round: kept the wires and the non-default rule of [expr {[llength $rules] / 2}] clock nets"
+  return $nets
 }
 
 # Count the markers in a router report, and collect its signal nets
@@ -457,7 +490,7 @@ proc read_markers {file} {
 set rounds 2
 set passes 30
 for {set round 1} {$round <= $rounds} {incr round} {
-  route_round $nets $round $passes
+  set nets [route_round $nets $round $passes]
   lassign [read_markers $report_dir/eco_drc_$round.rpt] markers marked
   puts "Round $round: $markers router violations on [dict size $marked] nets"
   if {$markers == 0} {
