@@ -476,23 +476,23 @@ and each outline is the final database's die.
      - 39,071
      - 42,879
      - 152.064 x 152.55
-     - slice-clean-8, psc_slice-clean-8
+     - slice-clean-9, psc_slice-clean-9
    * - ``psc_tile_mgr``
      - 19,000
      - 24,340
      - 30,933
      - 92.61 x 136.08
-     - tm-clean-8, psc_tile_mgr-clean-8
+     - tm-clean-9, psc_tile_mgr-clean-9
    * - ``psc_top`` (own cells)
      - 10,000
      - 10,508
-     - 15,358
+     - 15,928
      - 426.762 x 325.35
-     - top-clean-8, psc_top-clean-8
+     - top-clean-9, psc_top-clean-9
    * - all levels
      - 125,000
      - 191,132
-     - 217,807
+     - 218,377
      -
      -
 
