@@ -892,3 +892,127 @@ fresh clone beside the project, each with its own ``--out``. The machine
 was replaced before they ended, and clean-8's build went with it, so their
 result is unknown and they cannot be repeated on that build. Release 1.0
 is not made from clean-8.
+
+Ninth run (``297cafa``, the top resumed at ``dc6d6ee``)
+-------------------------------------------------------
+
+The machine was replaced after clean-8, with clean-8's build, so release
+1.0 needed a new build. One fix went into it: the partitions' timing views
+give every data input the kit's limit of 320 ps on its edge
+(``flow/scripts/abstract.tcl``, ``297cafa``; 205 slice inputs, 846
+tile-manager inputs), so that the top's repairs bound the edges that made
+clean-8's flat miss. ``make signoff SIGNOFF_FLAGS=--record`` ran in a
+fresh clone beside the project (``/work/clean9``), started 17:02.
+
+- ``psc_slice``: flow PASS in 2,695 s. Sign-off (1,647 s): **SIGNOFF
+  PASS**, 28 passed, lock compared, recorded. The figures are clean-8's:
+  setup +10.1 ps at SS, hold +9.9 ps at FF, port registers within 34.4 ps
+  of their mean at SS, IR 0.599% (VDD) and 0.551% (VSS), 42,879 cells,
+  DRC and LVS pass.
+- ``psc_tile_mgr``: flow PASS in 4,859 s. Sign-off (1,024 s): **SIGNOFF
+  PASS**, 28 passed, lock compared, recorded. Again clean-8's figures:
+  setup +10.5 ps, hold +10.3 ps, port registers within 20.4 ps of their
+  mean, IR 0.397% and 0.420%, 30,933 cells, DRC and LVS pass.
+- ``psc_top``: the flow **stopped** after 3,054 s in the ECO stage's route
+  session, 14 s into the router's first pass::
+
+    [ERROR DRT-1231] Pin u_up_slice0/skid_data\[116\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_up_slice0/out_data\[36\]$_DFF_P_/SE does not have access point
+    Error: eco.tcl, 467 DRT-1231
+
+  Global route had given +5.7 ps at SS (+14.1 ps in clean-8), and the
+  routed database +13.8 ps at SS and +7.4 ps of hold at FF before the ECO.
+  The ECO had put 118 delay cells on input endpoints; the two SE pins
+  belong to registers beside them, on scan-enable nets that kept their
+  wires. That ``make signoff`` ended at 19:14 with STEPS FAIL, 10 of 24:
+  the top's flow and the nine steps that need it.
+
+The fix (``dc6d6ee``): the ECO's route round reads the router's messages,
+adds the nets of the pins without an access point to the routed set, takes
+their wires off and routes the round again; it stops if the router failed
+for any other reason. The top's flow then resumed in the same build from
+its ECO stage (``make final timing LEVEL=psc_top`` through the make's own
+step wrapper, which redid ``eco_setup`` and everything after it), and the
+steps that need the top ran with the same commands as the ``signoff``
+target, by a script outside the project, into the same results table:
+
+- ``psc_top``: flow PASS in 1,160 s. The route round printed::
+
+    Round 1: the router found pins without an access point on 2 kept nets (net7958, net7965); routing the round again with their wires taken off
+    Round 1: routing 238 nets, 2 of them with wires taken off
+    Round 1: 0 router violations on 0 nets
+
+  The ECO left +13.8 ps at SS and +11.8 ps of hold at FF; the swap stage
+  swapped no cell; the final database has 15,928 cells (15,358 in
+  clean-8; the new limit cost buffers on the nets into partition pins).
+  Sign-off (1,397 s): **SIGNOFF PASS**, 29 passed, lock compared,
+  recorded, ``levels`` met. Setup +30.5 ps at SS, hold +11.8 ps at FF,
+  port registers within 20.8 ps of their mean at SS, IR 1.259% (VDD) and
+  1.126% (VSS), DRC and LVS pass, 494.65 mW.
+- Flat timing (``make flat-timing FLAT_STAGE=after``): **FLAT PASS** in all
+  four runs.
+
+  - func_ss: setup +10.1 ps (inside the slices, as in clean-8), hold
+    +1.6 ps.
+  - func_ff: setup +166.5 ps, hold +2.6 ps (``m_axi_rdata[158]`` into
+    ``u_tile_mgr/u_axi_reader.beat_data_q[158]``).
+  - shift_ss and shift_ff: FLAT PASS (setup +205.7 and +304.7 ps, hold
+    +1.6 and +2.6 ps).
+  - The port-slack record (``runs/port-slack-clean-9.rst``): the thinnest
+    groups are the tile manager's AXI inputs (+2.6 ps hold at FF) and
+    ``u_slice1``'s up link (+6.0 ps hold at FF, +30.5 ps setup at SS).
+    The tile manager's reset and scan group, clean-8's miss, has +95.4 ps
+    of setup at SS. The worst paths of each context are in
+    :doc:`flat-paths`.
+  - Over the 1,681 partition input pins, the slowest edge at SS is now
+    315.8 ps (``u_tile_mgr/s2_up_data[103]``), under the limit; in
+    clean-8 it was 580 ps. This was read after the run from the top's
+    final database with the views and the SS parasitics
+    (``report_check_types -max_slew`` lists no violator).
+
+Every own check passes: floorplan at three levels, four-state on the RTL
+and on the final netlists, scan shift through 24 chains (34,576 flops),
+SLVT 12.7% of 218,377 cells (top 21.7%, slice 12.6%, tile manager 8.3%),
+IR share (VDD 1.858% through a slice and 1.656% through the tile manager,
+VSS 1.677% and 1.546%), the port-slack record and every self-test.
+
+The make's summary table (``build/full_signoff/summary.txt``, written by
+the resumed steps' script with the make's own summary command; the detail
+column left out)::
+
+  step                       result seconds
+  flow/psc_slice             PASS      2695
+  flow/psc_tile_mgr          PASS      4859
+  flow/psc_top               PASS      1160
+  signoff/psc_slice          PASS      1647
+  signoff/psc_tile_mgr       PASS      1024
+  signoff/psc_top            PASS      1397
+  floorplan/psc_slice        PASS         6
+  floorplan/psc_tile_mgr     PASS         2
+  floorplan/psc_top          PASS         1
+  xstate/rtl                 PASS        90
+  xstate/final               PASS        59
+  xstate/selftest            PASS        87
+  scan_shift/psc_slice       PASS        45
+  scan_shift/psc_tile_mgr    PASS        38
+  scan_shift/psc_top         PASS       755
+  scan_shift/selftest        PASS        37
+  slvt_share                 PASS         9
+  slvt_share/selftest        PASS         1
+  flat_timing                PASS       888
+  flat_timing/selftest       PASS       229
+  port_slack                 PASS         0
+  abstract/selftest          PASS        23
+  ir_share                   PASS         0
+  ir_share/selftest          PASS         1
+  STEPS PASS: all 24 steps passed
+
+The table holds the top's flow time of the resumed run (1,160 s); the
+stopped run had spent 3,054 s before it. The build took 17:02 to 19:14 for
+the first ``make signoff``, and 19:58 to 20:45 for the resumed top and its
+steps: 2 h 59 min of running in all. What this build is not: one
+uninterrupted ``make signoff`` at a single commit. The partitions were
+built at ``297cafa``, whose ECO script differs from ``dc6d6ee``'s only in
+the branch taken after a DRT-1231 stop, which the tile manager's ECO did
+not take. A clean ``make signoff`` at ``dc6d6ee`` or later has not been
+run.

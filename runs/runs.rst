@@ -680,3 +680,47 @@ blank until the run reaches the clock tree and routing.
      - DRC and LVS pass at every level
      - slice 5,981.2; tile manager 4,672.5; top 2,754.7 (own cells)
      - :doc:`clean-signoff`
+   * - slice-clean-9
+     - ``psc_slice``
+     - ``297cafa``, fresh clone beside the project (clean-9)
+     - GDS, views (inputs limited to 320 ps edges); psc_slice-clean-9 SIGNOFF PASS, lock compared, recorded
+     - +10.1
+     - 0
+     - +9.9 (FF)
+     - 0
+     - DRC and LVS pass
+     - 5,981.2
+     - :doc:`clean-signoff`
+   * - tm-clean-9
+     - ``psc_tile_mgr``
+     - ``297cafa``, fresh clone beside the project (clean-9)
+     - GDS, views (inputs limited to 320 ps edges); psc_tile_mgr-clean-9 SIGNOFF PASS, lock compared, recorded; port registers within 20.4 ps of their mean at SS
+     - +10.5
+     - 0
+     - +10.3 (FF)
+     - 0
+     - DRC and LVS pass
+     - 4,672.5
+     - :doc:`clean-signoff`
+   * - top-clean-9
+     - ``psc_top``
+     - ``297cafa`` to the routed database, then ``dc6d6ee`` from the ECO stage on, same clone and build (clean-9)
+     - GDS; the ECO route stopped on DRT-1231 at ``297cafa`` and passed after the fix; psc_top-clean-9 SIGNOFF PASS, lock compared, recorded, every level met
+     - +30.5
+     - 0
+     - +11.8 (FF)
+     - 0
+     - DRC and LVS pass
+     - 2,795.2 (own cells)
+     - :doc:`clean-signoff`
+   * - clean-9
+     - every level
+     - ``297cafa``, fresh clone beside the project; the top's flow from its ECO stage and the steps that need it at ``dc6d6ee``
+     - ``make signoff SIGNOFF_FLAGS=--record`` (17:02 to 19:14, STEPS FAIL 10 of 24 on the top's ECO route), then the top resumed and its steps (19:58 to 20:45): STEPS PASS, all 24 steps (summary table in :doc:`clean-signoff`); SIGNOFF PASS at ``psc_slice``, ``psc_tile_mgr`` and ``psc_top``; flat timing passes (setup +10.1 ps at SS, hold +2.6 ps at FF); release 1.0
+     - slice +10.1, tile manager +10.5, top +30.5 (sign-off)
+     - 0
+     - slice +9.9, tile manager +10.3, top +11.8 (FF, sign-off)
+     - 0
+     - DRC and LVS pass at every level
+     - slice 5,981.2; tile manager 4,672.5; top 2,795.2 (own cells)
+     - :doc:`clean-signoff`
