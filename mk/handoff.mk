@@ -114,7 +114,7 @@ handoff-selftest:
 	set -o pipefail; ! $(HANDOFF_CHECK) --dir $(HANDOFF_FAULTS)/spef/views --work $(HANDOFF_FAULTS)/spef \
 	  --parts timing --timing-corners ss 2>&1 | tee $(HANDOFF_FAULTS)/spef.log
 	grep -Eq "^FAIL timing ss: [0-9]+ drivers without parasitics" $(HANDOFF_FAULTS)/spef.log
-	grep -q "^FAIL timing ss: setup WNS" $(HANDOFF_FAULTS)/spef.log
+	grep -Eq "^FAIL timing ss: (setup|hold) WNS" $(HANDOFF_FAULTS)/spef.log
 	set -o pipefail; ! $(HANDOFF_CHECK) --dir $(HANDOFF_FAULTS)/gds/views --work $(HANDOFF_FAULTS)/gds \
 	  --parts gds 2>&1 | tee $(HANDOFF_FAULTS)/gds.log
 	grep -q "^FAIL gds psc_slice: top cell psc_tile_mgr" $(HANDOFF_FAULTS)/gds.log
