@@ -1,6 +1,45 @@
 Hand-off views and their read-back
 ==================================
 
+Views of release 1.0 (the ninth clean run)
+------------------------------------------
+
+``make handoff HANDOFF_RUNS="psc_slice=slice-clean-9
+psc_tile_mgr=tm-clean-9 psc_top=top-clean-9"`` wrote the views at
+``18a8881`` (clean tree, a fresh clone whose ``build`` is clean-9's) from
+the layouts of clean-9, which sign off at every level. The folder has 40
+files and the manifest (863 MB), and the manifest names the commit and the
+three runs. ``make handoff-check`` against the build's flat timing
+(``build/flat/after`` of clean-9) printed::
+
+  manifest: 40 of 40 files match, commit 18a8881e41e1 (clean), runs slice-clean-9, tm-clean-9, top-clean-9
+  timing ss: setup WNS 10.13 ps, flat 10.1 ps, difference +0.03 ps, within 2.0 ps
+  timing ss: hold WNS 1.61 ps, flat 1.6 ps, difference +0.01 ps, within 2.0 ps
+  timing ss: setup TNS 0.0 ps (flat 0.0), hold TNS 0.0 ps (flat 0.0)
+  timing ff: setup WNS 166.53 ps, flat 166.5 ps, difference +0.03 ps, within 2.0 ps
+  timing ff: hold WNS 2.66 ps, flat 2.6 ps, difference +0.06 ps, within 2.0 ps
+  timing ff: setup TNS 0.0 ps (flat 0.0), hold TNS 0.0 ps (flat 0.0)
+  HANDOFF CHECK PASS: manifest, timing, views, gds, slack within 2.0 ps of the flat run
+
+so the handed-over netlists, SPEF and SDC reproduce the flat figures.
+``make handoff-selftest`` first stopped on its own fault: with the tile
+manager's SS SPEF replaced by the slice's, the read-back failed on 5,116
+drivers without parasitics and on hold (-85.57 ps against the flat
+1.6 ps), but setup came out 10.13 ps against the flat 10.1 ps, and the
+self-test asked for a setup miss, which clean-8's flat setup miss had
+given. The self-test now takes a setup or a hold miss (``c4cd4f9``); run
+again at that commit on the same views, it failed on each of its three
+faults, as it must:
+
+- the cut slice Liberty: a checksum miss in the manifest and a syntax
+  error in the views' session;
+- the slice's SPEF in place of the tile manager's: 5,116 drivers without
+  parasitics, and hold -85.57 ps against the flat 1.6 ps;
+- the tile manager's GDS in place of the slice's: the wrong top cell, and
+  the slice missing from the top's merge.
+
+These are the views of release 1.0.
+
 Views of the eighth clean run
 -----------------------------
 

@@ -9,41 +9,44 @@ memory over a 256-bit AXI4 master. The top `psc_top` holds four hardened
 slices `psc_slice` (ten SRAMs each) and a hardened tile manager
 `psc_tile_mgr` (two SRAMs).
 
-![Routed top, top-clean-8](runs/psc_top_route.png)
+![Routed top, top-clean-9](runs/psc_top_route.png)
 
-The routed top of run top-clean-8 (the eighth clean run, the release),
+The routed top of run top-clean-9 (the ninth clean run, release 1.0),
 drawn by `flow/scripts/route_image.py` from its GDS: the four slices in two
 columns on the west, the tile manager east of them with its staging pair at
 mid-height, the SRAMs in grey, and the links and the spoke broadcast
 crossing the east slices on M6 (purple) and M7.
 
-## Status: clean-8, the candidate for release 1.0
+## Release 1.0
 
-Clean-8 is the block that one clean `make signoff` built from a fresh
-clone at `c417134` (run clean-8, 13:03 to 16:36, `runs/clean-signoff.rst`).
-Its record of figures is `runs/signoff.csv` (`23ec5df`), and its hand-off
-views are written from its layouts (`make handoff`, `runs/handoff.rst`).
+Release 1.0 is the block of run clean-9 (`runs/clean-signoff.rst`, Ninth
+run). `make signoff SIGNOFF_FLAGS=--record` in a fresh clone at `297cafa`
+built both partitions and signed them off, and took the top to its routed
+database; the top's ECO route stopped there on a router error (DRT-1231).
+With the fix (`dc6d6ee`), the top's flow resumed in the same build from its
+ECO stage, and the steps that need the top ran with the make's own
+commands. Its record of figures is `runs/signoff.csv` (`b0f4452`), and its
+hand-off views are written from its layouts (`make handoff`,
+`runs/handoff.rst`).
 
 - **Signed off at every level.** The sign-off command gives SIGNOFF PASS
   at `psc_slice`, `psc_tile_mgr` and `psc_top`, with the lock compared and
-  the record written. `signoff run --release` was started at each level on
-  the same build, and the machine was replaced before it ended: its result
-  is unknown, and that build is gone. Release 1.0 therefore waits on a
-  ninth clean run.
-- **Not signed off in flat timing.** Flat timing across both levels, one
-  of the project's own checks, misses setup at SS in mode func by 88.7 ps,
-  at two endpoints: `scan_in[19]` and `scan_in[17]` into the tile
-  manager's scan chains. The top leaves about 237 um of wire into those
-  tile-manager pins with no repeater, a 461 ps edge at SS. The tile
-  manager's view takes its input constraints at an edge of 0, so the top's
-  own sign-off does not count that edge. Every other flat path meets by at
-  least 10.1 ps of setup, and hold is met. Flat timing has now missed in
-  four clean builds, each time at a different top input path, and it stays
-  open in `signoff/pending` (`flat_timing`) with its best figure.
-- **Every other own check passes** in the same run: floorplan, four-state,
+  the record written. `signoff run --release` then ran at each level on the
+  same build (`runs/clean-signoff.rst`, Release runs of the ninth run).
+- **Flat timing met.** Flat timing across both levels passes at SS and FF
+  in both modes and all four slice contexts: +10.1 ps of setup at SS and
+  +2.6 ps of hold at FF in mode func. Clean-8's miss came from slow edges
+  at partition pins; the partitions' views now limit every data input to
+  the kit's 320 ps, and the slowest edge there is 315.8 ps at SS.
+- **Every own check passes** in the same build: floorplan, four-state,
   scan shift through all 24 chains, SLVT share, IR share, the port-slack
-  record and every self-test. The make's summary is STEPS FAIL, 1 of 24
-  steps failed, that one open in `signoff/pending`.
+  record and every self-test. The summary is STEPS PASS, all 24 steps.
+  `signoff/pending` is empty.
+- **Not done:** one uninterrupted `make signoff` at a single commit. The
+  partitions were built at `297cafa` and the top's ECO stage onward at
+  `dc6d6ee`, whose ECO script differs only in the branch taken after a
+  DRT-1231 stop, which the tile manager's ECO did not take. A clean
+  `make signoff` at `dc6d6ee` or later has not been run.
 
 Each figure below names the run that made it and the commit that the run
 built from. Timing through the SRAMs rests on their typical-only view with
@@ -51,58 +54,48 @@ a 10% derate, so it is an estimate, and so are the SRAM power and IR drop.
 
 | target | specification's limit | measured | run, commit |
 |---|---|---|---|
-| clock, setup at SS, mode func | 841.7 ps (1.188 GHz), WNS >= 0 | slice +10.1 ps; tile manager +10.5 ps; top +35.8 ps | clean-8 (`c417134`, fresh clone, `make signoff`): its sign-off runs psc_slice-clean-8, psc_tile_mgr-clean-8, psc_top-clean-8 |
-| hold at FF, mode func | met | slice +9.9 ps; tile manager +10.3 ps; top +10.9 ps | same runs |
-| flat timing across both levels, four slice contexts | setup and hold met at SS and FF | **not met**: setup -88.7 ps at SS in mode func (`scan_in[19]`, and `scan_in[17]` at -43.6 ps, into the tile manager); every other path at least +10.1 ps; hold +9.9 ps at FF; shift_ss and shift_ff pass. Missed in four clean builds (clean-4, -5, -7, -8), best figure -5.8 ps (clean-4), listed in `signoff/pending`. Met on the stage-by-stage layouts (top-eco-2, slice-route-4, tm-eco-7: +4.6 ps setup, +5.6 ps hold) | `make flat-timing FLAT_STAGE=after` in clean-8's `make signoff` (`c417134`); `runs/flat-timing.rst` for top-eco-2 |
-| port slack of every group, every context, before and after the rebudget | recorded | before the rebudget and after it on top-eco-2 in `runs/flat-timing.rst`; after it on clean-8 in `runs/port-slack-clean-8.rst` (every group but the tile manager's reset and scan at or above +25.9 ps setup, +15.4 ps hold) | flat before (top-route-1, `4eb470d`) and after (top-eco-2, `e605c44`); clean-8 (`c417134`) |
-| one slice constraint set and abstract for all four placements | unchanged in every context | one set; the slice signs off on it (SIGNOFF PASS), and the top on its views | psc_slice-clean-8, psc_top-clean-8 |
-| uncertainty | setup 25 ps, hold 8 ps | 25 ps and 8 ps in every level's SDC, held by the sign-off command's `sdc` check at 3 corners | psc_slice-clean-8, psc_tile_mgr-clean-8, psc_top-clean-8 |
-| input and output delay | spoke 460 ps, AXI4 340 ps, frame tick and status 380 ps | budgets as specified, met in the top's sign-off; the flow alone keeps 20 ps more setup on the spoke inputs and, in the tile manager, 35 ps more hold on `m_axi_arready` and 25 ps more setup on `m_axi_arready`, `m_axi_awready` and `m_axi_wready` (flow-only blocks in `constraints/`) | psc_top-clean-8 |
+| clock, setup at SS, mode func | 841.7 ps (1.188 GHz), WNS >= 0 | slice +10.1 ps; tile manager +10.5 ps; top +30.5 ps | clean-9 (partitions at `297cafa`, the top's ECO onward at `dc6d6ee`): its sign-off runs psc_slice-clean-9, psc_tile_mgr-clean-9, psc_top-clean-9 |
+| hold at FF, mode func | met | slice +9.9 ps; tile manager +10.3 ps; top +11.8 ps | same runs |
+| flat timing across both levels, four slice contexts | setup and hold met at SS and FF | met: setup +10.1 ps at SS and hold +2.6 ps at FF in mode func (`m_axi_rdata[158]` into the tile manager), hold +1.6 ps at SS; shift_ss and shift_ff pass. Missed before in four clean builds (clean-4, -5, -7, -8) | `make flat-timing FLAT_STAGE=after` in clean-9's steps (`dc6d6ee`); `runs/flat-paths.rst` |
+| port slack of every group, every context, before and after the rebudget | recorded | before the rebudget and after it on top-eco-2 in `runs/flat-timing.rst`; after it on clean-9 in `runs/port-slack-clean-9.rst` (thinnest: the tile manager's AXI inputs +2.6 ps hold at FF, `u_slice1`'s up link +6.0 ps hold at FF and +30.5 ps setup at SS) | flat before (top-route-1, `4eb470d`) and after (top-eco-2, `e605c44`); clean-9 |
+| one slice constraint set and abstract for all four placements | unchanged in every context | one set; the slice signs off on it (SIGNOFF PASS), the top on its views, and flat timing meets in all four contexts | psc_slice-clean-9, psc_top-clean-9, clean-9's flat timing |
+| uncertainty | setup 25 ps, hold 8 ps | 25 ps and 8 ps in every level's SDC, held by the sign-off command's `sdc` check at 3 corners | psc_slice-clean-9, psc_tile_mgr-clean-9, psc_top-clean-9 |
+| input and output delay | spoke 460 ps, AXI4 340 ps, frame tick and status 380 ps | budgets as specified, met in the top's sign-off; the flow alone keeps 20 ps more setup on the spoke inputs and, in the tile manager, 35 ps more hold on `m_axi_arready` and 25 ps more setup on `m_axi_arready`, `m_axi_awready` and `m_axi_wready` (flow-only blocks in `constraints/`) | psc_top-clean-9 |
 | no asynchronous clocks | one clock | `clk` only; 0 unlisted crossings at every level (the top lists `rst_n` and 80 constant outputs) | same sign-off runs |
 | scan shift at 200 MHz, mode shift | setup and hold met | met at every level in its sign-off run | same sign-off runs |
-| full scan | every flip-flop but the synchronizer | 34,576 scan flops in 24 chains (967 to 1,639 a chain); the shift simulation at 5.0 ns passes through every chain | clean-8 (`make scan-shift LEVEL=psc_top CHECK_STAGE=6_final` in its `make signoff`) |
-| clock gating | gates in the RTL | 8 clock gates a slice, 50 in the tile manager, 24 in the top | final netlists of clean-8 |
-| starting utilization, slice and tile manager | 56% | 55.7% and 55.8% (floorplan check); 58.1% and 62.3% placed at the end | clean-8 |
-| SLVT share of cells | <= 32% | slice 12.6%, tile manager 8.3%, top 21.7%, all 12.6% (217,807 cells) | clean-8 (`make slvt-share CHECK_STAGE=6_final` in its `make signoff`) |
-| static IR drop per rail, partition and top added | <= 2.5% (1.0% partition, 1.5% top) | VDD 1.85% through a slice and 1.64% through the tile manager (top 1.25%, slice 0.60%, tile manager 0.40%); VSS 1.67% and 1.54% (IR PASS) | clean-8 (`make ir-share` on psc_top-clean-8, psc_slice-clean-8, psc_tile_mgr-clean-8) |
-| spoke latency, port to every slice's line banks | <= 5 cycles | 5 | bench `workload` in psc_slice-clean-8 and psc_top-clean-8 |
-| max-hold merge with forwarding, decay included | one cycle | one register stage (`psc_merge`, the held window `queue[1:0]`, then `write_data`); unit bench at 2 and 3 lanes passes, and fails on a copy without forwarding; the slice's worst path at SS ends at the merge's write stage (`merge_side[1]` into `u_merge.write_data[35]`), +10.1 ps | `make merge-bench` and `make merge-selftest` (`5ea206e`, `runs/merge.rst`); psc_slice-clean-8 |
-| pixels per cycle per slice, eight-view workload | >= 1.0 | 1.859 (1.102 at a 700-cycle read latency) | bench `workload` in psc_slice-clean-8 and psc_top-clean-8 |
-| size | about 125,000 cells, 42 SRAMs | 217,807 placed cells without taps, 42 SRAMs | clean-8 (`make slvt-share`) |
+| full scan | every flip-flop but the synchronizer | 34,576 scan flops in 24 chains (967 to 1,639 a chain); the shift simulation at 5.0 ns passes through every chain | clean-9 (`make scan-shift LEVEL=psc_top CHECK_STAGE=6_final` in its steps) |
+| clock gating | gates in the RTL | 8 clock gates a slice, 50 in the tile manager, 24 in the top (ICGx cells in the final netlists) | clean-9 |
+| starting utilization, slice and tile manager | 56% | 55.7% and 55.8% (floorplan check); 58.1% and 62.3% placed at the end | clean-9 |
+| SLVT share of cells | <= 32% | slice 12.6%, tile manager 8.3%, top 21.7%, all 12.7% (218,377 cells) | clean-9 (`make slvt-share CHECK_STAGE=6_final` in its steps) |
+| static IR drop per rail, partition and top added | <= 2.5% (1.0% partition, 1.5% top) | VDD 1.86% through a slice and 1.66% through the tile manager (top 1.26%, slice 0.60%, tile manager 0.40%); VSS 1.68% and 1.55% (IR PASS) | clean-9 (`make ir-share` on psc_top-clean-9, psc_slice-clean-9, psc_tile_mgr-clean-9) |
+| spoke latency, port to every slice's line banks | <= 5 cycles | 5 | bench `workload` in psc_slice-clean-9 and psc_top-clean-9 |
+| max-hold merge with forwarding, decay included | one cycle | one register stage (`psc_merge`, the held window `queue[1:0]`, then `write_data`); unit bench at 2 and 3 lanes passes, and fails on a copy without forwarding; the slice's worst path at SS ends at the merge's write stage (`merge_side[1]` into `u_merge.write_data[35]`), +10.1 ps | `make merge-bench` and `make merge-selftest` (`5ea206e`, `runs/merge.rst`); psc_slice-clean-9 |
+| pixels per cycle per slice, eight-view workload | >= 1.0 | 1.859 (1.102 at a 700-cycle read latency) | bench `workload` in psc_slice-clean-9 and psc_top-clean-9 |
+| size | about 125,000 cells, 42 SRAMs | 218,377 placed cells without taps, 42 SRAMs | clean-9 (`make slvt-share`) |
 | die area (locked goal) | slice 23,430, tile manager 12,730, top 140,240 um2 | 23,197; 12,602; 138,847 um2 | same sign-off runs |
-| pins on the die edge | spoke stream west, AXI4 east, frame tick and status north; slice ports east | as required (`doc/integration.rst`, generated by `scripts/pin_table.py`) | top-route-7; slice-route-4 (floorplan check) |
-| channels between partitions | <= 10 um | 9.882 to 9.984 um (`scripts/check_top_floorplan.tcl`) | clean-8 |
+| pins on the die edge | spoke stream west, AXI4 east, frame tick and status north; slice ports east | as required (`doc/integration.rst`, generated by `scripts/pin_table.py` from top-clean-9) | top-clean-9; slice-clean-9 (floorplan check) |
+| channels between partitions | <= 10 um | 9.882 to 9.984 um (`scripts/check_top_floorplan.tcl`) | clean-9 |
 | routing layers | partitions M1 to M5, top M1 to M7 | no net above M5 in either partition, none above M7 in the top | same sign-off runs |
-| port registers within 5% of the period of their mean | 42.1 ps | slice 34.4 ps; tile manager 20.4 ps; top 15.1 ps | same sign-off runs |
+| port registers within 5% of the period of their mean | 42.1 ps | slice 34.4 ps; tile manager 20.4 ps; top 20.8 ps | same sign-off runs |
 | coverage, lines and branches | >= 90% | slice 100% and 99.6%; tile manager 98.8% and 98.6%; top 99.6% and 99.1% | same sign-off runs |
 | mutants caught (all / control) | 85% / 70% | slice 96.7% / 95%; tile manager 100% / 90%; top 96.7% / 95% | same sign-off runs |
 | DRC and LVS, every level | no violation beyond a stock block's, LVS clean | DRC and LVS pass at all three levels | same sign-off runs |
-| every level signs off | SIGNOFF PASS | slice, tile manager and top PASS, lock compared, from one clean `make signoff`; `signoff run --release` not finished (machine replaced) | same sign-off runs |
+| every level signs off | SIGNOFF PASS | slice, tile manager and top PASS, lock compared, recorded | same sign-off runs; release runs psc_slice-release-9, psc_tile_mgr-release-9, psc_top-release-9 (`runs/clean-signoff.rst`) |
 
-`signoff/pending` holds one row of the project's own, `flat_timing`: flat
-timing of a clean run, missed in four clean builds, best figure -5.8 ps of
-setup at SS (clean-4). What is still open:
+`signoff/pending` is empty. What is still open, and the weaknesses known:
 
-- **Flat timing.** Two causes are known, one for each class of miss:
-  - The ingest registers arrive 93 to 124 ps before the budgets'
-    reference at SS and 52 to 76 ps after it at FF (clean-5, clean-7). So
-    the spoke inputs pay for their FF hold in SS setup, and they missed by
-    5.8 and 8.4 ps in clean-4 and clean-7. In clean-8 they meet by at
-    least 15.5 ps. The delay cells leave them a window of a few ps; the
-    top's clock tree would have to bring those registers nearer the
-    reference at both corners, which has not been tried.
-  - The partitions' views give no limit on the edge at their input pins,
-    so the top may leave a slow edge there that the views' scalar
-    constraints do not count (clean-8's miss). A probe on top-clean-8
-    with copies of the views that give each data input the kit's limit
-    of 320 ps found 119 pins over it, which `repair_design` fixed with 160
-    buffers. The views of clean-8 do not carry that limit; from `297cafa`
-    on, `flow/scripts/abstract.tcl` writes it into every data input.
+- **Thin flat hold.** Flat hold at FF is +2.6 ps at the tile manager's
+  AXI data inputs and +6.0 ps at `u_slice1`'s up link, against +9.9 ps in
+  clean-8. The tile manager's own sign-off reads these inputs with more
+  margin; the flat figure is the one that counts.
+- **The release build was resumed, not run in one go** (see above).
 - **Weaknesses.**
   - The ECO's route rounds can leave router markers, which only the
-    sign-off DRC judges (none in clean-8).
+    sign-off DRC judges (none in clean-9). Its new retry after DRT-1231 ran
+    once, on top-clean-9, and was not tried on a made-up input.
   - Rebuilds are not bit-identical at fixed thread counts (the slice's
-    global-route TNS was -576.4 ps in clean-4 and -577.6 ps in clean-5).
+    global-route TNS was -576.4 ps in clean-4 and -577.6 ps in clean-5;
+    clean-8 and clean-9 gave the same partition figures).
   - The swap stage's slew swap has never been tried on a bad input, and
     hop detection skips scan nets.
   - The ECO's setup session and its hold repair still hold the cells
@@ -113,6 +106,11 @@ setup at SS (clean-4). What is still open:
     constraints' own hold exceptions from inputs for the rest of that
     session. Nothing is timed there after it, and the clock-tree and
     global-route stages read the constraints again after the same step.
+  - The ingest registers arrive 93 to 124 ps before the budgets'
+    reference at SS and 52 to 76 ps after it at FF (clean-5, clean-7), so
+    the spoke inputs pay for their FF hold in SS setup; they missed flat
+    setup by 5.8 and 8.4 ps in clean-4 and clean-7, and meet in clean-8
+    and clean-9.
   - Flow code is duplicated in the clock trunks, the pad loops, the
     flavour swap and the hand-off `sha256`.
 
