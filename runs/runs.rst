@@ -724,3 +724,36 @@ blank until the run reaches the clock tree and routing.
      - DRC and LVS pass at every level
      - slice 5,981.2; tile manager 4,672.5; top 2,795.2 (own cells)
      - :doc:`clean-signoff`
+   * - psc_slice-release-9
+     - ``psc_slice``
+     - ``b0f4452``, fresh clone, clean-9's build
+     - ``signoff run --release``: SIGNOFF PASS, 29 passed, lock and record compared (20:45 to 21:15)
+     - +10.1
+     - 0
+     - +9.9 (FF)
+     - 0
+     - DRC and LVS pass
+     - 5,981.2
+     - :doc:`clean-signoff`
+   * - psc_tile_mgr-release-9
+     - ``psc_tile_mgr``
+     - ``b0f4452``, fresh clone, clean-9's build
+     - ``signoff run --release``: SIGNOFF PASS, 29 passed, lock and record compared (20:45 to 21:05)
+     - +10.5
+     - 0
+     - +10.3 (FF)
+     - 0
+     - DRC and LVS pass
+     - 4,672.5
+     - :doc:`clean-signoff`
+   * - psc_top-release-9
+     - ``psc_top``
+     - ``b0f4452``, fresh clone, clean-9's build
+     - ``signoff run --release``: SIGNOFF PASS, 30 passed, lock, levels and record compared (20:45 to 21:32); release 1.0
+     - +30.5
+     - 0
+     - +11.8 (FF)
+     - 0
+     - DRC and LVS pass
+     - 2,795.2 (own cells)
+     - :doc:`clean-signoff`

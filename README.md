@@ -31,8 +31,10 @@ hand-off views are written from its layouts (`make handoff`,
 
 - **Signed off at every level.** The sign-off command gives SIGNOFF PASS
   at `psc_slice`, `psc_tile_mgr` and `psc_top`, with the lock compared and
-  the record written. `signoff run --release` then ran at each level on the
-  same build (`runs/clean-signoff.rst`, Release runs of the ninth run).
+  the record written. `signoff run --release` then gives SIGNOFF PASS at
+  each level on the same build, with nothing open (psc_slice-release-9,
+  psc_tile_mgr-release-9, psc_top-release-9; `runs/clean-signoff.rst`,
+  Release runs of the ninth run).
 - **Flat timing met.** Flat timing across both levels passes at SS and FF
   in both modes and all four slice contexts: +10.1 ps of setup at SS and
   +2.6 ps of hold at FF in mode func. Clean-8's miss came from slow edges
@@ -80,7 +82,7 @@ a 10% derate, so it is an estimate, and so are the SRAM power and IR drop.
 | coverage, lines and branches | >= 90% | slice 100% and 99.6%; tile manager 98.8% and 98.6%; top 99.6% and 99.1% | same sign-off runs |
 | mutants caught (all / control) | 85% / 70% | slice 96.7% / 95%; tile manager 100% / 90%; top 96.7% / 95% | same sign-off runs |
 | DRC and LVS, every level | no violation beyond a stock block's, LVS clean | DRC and LVS pass at all three levels | same sign-off runs |
-| every level signs off | SIGNOFF PASS | slice, tile manager and top PASS, lock compared, recorded | same sign-off runs; release runs psc_slice-release-9, psc_tile_mgr-release-9, psc_top-release-9 (`runs/clean-signoff.rst`) |
+| every level signs off | SIGNOFF PASS | slice, tile manager and top PASS, lock compared, recorded; `signoff run --release` PASS at each level | same sign-off runs; release runs psc_slice-release-9, psc_tile_mgr-release-9, psc_top-release-9 (`runs/clean-signoff.rst`) |
 
 `signoff/pending` is empty. What is still open, and the weaknesses known:
 
