@@ -26,11 +26,13 @@ LEVEL_SCRIPTS := $(wildcard flow/$(LEVEL)/*.tcl) flow/scripts/common.tcl
 # DONT_USE_CELLS goes on the command line because the platform overwrites it.
 synth: $(BUILD_DIR)/1_synth.v
 
-$(BUILD_DIR)/1_synth.v: $(VERILOG_FILES) $(SDC) flow/$(LEVEL)/config.mk
+$(BUILD_DIR)/1_synth.v: $(VERILOG_FILES) $(SDC) flow/$(LEVEL)/config.mk scripts/split_registers.py
 	mkdir -p $(BUILD_DIR)/logs
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(LEVEL)/config.mk \
 	  WORK_HOME=$(ORFS_WORK) DONT_USE_CELLS="$(DONT_USE)" synth
-	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD_DIR)/1_synth.v
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD_DIR)/1_synth.v.tmp
+	$(if $(SPLIT_REGISTERS),python3 scripts/split_registers.py $(BUILD_DIR)/1_synth.v.tmp $(DESIGN_NAME) $(SPLIT_REGISTERS))
+	mv $(BUILD_DIR)/1_synth.v.tmp $(BUILD_DIR)/1_synth.v
 	cp $(ORFS_WORK)/reports/asap7/$(LEVEL)/base/synth_stat.txt $(BUILD_DIR)/synth_stat.txt
 
 # Own stages, each from the previous database

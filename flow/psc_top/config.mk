@@ -35,6 +35,12 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
+# Synthesis merges top_rst_n into its kept twin spoke_open, which both take
+# top_rst_early_n. The synth target gives top_rst_n its own register again
+# and moves the units' rst_n connections to it (scripts/split_registers.py):
+# twin net, new register, submodule port.
+SPLIT_REGISTERS = spoke_open top_rst_n rst_n
+
 # Final layouts of the partitions, merged into the top's GDS
 export BLOCK_GDS = $(ABSTRACT_HOME)/psc_slice/6_final.gds \
                    $(ABSTRACT_HOME)/psc_tile_mgr/6_final.gds

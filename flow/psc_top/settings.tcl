@@ -48,6 +48,10 @@ set cell_groups {
   {manager1 {u_dn_mgr1/* u_up_mgr1/*} u_tile_mgr {s1_*}}
 }
 set fence_density 0.55
+
+# Registers moved with their output's repeaters to the centre of their loads
+# after global placement (flow/psc_top/global_place.tcl)
+set load_side_registers {spoke_open$_DFF_P_}
 set scan_flop_growth 1.25
 
 # Power grid
@@ -216,9 +220,16 @@ set port_delay_cells {
 # cells that reaches the margin
 set eco_hold_ports 0
 # and delays the endpoints of its input paths to this hold slack at every
-# corner, since flat timing counts the input budgets from a mean arrival
-# 10.6 ps earlier at SS than the top's own runs (top-eco-1)
-set port_hold_margin 15
+# corner, since flat timing counts the input budgets from a mean arrival over
+# the registers of all levels, which the slices' registers set. At FF that
+# mean came 18.6 to 19.7 ps earlier than the top's own in clean-10
+# (spoke_data[38]: +14.5 ps of hold in the top's sign-off, -4.1 ps flat;
+# m_axi_rdata[130]: +17.3 ps and -2.4 ps), against 10.6 ps at SS on
+# top-eco-1. The margin is that gap and 10 ps. A delay goes in only while
+# the endpoint's setup stays at the setup margin or above: the input paths
+# with the least hold in clean-10 had 53 to 143 ps of setup at SS, and an
+# HB1xp67 costs about 29 ps of it for 11 ps of hold.
+set port_hold_margin 30
 set port_hold_cells {HB1xp67_ASAP7_75t_SL}
 set load_delay_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
 

@@ -70,6 +70,13 @@ for {set slice 0} {$slice < 4} {incr slice} {
   record "parse to broadcast $slice" $distance [hop_slack [get_cells u_ingest/bc_*] $broadcast_in]
   record "broadcast $slice to slice pins" - [hop_slack [get_cells u_bcast$slice/bc_*] [get_pins u_slice$slice/bc_*]]
 }
+
+# The port register that closes spoke_ready, through the ingest to the port
+set open_register [get_cells {spoke_open$_DFF_P_}]
+lassign [centre {spoke_open$_DFF_P_}] open_x open_y
+lassign [centre u_ingest/ready_q*] ready_x ready_y
+set distance [format "%.0f" [expr {abs($open_x - $ready_x) + abs($open_y - $ready_y)}]]
+record "port register to spoke_ready" $distance [hop_slack $open_register [get_ports spoke_ready]]
 close $report
 puts "Wrote $report_dir/spoke_path.rpt"
 if {$failures} {
