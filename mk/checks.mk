@@ -94,3 +94,26 @@ merge-selftest:
 	  MERGE_WORK=$(CHECK_DIR)/merge_fault/run 2>&1 | tee $(CHECK_DIR)/merge_fault/check.log
 	grep -q "^BENCH FAIL" $(CHECK_DIR)/merge_fault/check.log
 	@echo "merge-selftest: the bench failed on the copy without forwarding, as it must"
+
+# The swap stage's list of pins over the slew limit, on a two-buffer netlist
+# at a tight and a loose limit (scripts/slew_parse_check.tcl)
+SWAP_SCRIPT ?= flow/scripts/eco_swap.tcl
+.PHONY: slew-parse slew-parse-selftest
+slew-parse:
+	mkdir -p $(CHECK_DIR)
+	set -o pipefail; SWAP_SCRIPT=$(SWAP_SCRIPT) SLEW_NETLIST=tests/cases/slew_chain.v \
+	  openroad -exit -no_init -threads 1 scripts/slew_parse_check.tcl 2>&1 | tee $(CHECK_DIR)/slew_parse.log
+	grep -q "^CHECK PASS" $(CHECK_DIR)/slew_parse.log
+
+# Run it on a copy of the swap stage whose pattern looks for another report
+# word, which it must fail
+slew-parse-selftest:
+	rm -rf $(CHECK_DIR)/slew_fault
+	mkdir -p $(CHECK_DIR)/slew_fault
+	sed "s/VIOLATED/VIOLATION/" flow/scripts/eco_swap.tcl > $(CHECK_DIR)/slew_fault/eco_swap.tcl
+	! cmp -s flow/scripts/eco_swap.tcl $(CHECK_DIR)/slew_fault/eco_swap.tcl
+	set -o pipefail; ! SWAP_SCRIPT=$(CHECK_DIR)/slew_fault/eco_swap.tcl SLEW_NETLIST=tests/cases/slew_chain.v \
+	  openroad -exit -no_init -threads 1 scripts/slew_parse_check.tcl 2>&1 | tee $(CHECK_DIR)/slew_fault/check.log
+	grep -q "^CHECK FAIL" $(CHECK_DIR)/slew_fault/check.log
+	grep -q "is over the 20 ps limit and not listed" $(CHECK_DIR)/slew_fault/check.log
+	@echo "slew-parse-selftest: the check failed on the copy that lists no pin, as it must"

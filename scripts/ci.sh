@@ -87,6 +87,10 @@ start_low "four-state reset check fails on a missing reset" make xstate-selftest
 start_low "merge bench" make merge-bench
 start_low "merge bench fails without forwarding" make merge-selftest
 
+# Start the swap stage's slew list on its two-buffer case, and its self-test
+start_low "swap stage slew list" make slew-parse
+start_low "swap stage slew list fails on a wrong pattern" make slew-parse-selftest
+
 # Place both partitions side by side, then run their checks on the placed
 # databases and build the abstracts that the top is synthesized on
 order+=("psc_slice through placement with floorplan check" "psc_slice scan shift" \

@@ -98,8 +98,16 @@ a 10% derate, so it is an estimate, and so are the SRAM power and IR drop.
   - Rebuilds are not bit-identical at fixed thread counts (the slice's
     global-route TNS was -576.4 ps in clean-4 and -577.6 ps in clean-5;
     clean-8 and clean-9 gave the same partition figures).
-  - The swap stage's slew swap has never been tried on a bad input, and
-    hop detection skips scan nets.
+  - The swap stage's list of pins over the slew limit is tried on a
+    made-up two-buffer case at a tight and a loose limit (`make
+    slew-parse`), and fails on a copy of the stage whose pattern matches no
+    report line (`make slew-parse-selftest`). The swaps themselves have
+    never run on a made-up input. That case also shows that an output
+    port over the limit is listed by its port name, which the swap loop
+    looks up with `get_pins`: it would stop the stage with STA-2200 (an
+    error, not a silent pass). The stage ran through in clean-9's three
+    levels.
+  - Hop detection skips scan nets.
   - The ECO's setup session and its hold repair still hold the cells
     between the ports and their first registers; only the swap stage
     changes them.
@@ -154,7 +162,8 @@ make ci
 
 runs the reference model's tests, the sign-off command's lock, design,
 bench, coverage and mutant checks at every level, the four-state reset
-check, the merge's unit bench, the flow of `psc_slice` through detailed
+check, the merge's unit bench, the swap stage's list of pins over the slew
+limit on a two-buffer case, the flow of `psc_slice` through detailed
 placement with the floorplan and scan check, the scan shift simulation, the
 SLVT share, and `signoff run --early` on every level. Steps that don't
 depend on each other run side by side on 15 cores: the function checks, the
