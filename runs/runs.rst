@@ -757,3 +757,58 @@ blank until the run reaches the clock tree and routing.
      - DRC and LVS pass
      - 2,795.2 (own cells)
      - :doc:`clean-signoff`
+   * - slice-clean-10
+     - ``psc_slice``
+     - ``a3804ad``, fresh clone beside the project (clean-10)
+     - GDS, views; psc_slice-clean-10 SIGNOFF PASS, lock compared (record not kept: the run failed at the top)
+     - +11.2
+     - 0
+     - +9.5 (FF)
+     - 0
+     - DRC and LVS pass
+     - 42,879 cells
+     - :doc:`clean-signoff`
+   * - tm-clean-10
+     - ``psc_tile_mgr``
+     - ``a3804ad``, fresh clone beside the project (clean-10)
+     - GDS, views; psc_tile_mgr-clean-10 SIGNOFF PASS, lock compared; port registers within 20.4 ps of their mean at SS
+     - +10.5
+     - 0
+     - +10.3 (FF)
+     - 0
+     - DRC and LVS pass
+     - 30,933 cells
+     - :doc:`clean-signoff`
+   * - top-clean-10
+     - ``psc_top``
+     - ``a3804ad``, fresh clone beside the project (clean-10)
+     - GDS; psc_top-clean-10 SIGNOFF FAIL on ``slack``: ``spoke_ready`` -12.7 ps at SS (``spoke_open`` placed beside the tile manager)
+     - -12.7
+     - -12.7
+     - +11.2 (FF)
+     - 0
+     - DRC and LVS pass
+     - 15,514 cells
+     - :doc:`clean-signoff`
+   * - clean-10
+     - every level
+     - ``a3804ad``, fresh clone beside the project
+     - ``make signoff SIGNOFF_FLAGS=--record`` 21:43 to 00:28, uninterrupted: STEPS FAIL, 2 of 24 (the top's sign-off, flat timing: setup -36.3 ps at ``spoke_ready`` at SS, hold -4.1 ps at FF on the spoke and AXI inputs)
+     - slice +11.2, tile manager +10.5, top -12.7 (sign-off)
+     - -12.7 (top)
+     - slice +9.5, tile manager +10.3, top +11.2 (FF, sign-off)
+     - 0
+     - DRC and LVS pass at every level
+     - 
+     - :doc:`clean-signoff`
+   * - top-fix-10
+     - ``psc_top``
+     - ``e566cc8`` on clean-10's partitions, same clone and build
+     - GDS; the flow's final timing -0.1 ps at SS with its flow-only margins (``spoke_data[6]``; +19.9 ps against the budget itself), hold +11.8 ps at FF; sign-off not run; flat timing PASS in all four runs (func_ss setup +10.5 ps, func_ff hold +2.5 ps)
+     - -0.1 (flow margins)
+     - -0.1 (flow margins)
+     - +11.8 (FF)
+     - 0
+     - router 0; sign-off DRC not run
+     - 
+     - :doc:`clean-signoff`

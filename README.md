@@ -44,11 +44,19 @@ hand-off views are written from its layouts (`make handoff`,
   scan shift through all 24 chains, SLVT share, IR share, the port-slack
   record and every self-test. The summary is STEPS PASS, all 24 steps.
   `signoff/pending` is empty.
-- **Not done:** one uninterrupted `make signoff` at a single commit. The
-  partitions were built at `297cafa` and the top's ECO stage onward at
-  `dc6d6ee`, whose ECO script differs only in the branch taken after a
-  DRT-1231 stop, which the tile manager's ECO did not take. A clean
-  `make signoff` at `dc6d6ee` or later has not been run.
+- **Not done:** one uninterrupted `make signoff` at a single commit that
+  passes. The partitions of clean-9 were built at `297cafa` and the top's
+  ECO stage onward at `dc6d6ee`. The first uninterrupted run, clean-10 at
+  `a3804ad`, failed at the top: `spoke_ready` missed its output budget by
+  12.7 ps at SS, and flat timing missed hold by up to 4.1 ps at FF on the
+  spoke and AXI inputs (`runs/clean-signoff.rst`, Tenth run). The fixes
+  are in `e566cc8`: the top's synthesis target gives `top_rst_n` its own
+  register again (synthesis had merged it into `spoke_open`, which then
+  drove every top unit's reset and was placed beside the tile manager),
+  placement keeps `spoke_open` beside its loads, and the ECO keeps 30 ps of
+  hold on input paths. On clean-10's partitions the rebuilt top met flat
+  timing in all four runs (top-fix-10). A clean `make signoff` with the
+  fixes (clean-11, at `c29c34c`) started at 00:33.
 
 Each figure below names the run that made it and the commit that the run
 built from. Timing through the SRAMs rests on their typical-only view with
@@ -87,9 +95,14 @@ a 10% derate, so it is an estimate, and so are the SRAM power and IR drop.
 `signoff/pending` is empty. What is still open, and the weaknesses known:
 
 - **Thin flat hold.** Flat hold at FF is +2.6 ps at the tile manager's
-  AXI data inputs and +6.0 ps at `u_slice1`'s up link, against +9.9 ps in
-  clean-8. The tile manager's own sign-off reads these inputs with more
-  margin; the flat figure is the one that counts.
+  AXI data inputs and +6.0 ps at `u_slice1`'s up link in clean-9, against
+  +9.9 ps in clean-8. The cause of the input figure was traced on
+  clean-10: flat timing counts the input budgets from the mean arrival over
+  every level's registers, which at FF comes 18.6 to 19.7 ps before the
+  top's own mean, and the ECO delayed input endpoints to 15 ps of hold
+  only. It now delays them to 30 ps (`e566cc8`); on top-fix-10 the AXI
+  inputs have +32.9 ps of flat hold at FF, and the thinnest flat hold is
+  +2.5 ps at the tile manager's link down into `u_dn_mgr0`.
 - **The release build was resumed, not run in one go** (see above).
 - **Weaknesses.**
   - The ECO's route rounds can leave router markers, which only the
@@ -108,6 +121,11 @@ a 10% derate, so it is an estimate, and so are the SRAM power and IR drop.
     error, not a silent pass). The stage ran through in clean-9's three
     levels.
   - Hop detection skips scan nets.
+  - The swap stage's setup loop takes the first of the paths that
+    `find_timing_paths` returns, one for each path group. At the top that
+    is the `rst_n` bound (a `set_max_delay` path with over 400 ps of
+    slack), so there it swaps cells that gain nothing (10 cells on
+    top-fix-10) and never reaches the worst clocked endpoint.
   - The ECO's setup session and its hold repair still hold the cells
     between the ports and their first registers; only the swap stage
     changes them.
