@@ -812,3 +812,47 @@ blank until the run reaches the clock tree and routing.
      - router 0; sign-off DRC not run
      - 
      - :doc:`clean-signoff`
+   * - slice-clean-11
+     - ``psc_slice``
+     - ``c29c34c``, fresh clone beside the project (clean-11)
+     - GDS, views; psc_slice-clean-11 SIGNOFF PASS, lock compared, recorded
+     - +10.1
+     - 0
+     - +9.9 (FF)
+     - 0
+     - DRC and LVS pass
+     - 42,879 cells
+     - :doc:`clean-signoff`
+   * - tm-clean-11
+     - ``psc_tile_mgr``
+     - ``c29c34c``, fresh clone beside the project (clean-11)
+     - GDS, views; psc_tile_mgr-clean-11 SIGNOFF PASS, lock compared, recorded; port registers within 20.4 ps of their mean at SS
+     - +10.5
+     - 0
+     - +10.3 (FF)
+     - 0
+     - DRC and LVS pass
+     - 30,933 cells
+     - :doc:`clean-signoff`
+   * - top-clean-11
+     - ``psc_top``
+     - ``c29c34c``, fresh clone beside the project (clean-11)
+     - GDS; psc_top-clean-11 SIGNOFF PASS, lock compared, recorded, every level met
+     - +23.1
+     - 0
+     - +14.6 (FF)
+     - 0
+     - DRC and LVS pass
+     - 15,770 cells
+     - :doc:`clean-signoff`
+   * - clean-11
+     - every level
+     - ``c29c34c``, fresh clone beside the project
+     - ``make signoff SIGNOFF_FLAGS=--record`` 00:33 to 03:17, uninterrupted: STEPS PASS, all 24 steps; SIGNOFF PASS at ``psc_slice``, ``psc_tile_mgr`` and ``psc_top``; flat timing passes (setup +10.1 ps at SS, hold +6.0 ps at FF); release runs not yet run
+     - slice +10.1, tile manager +10.5, top +23.1 (sign-off)
+     - 0
+     - slice +9.9, tile manager +10.3, top +14.6 (FF, sign-off)
+     - 0
+     - DRC and LVS pass at every level
+     - 
+     - :doc:`clean-signoff`

@@ -38,16 +38,16 @@ psc_top,bench_slice_pixels_per_cycle_at_700,1.102
 psc_top,bench_spoke_latency_cycles,5
 psc_top,bench_steady_end_ns,13058.1
 psc_top,bench_steady_start_ns,4408.8
-psc_top,cell_area_um2,2795.25
+psc_top,cell_area_um2,2780.87
 psc_top,core_area_um2,137227
 psc_top,die_area_um2,138847
 psc_top,excepted_endpoints,70
 psc_top,exceptions,7
-psc_top,hold_slack_ns,0.011842
+psc_top,hold_slack_ns,0.014575
 psc_top,max_delays_ns,0.8417
 psc_top,period_ns,0.8417
-psc_top,power_mw,494.647
-psc_top,setup_slack_ns,0.030489
-psc_top,synth_cells,10508
-psc_top,timed_endpoints,19606
-psc_top,wire_length_um,287960
+psc_top,power_mw,494.394
+psc_top,setup_slack_ns,0.023063
+psc_top,synth_cells,10510
+psc_top,timed_endpoints,19610
+psc_top,wire_length_um,287559

@@ -55,8 +55,13 @@ hand-off views are written from its layouts (`make handoff`,
   drove every top unit's reset and was placed beside the tile manager),
   placement keeps `spoke_open` beside its loads, and the ECO keeps 30 ps of
   hold on input paths. On clean-10's partitions the rebuilt top met flat
-  timing in all four runs (top-fix-10). A clean `make signoff` with the
-  fixes (clean-11, at `c29c34c`) started at 00:33.
+  timing in all four runs (top-fix-10). Then one uninterrupted `make signoff`
+  with the fixes, clean-11 at `c29c34c`, gave **STEPS PASS, all 24
+  steps**: SIGNOFF PASS at every level (top +23.1 ps setup at SS, +14.6
+  ps hold at FF) and flat timing met in all four runs (+10.1 ps setup at
+  SS, +6.0 ps hold at FF); its record is `runs/signoff.csv`. Its release
+  runs, its hand-off views and this README's figures from it are not done
+  yet, so release 1.0 as described here is still clean-9's build.
 
 Each figure below names the run that made it and the commit that the run
 built from. Timing through the SRAMs rests on their typical-only view with
