@@ -111,8 +111,9 @@ a 10% derate, so it is an estimate, and so are the SRAM power and IR drop.
 - **The release build was resumed, not run in one go** (see above).
 - **Weaknesses.**
   - The ECO's route rounds can leave router markers, which only the
-    sign-off DRC judges (none in clean-9). Its new retry after DRT-1231 ran
-    once, on top-clean-9, and was not tried on a made-up input.
+    sign-off DRC judges (none in clean-9). Its retry after DRT-1231 ran on
+    real stops in top-clean-9 and top-fix-10, and was not tried on a
+    made-up input.
   - Rebuilds are not bit-identical at fixed thread counts (the slice's
     global-route TNS was -576.4 ps in clean-4 and -577.6 ps in clean-5;
     clean-8 and clean-9 gave the same partition figures).
