@@ -476,23 +476,23 @@ and each outline is the final database's die.
      - 39,071
      - 42,879
      - 152.064 x 152.55
-     - slice-clean-9, psc_slice-clean-9
+     - slice-clean-11, psc_slice-clean-11
    * - ``psc_tile_mgr``
      - 19,000
      - 24,340
      - 30,933
      - 92.61 x 136.08
-     - tm-clean-9, psc_tile_mgr-clean-9
+     - tm-clean-11, psc_tile_mgr-clean-11
    * - ``psc_top`` (own cells)
      - 10,000
-     - 10,508
-     - 15,928
+     - 10,510
+     - 15,770
      - 426.762 x 325.35
-     - top-clean-9, psc_top-clean-9
+     - top-clean-11, psc_top-clean-11
    * - all levels
      - 125,000
-     - 191,132
-     - 218,377
+     - 191,134
+     - 218,219
      -
      -
 
@@ -504,8 +504,9 @@ manager's core is 90.45 x 133.92 um around 2,809 um2 of macros (4,931 um2 of
 cells, tm-route-7). The top's die follows from the partitions' outlines, two
 10 um channels and a 5 um margin. Placement, the clock tree and repair add
 cells beyond synthesis (mostly buffers, hold buffers and tie cells), and the
-placed utilization of the routed partitions is 58.1% in the slice and 64.4%
-in the tile manager, against the 56% that set their outlines.
+placed utilization of the routed partitions is 58.1% in the slice and 62.3%
+in the tile manager (psc_slice-clean-11, psc_tile_mgr-clean-11), against the
+56% that set their outlines.
 
 Floorplan
 ---------

@@ -3,9 +3,10 @@
 PROJECT_DIR ?= $(abspath .)
 
 # Final databases of every level, as make signoff leaves them, and the runs
-# that made them, which must have rows in runs/runs.rst
+# that made them, which must have rows in runs/runs.rst. The default names
+# the runs of release 1.0 (clean-11); give the runs of any other build.
 HANDOFF_FROM ?= $(PROJECT_DIR)/build
-HANDOFF_RUNS ?= psc_slice=slice-route-4 psc_tile_mgr=tm-eco-7 psc_top=top-eco-2
+HANDOFF_RUNS ?= psc_slice=slice-clean-11 psc_tile_mgr=tm-clean-11 psc_top=top-clean-11
 HANDOFF_DIR ?= $(PROJECT_DIR)/build/handoff
 HANDOFF_WORK ?= $(PROJECT_DIR)/build/handoff_work
 HANDOFF_JOBS ?= 2

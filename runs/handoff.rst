@@ -1,8 +1,44 @@
 Hand-off views and their read-back
 ==================================
 
-Views of release 1.0 (the ninth clean run)
-------------------------------------------
+Views of release 1.0 (the eleventh clean run)
+---------------------------------------------
+
+``make handoff HANDOFF_RUNS="psc_slice=slice-clean-11
+psc_tile_mgr=tm-clean-11 psc_top=top-clean-11"`` wrote the views at
+``018dd37`` (clean tree, a fresh clone whose ``build`` is clean-11's) from
+the layouts of clean-11, one uninterrupted ``make signoff`` at ``c29c34c``
+that signs off at every level. The folder has 40 files and the manifest
+(863 MB), and the manifest names the commit and the three runs. ``make
+handoff-check`` against the build's flat timing (``build/flat/after`` of
+clean-11) printed::
+
+  manifest: 40 of 40 files match, commit 018dd37755f4 (clean), runs slice-clean-11, tm-clean-11, top-clean-11
+  timing ss: setup WNS 10.13 ps, flat 10.1 ps, difference +0.03 ps, within 2.0 ps
+  timing ss: hold WNS 24.24 ps, flat 24.3 ps, difference -0.06 ps, within 2.0 ps
+  timing ss: setup TNS 0.0 ps (flat 0.0), hold TNS 0.0 ps (flat 0.0)
+  timing ff: setup WNS 162.71 ps, flat 162.7 ps, difference +0.01 ps, within 2.0 ps
+  timing ff: hold WNS 5.97 ps, flat 6.0 ps, difference -0.03 ps, within 2.0 ps
+  timing ff: setup TNS 0.0 ps (flat 0.0), hold TNS 0.0 ps (flat 0.0)
+  HANDOFF CHECK PASS: manifest, timing, views, gds, slack within 2.0 ps of the flat run
+
+so the handed-over netlists, SPEF and SDC reproduce the flat figures.
+``make handoff-selftest`` on the same views failed on each of its three
+faults, as it must:
+
+- the cut slice Liberty: a checksum miss in the manifest and a syntax
+  error in the views' session (STA-1866);
+- the slice's SPEF in place of the tile manager's: 697,106 unlisted
+  warnings, 5,116 drivers without parasitics, and hold -104.20 ps against
+  the flat run's 24.3 ps;
+- the tile manager's GDS in place of the slice's: the wrong top cell, and
+  the slice missing from the top's merge.
+
+The build, the check and the self-test took about 5 min (03:36 to 03:41),
+beside the release sign-off runs. These are the views of release 1.0.
+
+Views of the ninth clean run
+----------------------------
 
 ``make handoff HANDOFF_RUNS="psc_slice=slice-clean-9
 psc_tile_mgr=tm-clean-9 psc_top=top-clean-9"`` wrote the views at
@@ -38,7 +74,7 @@ faults, as it must:
 - the tile manager's GDS in place of the slice's: the wrong top cell, and
   the slice missing from the top's merge.
 
-These are the views of release 1.0.
+These were the views of release 1.0 until clean-11's replaced them.
 
 Views of the eighth clean run
 -----------------------------

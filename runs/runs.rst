@@ -716,7 +716,7 @@ blank until the run reaches the clock tree and routing.
    * - clean-9
      - every level
      - ``297cafa``, fresh clone beside the project; the top's flow from its ECO stage and the steps that need it at ``dc6d6ee``
-     - ``make signoff SIGNOFF_FLAGS=--record`` (17:02 to 19:14, STEPS FAIL 10 of 24 on the top's ECO route), then the top resumed and its steps (19:58 to 20:45): STEPS PASS, all 24 steps (summary table in :doc:`clean-signoff`); SIGNOFF PASS at ``psc_slice``, ``psc_tile_mgr`` and ``psc_top``; flat timing passes (setup +10.1 ps at SS, hold +2.6 ps at FF); release 1.0
+     - ``make signoff SIGNOFF_FLAGS=--record`` (17:02 to 19:14, STEPS FAIL 10 of 24 on the top's ECO route), then the top resumed and its steps (19:58 to 20:45): STEPS PASS, all 24 steps (summary table in :doc:`clean-signoff`); SIGNOFF PASS at ``psc_slice``, ``psc_tile_mgr`` and ``psc_top``; flat timing passes (setup +10.1 ps at SS, hold +2.6 ps at FF); release 1.0 until clean-11
      - slice +10.1, tile manager +10.5, top +30.5 (sign-off)
      - 0
      - slice +9.9, tile manager +10.3, top +11.8 (FF, sign-off)
@@ -749,7 +749,7 @@ blank until the run reaches the clock tree and routing.
    * - psc_top-release-9
      - ``psc_top``
      - ``b0f4452``, fresh clone, clean-9's build
-     - ``signoff run --release``: SIGNOFF PASS, 30 passed, lock, levels and record compared (20:45 to 21:32); release 1.0
+     - ``signoff run --release``: SIGNOFF PASS, 30 passed, lock, levels and record compared (20:45 to 21:32); release 1.0 until clean-11
      - +30.5
      - 0
      - +11.8 (FF)
@@ -848,11 +848,44 @@ blank until the run reaches the clock tree and routing.
    * - clean-11
      - every level
      - ``c29c34c``, fresh clone beside the project
-     - ``make signoff SIGNOFF_FLAGS=--record`` 00:33 to 03:17, uninterrupted: STEPS PASS, all 24 steps; SIGNOFF PASS at ``psc_slice``, ``psc_tile_mgr`` and ``psc_top``; flat timing passes (setup +10.1 ps at SS, hold +6.0 ps at FF); release runs not yet run
+     - ``make signoff SIGNOFF_FLAGS=--record`` 00:33 to 03:17, uninterrupted: STEPS PASS, all 24 steps; SIGNOFF PASS at ``psc_slice``, ``psc_tile_mgr`` and ``psc_top``; flat timing passes (setup +10.1 ps at SS, hold +6.0 ps at FF); release 1.0
      - slice +10.1, tile manager +10.5, top +23.1 (sign-off)
      - 0
      - slice +9.9, tile manager +10.3, top +14.6 (FF, sign-off)
      - 0
      - DRC and LVS pass at every level
      - 
+     - :doc:`clean-signoff`
+   * - psc_slice-release-11
+     - ``psc_slice``
+     - ``018dd37``, fresh clone, clean-11's build
+     - ``signoff run --release``: SIGNOFF PASS, 29 passed, lock and record (19 of 19) compared (03:36 to 04:04)
+     - +10.1
+     - 0
+     - +9.9 (FF)
+     - 0
+     - DRC and LVS pass
+     - 5,981.2
+     - :doc:`clean-signoff`
+   * - psc_tile_mgr-release-11
+     - ``psc_tile_mgr``
+     - ``018dd37``, fresh clone, clean-11's build
+     - ``signoff run --release``: SIGNOFF PASS, 29 passed, lock and record (19 of 19) compared (03:36 to 03:53)
+     - +10.5
+     - 0
+     - +10.3 (FF)
+     - 0
+     - DRC and LVS pass
+     - 4,672.5
+     - :doc:`clean-signoff`
+   * - psc_top-release-11
+     - ``psc_top``
+     - ``018dd37``, fresh clone, clean-11's build
+     - ``signoff run --release``: SIGNOFF PASS, 30 passed, lock, levels and record (20 of 20) compared (03:36 to 04:21); release 1.0
+     - +23.1
+     - 0
+     - +14.6 (FF)
+     - 0
+     - DRC and LVS pass
+     - 2,780.9 (own cells)
      - :doc:`clean-signoff`

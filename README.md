@@ -9,9 +9,9 @@ memory over a 256-bit AXI4 master. The top `psc_top` holds four hardened
 slices `psc_slice` (ten SRAMs each) and a hardened tile manager
 `psc_tile_mgr` (two SRAMs).
 
-![Routed top, top-clean-9](runs/psc_top_route.png)
+![Routed top, top-clean-11](runs/psc_top_route.png)
 
-The routed top of run top-clean-9 (the ninth clean run, release 1.0),
+The routed top of run top-clean-11 (the eleventh clean run, release 1.0),
 drawn by `flow/scripts/route_image.py` from its GDS: the four slices in two
 columns on the west, the tile manager east of them with its staging pair at
 mid-height, the SRAMs in grey, and the links and the spoke broadcast
@@ -19,104 +19,101 @@ crossing the east slices on M6 (purple) and M7.
 
 ## Release 1.0
 
-Release 1.0 is the block of run clean-9 (`runs/clean-signoff.rst`, Ninth
-run). `make signoff SIGNOFF_FLAGS=--record` in a fresh clone at `297cafa`
-built both partitions and signed them off, and took the top to its routed
-database; the top's ECO route stopped there on a router error (DRT-1231).
-With the fix (`dc6d6ee`), the top's flow resumed in the same build from its
-ECO stage, and the steps that need the top ran with the make's own
-commands. Its record of figures is `runs/signoff.csv` (`b0f4452`), and its
+Release 1.0 is the block of run clean-11 (`runs/clean-signoff.rst`,
+Eleventh run): one uninterrupted `make signoff SIGNOFF_FLAGS=--record` in a
+fresh clone at `c29c34c`, 00:33 to 03:17 (2 h 44 min), built every level
+from the committed files, ran the sign-off command on each and ran every
+own check. Its record of figures is `runs/signoff.csv` (`2c367b1`), and its
 hand-off views are written from its layouts (`make handoff`,
 `runs/handoff.rst`).
 
 - **Signed off at every level.** The sign-off command gives SIGNOFF PASS
   at `psc_slice`, `psc_tile_mgr` and `psc_top`, with the lock compared and
-  the record written. `signoff run --release` then gives SIGNOFF PASS at
-  each level on the same build, with nothing open (psc_slice-release-9,
-  psc_tile_mgr-release-9, psc_top-release-9; `runs/clean-signoff.rst`,
-  Release runs of the ninth run).
+  the record written (psc_slice-clean-11, psc_tile_mgr-clean-11,
+  psc_top-clean-11). `signoff run --release` then gives SIGNOFF PASS at
+  each level on the same build, with nothing open (psc_slice-release-11,
+  psc_tile_mgr-release-11, psc_top-release-11; `runs/clean-signoff.rst`,
+  Release runs of the eleventh run).
 - **Flat timing met.** Flat timing across both levels passes at SS and FF
-  in both modes and all four slice contexts: +10.1 ps of setup at SS and
-  +2.6 ps of hold at FF in mode func. Clean-8's miss came from slow edges
-  at partition pins; the partitions' views now limit every data input to
-  the kit's 320 ps, and the slowest edge there is 315.8 ps at SS.
-- **Every own check passes** in the same build: floorplan, four-state,
-  scan shift through all 24 chains, SLVT share, IR share, the port-slack
-  record and every self-test. The summary is STEPS PASS, all 24 steps.
+  in both modes and all four slice contexts: +10.1 ps of setup at SS
+  (inside the slices) and +6.0 ps of hold at FF (the tile manager's link
+  down into the top) in mode func.
+- **Every own check passes** in the same run: floorplan, four-state, scan
+  shift through all 24 chains, SLVT share, IR share, the port-slack record
+  and every self-test. The summary is STEPS PASS, all 24 steps.
   `signoff/pending` is empty.
-- **Not done:** one uninterrupted `make signoff` at a single commit that
-  passes. The partitions of clean-9 were built at `297cafa` and the top's
-  ECO stage onward at `dc6d6ee`. The first uninterrupted run, clean-10 at
-  `a3804ad`, failed at the top: `spoke_ready` missed its output budget by
-  12.7 ps at SS, and flat timing missed hold by up to 4.1 ps at FF on the
-  spoke and AXI inputs (`runs/clean-signoff.rst`, Tenth run). The fixes
-  are in `e566cc8`: the top's synthesis target gives `top_rst_n` its own
-  register again (synthesis had merged it into `spoke_open`, which then
-  drove every top unit's reset and was placed beside the tile manager),
-  placement keeps `spoke_open` beside its loads, and the ECO keeps 30 ps of
-  hold on input paths. On clean-10's partitions the rebuilt top met flat
-  timing in all four runs (top-fix-10). Then one uninterrupted `make signoff`
-  with the fixes, clean-11 at `c29c34c`, gave **STEPS PASS, all 24
-  steps**: SIGNOFF PASS at every level (top +23.1 ps setup at SS, +14.6
-  ps hold at FF) and flat timing met in all four runs (+10.1 ps setup at
-  SS, +6.0 ps hold at FF); its record is `runs/signoff.csv`. Its release
-  runs, its hand-off views and this README's figures from it are not done
-  yet, so release 1.0 as described here is still clean-9's build.
+- **How it got there.** The release before, clean-9, was not one run: its
+  top's ECO route stopped on a router error and the top was resumed at a
+  later commit. The first uninterrupted run, clean-10 at `a3804ad`, failed
+  at the top: `spoke_ready` missed its output budget by 12.7 ps at SS, and
+  flat timing missed hold by up to 4.1 ps at FF on the spoke and AXI
+  inputs (`runs/clean-signoff.rst`, Tenth run). The fixes are in
+  `e566cc8`: the top's synthesis target gives `top_rst_n` its own register
+  again (synthesis had merged it into `spoke_open`, which then drove every
+  top unit's reset and was placed beside the tile manager), placement keeps
+  `spoke_open` beside its loads, and the ECO keeps 30 ps of hold on input
+  paths. Clean-11 is the first uninterrupted run with them.
 
-Each figure below names the run that made it and the commit that the run
-built from. Timing through the SRAMs rests on their typical-only view with
-a 10% derate, so it is an estimate, and so are the SRAM power and IR drop.
+Each figure below names the run that made it; every clean-11 figure comes
+from commit `c29c34c`. Timing through the SRAMs rests on their typical-only
+view with a 10% derate, so it is an estimate, and so are the SRAM power and
+IR drop.
 
 | target | specification's limit | measured | run, commit |
 |---|---|---|---|
-| clock, setup at SS, mode func | 841.7 ps (1.188 GHz), WNS >= 0 | slice +10.1 ps; tile manager +10.5 ps; top +30.5 ps | clean-9 (partitions at `297cafa`, the top's ECO onward at `dc6d6ee`): its sign-off runs psc_slice-clean-9, psc_tile_mgr-clean-9, psc_top-clean-9 |
-| hold at FF, mode func | met | slice +9.9 ps; tile manager +10.3 ps; top +11.8 ps | same runs |
-| flat timing across both levels, four slice contexts | setup and hold met at SS and FF | met: setup +10.1 ps at SS and hold +2.6 ps at FF in mode func (`m_axi_rdata[158]` into the tile manager), hold +1.6 ps at SS; shift_ss and shift_ff pass. Missed before in four clean builds (clean-4, -5, -7, -8) | `make flat-timing FLAT_STAGE=after` in clean-9's steps (`dc6d6ee`); `runs/flat-paths.rst` |
-| port slack of every group, every context, before and after the rebudget | recorded | before the rebudget and after it on top-eco-2 in `runs/flat-timing.rst`; after it on clean-9 in `runs/port-slack-clean-9.rst` (thinnest: the tile manager's AXI inputs +2.6 ps hold at FF, `u_slice1`'s up link +6.0 ps hold at FF and +30.5 ps setup at SS) | flat before (top-route-1, `4eb470d`) and after (top-eco-2, `e605c44`); clean-9 |
-| one slice constraint set and abstract for all four placements | unchanged in every context | one set; the slice signs off on it (SIGNOFF PASS), the top on its views, and flat timing meets in all four contexts | psc_slice-clean-9, psc_top-clean-9, clean-9's flat timing |
-| uncertainty | setup 25 ps, hold 8 ps | 25 ps and 8 ps in every level's SDC, held by the sign-off command's `sdc` check at 3 corners | psc_slice-clean-9, psc_tile_mgr-clean-9, psc_top-clean-9 |
-| input and output delay | spoke 460 ps, AXI4 340 ps, frame tick and status 380 ps | budgets as specified, met in the top's sign-off; the flow alone keeps 20 ps more setup on the spoke inputs and, in the tile manager, 35 ps more hold on `m_axi_arready` and 25 ps more setup on `m_axi_arready`, `m_axi_awready` and `m_axi_wready` (flow-only blocks in `constraints/`) | psc_top-clean-9 |
-| no asynchronous clocks | one clock | `clk` only; 0 unlisted crossings at every level (the top lists `rst_n` and 80 constant outputs) | same sign-off runs |
+| clock, setup at SS, mode func | 841.7 ps (1.188 GHz), WNS >= 0 | slice +10.1 ps; tile manager +10.5 ps; top +23.1 ps | clean-11 (`c29c34c`): its sign-off runs psc_slice-clean-11, psc_tile_mgr-clean-11, psc_top-clean-11 |
+| hold at FF, mode func | met | slice +9.9 ps; tile manager +10.3 ps; top +14.6 ps | same runs |
+| flat timing across both levels, four slice contexts | setup and hold met at SS and FF | met: setup +10.1 ps at SS (`merge_side[1]` into `u_merge.write_data[35]` in each slice) and hold +6.0 ps at FF in mode func (`u_tile_mgr/g_slice[0].u_link_dn.dn_data[30]` into the top's `u_dn_mgr0`), hold +24.3 ps at SS; shift_ss and shift_ff pass. Missed before in five clean builds (clean-4, -5, -7, -8, -10) | `make flat-timing FLAT_STAGE=after` in clean-11's steps (`c29c34c`); `runs/flat-paths.rst` |
+| port slack of every group, every context, before and after the rebudget | recorded | before the rebudget and after it on top-eco-2 in `runs/flat-timing.rst`; after it on clean-11 in `runs/port-slack-clean-11.rst` (thinnest: the tile manager's link down +6.0 ps hold at FF, its up link from `u_slice1` +16.9 ps setup at SS, its AXI inputs +30.4 ps setup at SS and +37.7 ps hold at FF) | flat before (top-route-1, `4eb470d`) and after (top-eco-2, `e605c44`); clean-11 (`c29c34c`) |
+| one slice constraint set and abstract for all four placements | unchanged in every context | one set; the slice signs off on it (SIGNOFF PASS), the top on its views, and flat timing meets in all four contexts | psc_slice-clean-11, psc_top-clean-11, clean-11's flat timing |
+| uncertainty | setup 25 ps, hold 8 ps | 25 ps and 8 ps in every level's SDC, held by the sign-off command's `sdc` check at 3 corners | psc_slice-clean-11, psc_tile_mgr-clean-11, psc_top-clean-11 |
+| input and output delay | spoke 460 ps, AXI4 340 ps, frame tick and status 380 ps | budgets as specified, met in the top's sign-off; the flow alone keeps 20 ps more setup on the spoke inputs and, in the tile manager, 35 ps more hold on `m_axi_arready` and 25 ps more setup on `m_axi_arready`, `m_axi_awready` and `m_axi_wready` (flow-only blocks in `constraints/`) | psc_top-clean-11 |
+| no asynchronous clocks | one clock | `clk` only; 0 unlisted crossings at every level (the top lists `rst_n` into its synchronizer and 80 constant outputs) | same sign-off runs |
 | scan shift at 200 MHz, mode shift | setup and hold met | met at every level in its sign-off run | same sign-off runs |
-| full scan | every flip-flop but the synchronizer | 34,576 scan flops in 24 chains (967 to 1,639 a chain); the shift simulation at 5.0 ns passes through every chain | clean-9 (`make scan-shift LEVEL=psc_top CHECK_STAGE=6_final` in its steps) |
-| clock gating | gates in the RTL | 8 clock gates a slice, 50 in the tile manager, 24 in the top (ICGx cells in the final netlists) | clean-9 |
-| starting utilization, slice and tile manager | 56% | 55.7% and 55.8% (floorplan check); 58.1% and 62.3% placed at the end | clean-9 |
-| SLVT share of cells | <= 32% | slice 12.6%, tile manager 8.3%, top 21.7%, all 12.7% (218,377 cells) | clean-9 (`make slvt-share CHECK_STAGE=6_final` in its steps) |
-| static IR drop per rail, partition and top added | <= 2.5% (1.0% partition, 1.5% top) | VDD 1.86% through a slice and 1.66% through the tile manager (top 1.26%, slice 0.60%, tile manager 0.40%); VSS 1.68% and 1.55% (IR PASS) | clean-9 (`make ir-share` on psc_top-clean-9, psc_slice-clean-9, psc_tile_mgr-clean-9) |
-| spoke latency, port to every slice's line banks | <= 5 cycles | 5 | bench `workload` in psc_slice-clean-9 and psc_top-clean-9 |
-| max-hold merge with forwarding, decay included | one cycle | one register stage (`psc_merge`, the held window `queue[1:0]`, then `write_data`); unit bench at 2 and 3 lanes passes, and fails on a copy without forwarding; the slice's worst path at SS ends at the merge's write stage (`merge_side[1]` into `u_merge.write_data[35]`), +10.1 ps | `make merge-bench` and `make merge-selftest` (`5ea206e`, `runs/merge.rst`); psc_slice-clean-9 |
-| pixels per cycle per slice, eight-view workload | >= 1.0 | 1.859 (1.102 at a 700-cycle read latency) | bench `workload` in psc_slice-clean-9 and psc_top-clean-9 |
-| size | about 125,000 cells, 42 SRAMs | 218,377 placed cells without taps, 42 SRAMs | clean-9 (`make slvt-share`) |
+| full scan | every flip-flop but the synchronizer | 34,577 scan flops in 24 chains (968 to 1,639 a chain); the shift simulation at 5.0 ns passes through every chain | clean-11 (`make scan-shift LEVEL=psc_top CHECK_STAGE=6_final` in its steps) |
+| clock gating | gates in the RTL | 8 clock gates a slice, 50 in the tile manager, 24 in the top (ICGx cells in the final netlists) | clean-11 |
+| starting utilization, slice and tile manager | 56% | 55.7% and 55.8% (floorplan check); 58.1% and 62.3% placed at the end | clean-11 |
+| SLVT share of cells | <= 32% | slice 12.6%, tile manager 8.3%, top 23.7%, all 12.8% (218,219 cells) | clean-11 (`make slvt-share CHECK_STAGE=6_final` in its steps) |
+| static IR drop per rail, partition and top added | <= 2.5% (1.0% partition, 1.5% top) | VDD 1.78% through a slice and 1.57% through the tile manager (top 1.18%, slice 0.60%, tile manager 0.40%); VSS 1.67% and 1.54% (IR PASS) | clean-11 (`make ir-share` on psc_top-clean-11, psc_slice-clean-11, psc_tile_mgr-clean-11) |
+| spoke latency, port to every slice's line banks | <= 5 cycles | 5 | bench `workload` in psc_slice-clean-11 and psc_top-clean-11 |
+| max-hold merge with forwarding, decay included | one cycle | one register stage (`psc_merge`, the held window `queue[1:0]`, then `write_data`); unit bench at 2 and 3 lanes passes, and fails on a copy without forwarding; the slice's worst path at SS ends at the merge's write stage (`merge_side[1]` into `u_merge.write_data[35]`), +10.1 ps | `make merge-bench` and `make merge-selftest` (`5ea206e`, `runs/merge.rst`); psc_slice-clean-11 |
+| pixels per cycle per slice, eight-view workload | >= 1.0 | 1.859 (1.102 at a 700-cycle read latency) | bench `workload` in psc_slice-clean-11 and psc_top-clean-11 |
+| size | about 125,000 cells, 42 SRAMs | 218,219 placed cells without taps, 42 SRAMs | clean-11 (`make slvt-share`) |
 | die area (locked goal) | slice 23,430, tile manager 12,730, top 140,240 um2 | 23,197; 12,602; 138,847 um2 | same sign-off runs |
-| pins on the die edge | spoke stream west, AXI4 east, frame tick and status north; slice ports east | as required (`doc/integration.rst`, generated by `scripts/pin_table.py` from top-clean-9) | top-clean-9; slice-clean-9 (floorplan check) |
-| channels between partitions | <= 10 um | 9.882 to 9.984 um (`scripts/check_top_floorplan.tcl`) | clean-9 |
+| pins on the die edge | spoke stream west, AXI4 east, frame tick and status north; slice ports east | as required (`doc/integration.rst`, generated by `scripts/pin_table.py` from top-clean-11) | top-clean-11; slice-clean-11 (floorplan check) |
+| channels between partitions | <= 10 um | 9.882 to 9.984 um (`scripts/check_top_floorplan.tcl`) | clean-11 |
 | routing layers | partitions M1 to M5, top M1 to M7 | no net above M5 in either partition, none above M7 in the top | same sign-off runs |
-| port registers within 5% of the period of their mean | 42.1 ps | slice 34.4 ps; tile manager 20.4 ps; top 20.8 ps | same sign-off runs |
+| port registers within 5% of the period of their mean | 42.1 ps | slice 34.4 ps; tile manager 20.4 ps; top 20.6 ps | same sign-off runs |
 | coverage, lines and branches | >= 90% | slice 100% and 99.6%; tile manager 98.8% and 98.6%; top 99.6% and 99.1% | same sign-off runs |
 | mutants caught (all / control) | 85% / 70% | slice 96.7% / 95%; tile manager 100% / 90%; top 96.7% / 95% | same sign-off runs |
 | DRC and LVS, every level | no violation beyond a stock block's, LVS clean | DRC and LVS pass at all three levels | same sign-off runs |
-| every level signs off | SIGNOFF PASS | slice, tile manager and top PASS, lock compared, recorded; `signoff run --release` PASS at each level | same sign-off runs; release runs psc_slice-release-9, psc_tile_mgr-release-9, psc_top-release-9 (`runs/clean-signoff.rst`) |
+| every level signs off | SIGNOFF PASS | slice, tile manager and top PASS, lock compared, recorded; `signoff run --release` PASS at each level | same sign-off runs; release runs psc_slice-release-11, psc_tile_mgr-release-11, psc_top-release-11 (`runs/clean-signoff.rst`) |
 
 `signoff/pending` is empty. What is still open, and the weaknesses known:
 
-- **Thin flat hold.** Flat hold at FF is +2.6 ps at the tile manager's
-  AXI data inputs and +6.0 ps at `u_slice1`'s up link in clean-9, against
-  +9.9 ps in clean-8. The cause of the input figure was traced on
-  clean-10: flat timing counts the input budgets from the mean arrival over
-  every level's registers, which at FF comes 18.6 to 19.7 ps before the
-  top's own mean, and the ECO delayed input endpoints to 15 ps of hold
-  only. It now delays them to 30 ps (`e566cc8`); on top-fix-10 the AXI
-  inputs have +32.9 ps of flat hold at FF, and the thinnest flat hold is
-  +2.5 ps at the tile manager's link down into `u_dn_mgr0`.
-- **The release build was resumed, not run in one go** (see above).
+- **Thin flat margins.** The thinnest flat hold is +6.0 ps at FF, on the
+  tile manager's link down into the top's `u_dn_mgr0` (the 14 worst hold
+  paths at FF are all on that link, +6.0 to +8.9 ps); the thinnest port
+  group setup is +16.9 ps at SS, on `u_slice1`'s up link into the tile
+  manager (clean-11, `runs/port-slack-clean-11.rst`). The tile manager's
+  scan inputs in mode func have +19.4 ps of setup at SS, against +95.4 ps
+  in clean-9.
+- **The inputs' flat window.** Flat timing counts the input budgets from
+  the mean arrival over every level's registers, which at FF comes 18.6 to
+  19.7 ps before the top's own mean (read on clean-10), so flat setup at
+  the inputs comes about 19 ps below the top's own figure at SS and flat
+  hold about 19 ps below it at FF. The ECO keeps 30 ps of hold on input
+  paths for this (`e566cc8`); the AXI inputs have +37.7 ps of flat hold at
+  FF in clean-11 (+2.6 ps in clean-9).
 - **Weaknesses.**
   - The ECO's route rounds can leave router markers, which only the
-    sign-off DRC judges (none in clean-9). Its retry after DRT-1231 ran on
-    real stops in top-clean-9 and top-fix-10, and was not tried on a
-    made-up input.
-  - Rebuilds are not bit-identical at fixed thread counts (the slice's
-    global-route TNS was -576.4 ps in clean-4 and -577.6 ps in clean-5;
-    clean-8 and clean-9 gave the same partition figures).
+    sign-off DRC judges (none in clean-11). Its retry after DRT-1231 ran on
+    real stops in top-clean-9 and top-fix-10 (clean-11 did not need it),
+    and was not tried on a made-up input.
+  - Rebuilds are not bit-identical at fixed thread counts: the slice's
+    setup at SS was +11.2 ps in clean-10 and +10.1 ps in clean-11 from the
+    same slice sources (the slice's global-route TNS was -576.4 ps in
+    clean-4 and -577.6 ps in clean-5).
   - The swap stage's list of pins over the slew limit is tried on a
     made-up two-buffer case at a tight and a loose limit (`make
     slew-parse`), and fails on a copy of the stage whose pattern matches no
@@ -124,7 +121,7 @@ a 10% derate, so it is an estimate, and so are the SRAM power and IR drop.
     never run on a made-up input. That case also shows that an output
     port over the limit is listed by its port name, which the swap loop
     looks up with `get_pins`: it would stop the stage with STA-2200 (an
-    error, not a silent pass). The stage ran through in clean-9's three
+    error, not a silent pass). The stage ran through in clean-11's three
     levels.
   - Hop detection skips scan nets.
   - The swap stage's setup loop takes the first of the paths that
@@ -143,8 +140,8 @@ a 10% derate, so it is an estimate, and so are the SRAM power and IR drop.
   - The ingest registers arrive 93 to 124 ps before the budgets'
     reference at SS and 52 to 76 ps after it at FF (clean-5, clean-7), so
     the spoke inputs pay for their FF hold in SS setup; they missed flat
-    setup by 5.8 and 8.4 ps in clean-4 and clean-7, and meet in clean-8
-    and clean-9.
+    setup by 5.8 and 8.4 ps in clean-4 and clean-7, and meet in clean-8,
+    clean-9 and clean-11.
   - Flow code is duplicated in the clock trunks, the pad loops, the
     flavour swap and the hand-off `sha256`.
 
