@@ -117,3 +117,45 @@ slew-parse-selftest:
 	grep -q "^CHECK FAIL" $(CHECK_DIR)/slew_fault/check.log
 	grep -q "is over the 20 ps limit and not listed" $(CHECK_DIR)/slew_fault/check.log
 	@echo "slew-parse-selftest: the check failed on the copy that lists no pin, as it must"
+
+# The swap stage's two loops on a made-up case (scripts/swap_check.tcl): the
+# setup loop must reach the margin over every path group, with a port as the
+# worst endpoint and the rst_n bound's group listed first, and the slew loop
+# must find the driver of an output port over the limit
+.PHONY: swap-check swap-check-selftest
+swap-check:
+	mkdir -p $(CHECK_DIR)
+	set -o pipefail; SWAP_SCRIPT=$(SWAP_SCRIPT) SWAP_NETLIST=tests/cases/swap_paths.v \
+	  openroad -exit -no_init -threads 1 scripts/swap_check.tcl 2>&1 | tee $(CHECK_DIR)/swap_check.log
+	grep -q "^CHECK PASS" $(CHECK_DIR)/swap_check.log
+
+# Run it on three wrong copies of the stage, each of which it must fail: the
+# worst path taken from the first path group, the port over the slew limit
+# looked up as a pin, and the port endpoint looked up as a pin
+SWAP_FAULTS = sort port endpoint
+SWAP_FAULT_sort = s/ -group_path_count 1 -sort_by_slack\]/ -group_path_count 1]/
+SWAP_FAULT_port = s/set pin \[pin_or_port \$$name\]/set pin [get_pins $$name]/
+SWAP_FAULT_endpoint = s/\[pin_or_port \$$endpoint\] slack_max/[get_pins $$endpoint] slack_max/g
+SWAP_FAULT_EXPECT_sort = rst_n path was swapped
+SWAP_FAULT_EXPECT_port = the slew loop stopped with an error
+SWAP_FAULT_EXPECT_endpoint = the setup loop stopped with an error
+swap-check-selftest:
+	rm -rf $(CHECK_DIR)/swap_fault
+	mkdir -p $(CHECK_DIR)/swap_fault
+	set -e; for fault in $(SWAP_FAULTS); do \
+	  case $$fault in \
+	    sort) pattern='$(SWAP_FAULT_sort)'; expect='$(SWAP_FAULT_EXPECT_sort)';; \
+	    port) pattern='$(SWAP_FAULT_port)'; expect='$(SWAP_FAULT_EXPECT_port)';; \
+	    endpoint) pattern='$(SWAP_FAULT_endpoint)'; expect='$(SWAP_FAULT_EXPECT_endpoint)';; \
+	  esac; \
+	  sed "$$pattern" flow/scripts/eco_swap.tcl > $(CHECK_DIR)/swap_fault/$$fault.tcl; \
+	  if cmp -s flow/scripts/eco_swap.tcl $(CHECK_DIR)/swap_fault/$$fault.tcl; then \
+	    echo "swap-check-selftest: the $$fault fault changed nothing in the stage"; exit 1; fi; \
+	  if SWAP_SCRIPT=$(CHECK_DIR)/swap_fault/$$fault.tcl SWAP_NETLIST=tests/cases/swap_paths.v \
+	    openroad -exit -no_init -threads 1 scripts/swap_check.tcl > $(CHECK_DIR)/swap_fault/$$fault.log 2>&1; then \
+	    echo "swap-check-selftest: the check passed on the $$fault fault"; exit 1; fi; \
+	  grep "^FAIL" $(CHECK_DIR)/swap_fault/$$fault.log; \
+	  grep -q "^CHECK FAIL" $(CHECK_DIR)/swap_fault/$$fault.log; \
+	  grep -q "$$expect" $(CHECK_DIR)/swap_fault/$$fault.log; \
+	done
+	@echo "swap-check-selftest: the check failed on each of the three wrong copies of the stage, as it must"

@@ -889,3 +889,14 @@ blank until the run reaches the clock tree and routing.
      - DRC and LVS pass
      - 2,780.9 (own cells)
      - :doc:`clean-signoff`
+   * - swap-trial-11
+     - every level, swap stage only
+     - working tree after ``7508439`` (the swap stage's fixes), on copies of clean-11's routed databases
+     - the fixed swap stage: the same swaps as clean-11 in the slice (7) and the tile manager (5); at the top 6 setup swaps on the spoke inputs instead of 9 on the ``rst_n`` bound, flow SS setup +0.3 to +4.5 ps
+     - slice +10.1, tile manager +10.5, top +4.5 (flow, SS)
+     - 0
+     - slice +9.9, tile manager +8.9, top +14.6 (flow, FF)
+     - 0
+     - not run
+     - 
+     - :doc:`clean-signoff`

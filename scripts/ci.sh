@@ -90,6 +90,8 @@ start_low "merge bench fails without forwarding" make merge-selftest
 # Start the swap stage's slew list on its two-buffer case, and its self-test
 start_low "swap stage slew list" make slew-parse
 start_low "swap stage slew list fails on a wrong pattern" make slew-parse-selftest
+start_low "swap stage loops on a made-up case" make swap-check
+start_low "swap stage loop check fails on three wrong copies" make swap-check-selftest
 
 # Place both partitions side by side, then run their checks on the placed
 # databases and build the abstracts that the top is synthesized on

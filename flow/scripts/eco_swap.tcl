@@ -64,80 +64,98 @@ proc can_swap {pin master} {
   return 1
 }
 
-set hold_floor [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]], $hold_margin)}]
-set swaps {}
-set tried {}
-while {1} {
-  set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
-  if {$worst >= $setup_margin} {
-    break
+# A name from the timing reports: an instance pin, or else a port
+proc pin_or_port {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1} {
+    return $pin
   }
+  return [get_ports $name]
+}
 
-  # List the cells of the worst path by their own delay, largest first.
-  # The path's points start at the launch register's output, so its
-  # clock-to-output delay is not read: the launch register is tried first,
-  # and the capture register, whose setup time is no stage, last. The merge
-  # path of the slice gained 13 ps at its launch register and 3 ps at its
-  # capture register from LVT to SLVT, and nothing at its other cells, which
-  # were SLVT already (clean-3).
-  set path [lindex [find_timing_paths -path_delay max -scenes ss -group_path_count 1] 0]
-  set endpoint [get_full_name [get_property $path endpoint]]
-  set stages {}
-  set launch {}
-  set previous ""
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    set arrival [get_property $point arrival]
-    if {[get_property $pin direction] eq "output"} {
-      if {$previous ne ""} {
-        lappend stages [list $pin [expr {$arrival - $previous}]]
-      } else {
-        set launch [list $pin]
-      }
-    }
-    set previous $arrival
-  }
-  set candidates [concat $launch [lmap stage [lsort -real -decreasing -index 1 $stages] {lindex $stage 0}]]
-  set capture [get_pins -quiet $endpoint]
-  if {[llength $capture] == 1} {
-    lappend candidates $capture
-  }
-
-  # Take the first swap that gains setup at this endpoint and keeps hold
-  set swapped 0
-  foreach pin $candidates {
-    set cell [get_cells -of_objects $pin]
-    set inst_name [get_full_name $cell]
-    set master [get_property $cell ref_name]
-    if {![regexp {^(.*)(_R|_L|_SL)$} $master match base flavour] || $flavour eq "_SL"} {
-      continue
-    }
-    set target $base[dict get $faster $flavour]
-    if {[dict exists $tried $inst_name,$target] || ![can_swap $pin $target]} {
-      continue
-    }
-    dict set tried $inst_name,$target 1
-    if {[string match *_SL $target] && $slvt_cells + 1 > $slvt_limit * $cells} {
-      continue
-    }
-    set before [get_property [get_pins $endpoint] slack_max]
-    replace_cell $cell $target
-    set after [get_property [get_pins $endpoint] slack_max]
-    set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
-    if {$after > $before && $hold >= $hold_floor} {
-      lappend swaps [list $inst_name $master $target $before $after]
-      if {[string match *_SL $target]} {
-        incr slvt_cells
-      }
-      puts [format "Swapped %s from %s to %s: %.1f to %.1f ps at %s" $inst_name $master $target $before $after $endpoint]
-      set swapped 1
+# Swap cells of the worst setup path at SS, one at a time, until the worst
+# slack reaches the margin or no swap gains at the worst endpoint. The worst
+# path is taken over every path group (-sort_by_slack): without it the first
+# path listed was that of the first group, at the top the rst_n bound with
+# over 400 ps of slack, and the loop swapped cells that gained nothing
+# (top-fix-10). The endpoint can be an output port.
+proc swap_for_setup {setup_margin hold_floor} {
+  global swaps tried slvt_cells cells faster slvt_limit
+  while {1} {
+    set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+    if {$worst >= $setup_margin} {
       break
     }
-    replace_cell $cell $master
-  }
-  if {!$swapped} {
-    puts "No swap gains setup at $endpoint"
-    break
+
+    # List the cells of the worst path by their own delay, largest first.
+    # The path's points start at the launch register's output, so its
+    # clock-to-output delay is not read: the launch register is tried first,
+    # and the capture register, whose setup time is no stage, last. The merge
+    # path of the slice gained 13 ps at its launch register and 3 ps at its
+    # capture register from LVT to SLVT, and nothing at its other cells, which
+    # were SLVT already (clean-3).
+    set path [lindex [find_timing_paths -path_delay max -scenes ss -group_path_count 1 -sort_by_slack] 0]
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set stages {}
+    set launch {}
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {[get_property $pin direction] eq "output"} {
+        if {$previous ne ""} {
+          lappend stages [list $pin [expr {$arrival - $previous}]]
+        } else {
+          set launch [list $pin]
+        }
+      }
+      set previous $arrival
+    }
+    set candidates [concat $launch [lmap stage [lsort -real -decreasing -index 1 $stages] {lindex $stage 0}]]
+    set capture [get_pins -quiet $endpoint]
+    if {[llength $capture] == 1} {
+      lappend candidates $capture
+    }
+
+    # Take the first swap that gains setup at this endpoint and keeps hold
+    set swapped 0
+    foreach pin $candidates {
+      if {[llength [get_cells -quiet -of_objects $pin]] != 1} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set inst_name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(.*)(_R|_L|_SL)$} $master match base flavour] || $flavour eq "_SL"} {
+        continue
+      }
+      set target $base[dict get $faster $flavour]
+      if {[dict exists $tried $inst_name,$target] || ![can_swap $pin $target]} {
+        continue
+      }
+      dict set tried $inst_name,$target 1
+      if {[string match *_SL $target] && $slvt_cells + 1 > $slvt_limit * $cells} {
+        continue
+      }
+      set before [get_property [pin_or_port $endpoint] slack_max]
+      replace_cell $cell $target
+      set after [get_property [pin_or_port $endpoint] slack_max]
+      set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
+      if {$after > $before && $hold >= $hold_floor} {
+        lappend swaps [list $inst_name $master $target $before $after]
+        if {[string match *_SL $target]} {
+          incr slvt_cells
+        }
+        puts [format "Swapped %s from %s to %s: %.1f to %.1f ps at %s" $inst_name $master $target $before $after $endpoint]
+        set swapped 1
+        break
+      }
+      replace_cell $cell $master
+    }
+    if {!$swapped} {
+      puts "No swap gains setup at $endpoint"
+      break
+    }
   }
 }
 
@@ -156,42 +174,67 @@ proc slew_violators {} {
   }
   return [lsort -unique $pins]
 }
-foreach round {1 2} {
-  foreach name [slew_violators] {
-    set pin [get_pins $name]
+# The driver of a pin or port over the slew limit. The report names an
+# output port by its port name, which get_pins does not find (STA-2200 in
+# the stage before this procedure); the port's net carries its name.
+proc slew_driver {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1} {
     if {[get_property $pin direction] eq "output"} {
-      set driver $pin
-    } else {
-      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      return $pin
     }
-    if {[llength $driver] != 1} {
-      continue
-    }
-    set cell [get_cells -of_objects $driver]
-    set inst_name [get_full_name $cell]
-    set master [get_property $cell ref_name]
-    if {![regexp {^(.*)(_R|_L|_SL)$} $master match base flavour] || $flavour eq "_SL"} {
-      continue
-    }
-    set target $base[dict get $faster $flavour]
-    if {![can_swap $driver $target]} {
-      continue
-    }
-    set before [get_property $pin slew_max]
-    replace_cell $cell $target
-    set after [get_property $pin slew_max]
-    set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
-    if {$after < $before && $hold >= $hold_floor} {
-      lappend swaps [list $inst_name $master $target $before $after]
-      if {[string match *_SL $target]} {
-        incr slvt_cells
+    set net [get_nets -of_objects $pin]
+  } else {
+    set net [get_nets -quiet $name]
+  }
+  if {[llength $net] != 1} {
+    return {}
+  }
+  return [get_pins -quiet -of_objects $net -filter "direction==output"]
+}
+
+proc swap_for_slew {hold_floor} {
+  global swaps slvt_cells faster
+  foreach round {1 2} {
+    foreach name [slew_violators] {
+      set pin [pin_or_port $name]
+      set driver [slew_driver $name]
+      if {[llength $driver] != 1} {
+        puts "No single driver for $name, left over the slew limit"
+        continue
       }
-      puts [format "Swapped %s from %s to %s: slew %.1f to %.1f ps at %s" $inst_name $master $target $before $after $name]
-    } else {
-      replace_cell $cell $master
+      set cell [get_cells -of_objects $driver]
+      set inst_name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(.*)(_R|_L|_SL)$} $master match base flavour] || $flavour eq "_SL"} {
+        continue
+      }
+      set target $base[dict get $faster $flavour]
+      if {![can_swap $driver $target]} {
+        continue
+      }
+      set before [get_property $pin slew_max]
+      replace_cell $cell $target
+      set after [get_property $pin slew_max]
+      set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
+      if {$after < $before && $hold >= $hold_floor} {
+        lappend swaps [list $inst_name $master $target $before $after]
+        if {[string match *_SL $target]} {
+          incr slvt_cells
+        }
+        puts [format "Swapped %s from %s to %s: slew %.1f to %.1f ps at %s" $inst_name $master $target $before $after $name]
+      } else {
+        replace_cell $cell $master
+      }
     }
   }
 }
+
+set hold_floor [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]], $hold_margin)}]
+set swaps {}
+set tried {}
+swap_for_setup $setup_margin $hold_floor
+swap_for_slew $hold_floor
 puts "Pins over the slew limit after the swaps: [llength [slew_violators]]"
 
 set out [open $report_dir/[expr {$to_stage eq "eco" ? "eco_swap" : $to_stage}].rpt w]

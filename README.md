@@ -114,21 +114,21 @@ IR drop.
     setup at SS was +11.2 ps in clean-10 and +10.1 ps in clean-11 from the
     same slice sources (the slice's global-route TNS was -576.4 ps in
     clean-4 and -577.6 ps in clean-5).
-  - The swap stage's list of pins over the slew limit is tried on a
-    made-up two-buffer case at a tight and a loose limit (`make
-    slew-parse`), and fails on a copy of the stage whose pattern matches no
-    report line (`make slew-parse-selftest`). The swaps themselves have
-    never run on a made-up input. That case also shows that an output
-    port over the limit is listed by its port name, which the swap loop
-    looks up with `get_pins`: it would stop the stage with STA-2200 (an
-    error, not a silent pass). The stage ran through in clean-11's three
-    levels.
+  - The swap stage of release 1.0 (`c29c34c`) took the first of the
+    paths that `find_timing_paths` returns, one for each path group. At the
+    top that is the `rst_n` bound (a `set_max_delay` path with over 400 ps
+    of slack), so there it swapped 9 cells that gained nothing (top-clean-11)
+    and never reached the worst clocked endpoint; and it looked up an output
+    port over the slew limit, or a port endpoint, with `get_pins`, which
+    would have stopped the stage with STA-2200. Both are fixed after the
+    release (the worst path over every group, ports looked up as ports). The
+    stage's loops now run on a made-up case (`make swap-check`) and fail on
+    three wrong copies of the stage (`make swap-check-selftest`). On
+    clean-11's routed databases the fixed stage makes the same swaps in the
+    slice and the tile manager, and at the top it takes the flow's SS setup
+    from +0.3 to +4.5 ps (swap-trial-11, `runs/clean-signoff.rst`). Clean-11
+    was built before the fix, so release 1.0's layouts carry the old swaps.
   - Hop detection skips scan nets.
-  - The swap stage's setup loop takes the first of the paths that
-    `find_timing_paths` returns, one for each path group. At the top that
-    is the `rst_n` bound (a `set_max_delay` path with over 400 ps of
-    slack), so there it swaps cells that gain nothing (10 cells on
-    top-fix-10) and never reaches the worst clocked endpoint.
   - The ECO's setup session and its hold repair still hold the cells
     between the ports and their first registers; only the swap stage
     changes them.
@@ -184,7 +184,7 @@ make ci
 runs the reference model's tests, the sign-off command's lock, design,
 bench, coverage and mutant checks at every level, the four-state reset
 check, the merge's unit bench, the swap stage's list of pins over the slew
-limit on a two-buffer case, the flow of `psc_slice` through detailed
+limit on a two-buffer case and its two loops on a made-up case, the flow of `psc_slice` through detailed
 placement with the floorplan and scan check, the scan shift simulation, the
 SLVT share, and `signoff run --early` on every level. Steps that don't
 depend on each other run side by side on 15 cores: the function checks, the
