@@ -98,12 +98,19 @@ merge-selftest:
 # The swap stage's list of pins over the slew limit, on a two-buffer netlist
 # at a tight and a loose limit (scripts/slew_parse_check.tcl)
 SWAP_SCRIPT ?= flow/scripts/eco_swap.tcl
+
+# Run a check script on the swap stage (1: environment, 2: script, 3: log
+# name), which must print CHECK PASS
+define swap_stage_check
+	mkdir -p $(CHECK_DIR)
+	set -o pipefail; SWAP_SCRIPT=$(SWAP_SCRIPT) $(1) \
+	  openroad -exit -no_init -threads 1 $(2) 2>&1 | tee $(CHECK_DIR)/$(3).log
+	grep -q "^CHECK PASS" $(CHECK_DIR)/$(3).log
+endef
+
 .PHONY: slew-parse slew-parse-selftest
 slew-parse:
-	mkdir -p $(CHECK_DIR)
-	set -o pipefail; SWAP_SCRIPT=$(SWAP_SCRIPT) SLEW_NETLIST=tests/cases/slew_chain.v \
-	  openroad -exit -no_init -threads 1 scripts/slew_parse_check.tcl 2>&1 | tee $(CHECK_DIR)/slew_parse.log
-	grep -q "^CHECK PASS" $(CHECK_DIR)/slew_parse.log
+	$(call swap_stage_check,SLEW_NETLIST=tests/cases/slew_chain.v,scripts/slew_parse_check.tcl,slew_parse)
 
 # Run it on a copy of the swap stage whose pattern looks for another report
 # word, which it must fail
@@ -124,10 +131,7 @@ slew-parse-selftest:
 # must find the driver of an output port over the limit
 .PHONY: swap-check swap-check-selftest
 swap-check:
-	mkdir -p $(CHECK_DIR)
-	set -o pipefail; SWAP_SCRIPT=$(SWAP_SCRIPT) SWAP_NETLIST=tests/cases/swap_paths.v \
-	  openroad -exit -no_init -threads 1 scripts/swap_check.tcl 2>&1 | tee $(CHECK_DIR)/swap_check.log
-	grep -q "^CHECK PASS" $(CHECK_DIR)/swap_check.log
+	$(call swap_stage_check,SWAP_NETLIST=tests/cases/swap_paths.v,scripts/swap_check.tcl,swap_check)
 
 # Run it on three wrong copies of the stage, each of which it must fail: the
 # worst path taken from the first path group, the port over the slew limit

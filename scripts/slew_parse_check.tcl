@@ -13,31 +13,9 @@ set script $::env(SWAP_SCRIPT)
 set netlist $::env(SLEW_NETLIST)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-set failures 0
-proc fail {text} {
-  puts "FAIL: $text"
-  incr ::failures
-}
-
-# Take the procedure out of the stage's script, whole
-set source [read [open $script]]
-set start [string first "proc slew_violators " $source]
-if {$start < 0} {
-  puts "FAIL: no procedure slew_violators in $script"
-  puts "CHECK FAIL"
-  exit 1
-}
-set end $start
-while {$end < [string length $source]} {
-  set end [string first "\n" $source [expr {$end + 1}]]
-  if {$end < 0} {
-    set end [string length $source]
-  }
-  if {[info complete [string range $source $start $end]]} {
-    break
-  }
-}
-eval [string range $source $start $end]
+# The stage's own procedures, taken out of its script
+source [file join [file dirname [info script]] check_procs.tcl]
+take_procs $script {slew_violators}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
@@ -83,9 +61,4 @@ foreach {limit load expect} {20 80 some 5000 1 none} {
   }
 }
 
-if {$failures} {
-  puts "CHECK FAIL"
-  exit 1
-}
-puts "CHECK PASS"
-exit 0
+check_verdict

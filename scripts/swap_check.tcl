@@ -18,33 +18,9 @@ set script $::env(SWAP_SCRIPT)
 set netlist $::env(SWAP_NETLIST)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-set failures 0
-proc fail {text} {
-  puts "FAIL: $text"
-  incr ::failures
-}
-
-# Take each procedure out of the stage's script, whole
-set source [read [open $script]]
-foreach name {can_swap pin_or_port swap_for_setup slew_violators slew_driver swap_for_slew} {
-  set start [string first "proc $name " $source]
-  if {$start < 0} {
-    puts "FAIL: no procedure $name in $script"
-    puts "CHECK FAIL"
-    exit 1
-  }
-  set end $start
-  while {$end < [string length $source]} {
-    set end [string first "\n" $source [expr {$end + 1}]]
-    if {$end < 0} {
-      set end [string length $source]
-    }
-    if {[info complete [string range $source $start $end]]} {
-      break
-    }
-  }
-  eval [string range $source $start $end]
-}
+# The stage's own procedures, taken out of its script
+source [file join [file dirname [info script]] check_procs.tcl]
+take_procs $script {can_swap pin_or_port swap_for_setup slew_violators slew_driver swap_for_slew}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
@@ -159,9 +135,4 @@ if {$master_after eq $master_before || $slew_after >= $slew_before} {
   fail "the driver of y was not given a faster flavour that lowers its slew"
 }
 
-if {$failures} {
-  puts "CHECK FAIL"
-  exit 1
-}
-puts "CHECK PASS"
-exit 0
+check_verdict

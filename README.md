@@ -143,7 +143,8 @@ IR drop.
     setup by 5.8 and 8.4 ps in clean-4 and clean-7, and meet in clean-8,
     clean-9 and clean-11.
   - Flow code is duplicated in the clock trunks, the pad loops, the
-    flavour swap and the hand-off `sha256`.
+    flavour swap (also between the swap stage's setup and slew loops) and
+    the hand-off `sha256`.
 
 The partitions' Liberty views carry the constraints' on-chip-variation
 derates on their input constraints, which the model generator leaves out
