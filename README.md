@@ -42,9 +42,9 @@ hand-off views are written from its layouts (`make handoff`,
   shift through all 24 chains, SLVT share, IR share, the port-slack record
   and every self-test. The summary is STEPS PASS, all 24 steps.
   `signoff/pending` is empty.
-- **How it got there.** The release before, clean-9, was not one run: its
-  top's ECO route stopped on a router error and the top was resumed at a
-  later commit. The first uninterrupted run, clean-10 at `a3804ad`, failed
+- **How it got there.** The build first documented as release 1.0,
+  clean-9, was not one run: its top's ECO route stopped on a router error
+  and the top was resumed at a later commit. The first uninterrupted run, clean-10 at `a3804ad`, failed
   at the top: `spoke_ready` missed its output budget by 12.7 ps at SS, and
   flat timing missed hold by up to 4.1 ps at FF on the spoke and AXI
   inputs (`runs/clean-signoff.rst`, Tenth run). The fixes are in
