@@ -136,30 +136,32 @@ swap-check:
 # Run it on three wrong copies of the stage, each of which it must fail: the
 # worst path taken from the first path group, the port over the slew limit
 # looked up as a pin, and the port endpoint looked up as a pin
-SWAP_FAULTS = sort port endpoint
-SWAP_FAULT_sort = s/ -group_path_count 1 -sort_by_slack\]/ -group_path_count 1]/
-SWAP_FAULT_port = s/set pin \[pin_or_port \$$name\]/set pin [get_pins $$name]/
-SWAP_FAULT_endpoint = s/\[pin_or_port \$$endpoint\] slack_max/[get_pins $$endpoint] slack_max/g
-SWAP_FAULT_EXPECT_sort = rst_n path was swapped
-SWAP_FAULT_EXPECT_port = the slew loop stopped with an error
-SWAP_FAULT_EXPECT_endpoint = the setup loop stopped with an error
 swap-check-selftest:
-	rm -rf $(CHECK_DIR)/swap_fault
-	mkdir -p $(CHECK_DIR)/swap_fault
-	set -e; for fault in $(SWAP_FAULTS); do \
-	  case $$fault in \
-	    sort) pattern='$(SWAP_FAULT_sort)'; expect='$(SWAP_FAULT_EXPECT_sort)';; \
-	    port) pattern='$(SWAP_FAULT_port)'; expect='$(SWAP_FAULT_EXPECT_port)';; \
-	    endpoint) pattern='$(SWAP_FAULT_endpoint)'; expect='$(SWAP_FAULT_EXPECT_endpoint)';; \
-	  esac; \
-	  sed "$$pattern" flow/scripts/eco_swap.tcl > $(CHECK_DIR)/swap_fault/$$fault.tcl; \
-	  if cmp -s flow/scripts/eco_swap.tcl $(CHECK_DIR)/swap_fault/$$fault.tcl; then \
-	    echo "swap-check-selftest: the $$fault fault changed nothing in the stage"; exit 1; fi; \
-	  if SWAP_SCRIPT=$(CHECK_DIR)/swap_fault/$$fault.tcl SWAP_NETLIST=tests/cases/swap_paths.v \
-	    openroad -exit -no_init -threads 1 scripts/swap_check.tcl > $(CHECK_DIR)/swap_fault/$$fault.log 2>&1; then \
-	    echo "swap-check-selftest: the check passed on the $$fault fault"; exit 1; fi; \
-	  grep "^FAIL" $(CHECK_DIR)/swap_fault/$$fault.log; \
-	  grep -q "^CHECK FAIL" $(CHECK_DIR)/swap_fault/$$fault.log; \
-	  grep -q "$$expect" $(CHECK_DIR)/swap_fault/$$fault.log; \
-	done
+	SWAP_NETLIST=tests/cases/swap_paths.v bash scripts/fault_copies.sh $(CHECK_DIR)/swap_fault \
+	  flow/scripts/eco_swap.tcl SWAP_SCRIPT scripts/swap_check.tcl -- \
+	  sort 's/ -group_path_count 1 -sort_by_slack\]/ -group_path_count 1]/' 'rst_n path was swapped' \
+	  port 's/set pin \[pin_or_port \$$name\]/set pin [get_pins $$name]/' 'the slew loop stopped with an error' \
+	  endpoint 's/\[pin_or_port \$$endpoint\] slack_max/[get_pins $$endpoint] slack_max/g' 'the setup loop stopped with an error'
 	@echo "swap-check-selftest: the check failed on each of the three wrong copies of the stage, as it must"
+
+# The ECO route's retry after the router stops on a pin without an access
+# point (DRT-1231), with stand-ins for the routers, on the two pins of
+# top-clean-9's stop (scripts/eco_retry_check.tcl)
+ECO_SCRIPT ?= flow/scripts/eco.tcl
+RETRY_ENV = RETRY_NETLIST=tests/cases/eco_retry.v RETRY_LOG=tests/cases/drt1231.log
+.PHONY: eco-retry-check eco-retry-check-selftest
+eco-retry-check:
+	mkdir -p $(CHECK_DIR)
+	set -o pipefail; ECO_SCRIPT=$(ECO_SCRIPT) $(RETRY_ENV) \
+	  openroad -exit -no_init -threads 1 scripts/eco_retry_check.tcl 2>&1 | tee $(CHECK_DIR)/eco_retry.log
+	grep -q "^CHECK PASS" $(CHECK_DIR)/eco_retry.log
+
+# Run it on three wrong copies of the stage: the router's line not matched,
+# no second route of the round, and no stop when the line adds no net
+eco-retry-check-selftest:
+	$(RETRY_ENV) bash scripts/fault_copies.sh $(CHECK_DIR)/retry_fault \
+	  flow/scripts/eco.tcl ECO_SCRIPT scripts/eco_retry_check.tcl -- \
+	  pattern 's/does not have access point} \$$log/has no access point} $$log/' 'the round ended with an error on the DRT-1231 stop' \
+	  once 's/return \[route_round \$$nets \$$round \$$passes\]/return $$nets/' 'the retry did not route' \
+	  endless 's/if {!\[llength \$$added\]} {/if {0} {/' 'the same stop on nets already routed'
+	@echo "eco-retry-check-selftest: the check failed on each of the three wrong copies of the stage, as it must"

@@ -42,3 +42,16 @@ proc check_verdict {} {
   puts "CHECK PASS"
   exit 0
 }
+
+# Read a made-up netlist of RVT cells at SS, with the kit's tech and cell
+# LEF and the Liberty files of the given cell families
+proc read_rvt_case {netlist top families} {
+  set platform $::env(FLOW_HOME)/platforms/asap7
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+  foreach family $families {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${family}_RVT_SS_nldm_*]
+  }
+  read_verilog $netlist
+  link_design $top
+}

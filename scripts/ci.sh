@@ -92,6 +92,8 @@ start_low "swap stage slew list" make slew-parse
 start_low "swap stage slew list fails on a wrong pattern" make slew-parse-selftest
 start_low "swap stage loops on a made-up case" make swap-check
 start_low "swap stage loop check fails on three wrong copies" make swap-check-selftest
+start_low "ECO route retry after DRT-1231" make eco-retry-check
+start_low "ECO route retry check fails on three wrong copies" make eco-retry-check-selftest
 
 # Place both partitions side by side, then run their checks on the placed
 # databases and build the abstracts that the top is synthesized on

@@ -11,17 +11,12 @@
 
 set script $::env(SWAP_SCRIPT)
 set netlist $::env(SLEW_NETLIST)
-set platform $::env(FLOW_HOME)/platforms/asap7
 
 # The stage's own procedures, taken out of its script
 source [file join [file dirname [info script]] check_procs.tcl]
 take_procs $script {slew_violators}
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_*]
-read_verilog $netlist
-link_design slew_chain
+read_rvt_case $netlist slew_chain INVBUF
 create_clock -name clk -period 841.7
 set_input_transition 10 [get_ports a]
 

@@ -108,8 +108,14 @@ IR drop.
 - **Weaknesses.**
   - The ECO's route rounds can leave router markers, which only the
     sign-off DRC judges (none in clean-11). Its retry after DRT-1231 ran on
-    real stops in top-clean-9 and top-fix-10 (clean-11 did not need it),
-    and was not tried on a made-up input.
+    real stops in top-clean-9 and top-fix-10 (clean-11 did not need it).
+    On a made-up case it runs with stand-ins for the global and detailed
+    routers, which stop once with top-clean-9's two DRT-1231 lines (`make
+    eco-retry-check`): the round adds both pins' nets and routes again, and
+    ends the stage with an error on a stop that adds no net, on a pin of no
+    cell and on another router error; the check fails on three wrong copies
+    of the stage (`make eco-retry-check-selftest`). The stand-ins do not
+    route, so the check says nothing of the second route's result.
   - Rebuilds are not bit-identical at fixed thread counts: the slice's
     setup at SS was +11.2 ps in clean-10 and +10.1 ps in clean-11 from the
     same slice sources (the slice's global-route TNS was -576.4 ps in
@@ -185,7 +191,8 @@ make ci
 runs the reference model's tests, the sign-off command's lock, design,
 bench, coverage and mutant checks at every level, the four-state reset
 check, the merge's unit bench, the swap stage's list of pins over the slew
-limit on a two-buffer case and its two loops on a made-up case, the flow of `psc_slice` through detailed
+limit on a two-buffer case and its two loops on a made-up case, the ECO
+route's retry after DRT-1231 with stand-in routers, the flow of `psc_slice` through detailed
 placement with the floorplan and scan check, the scan shift simulation, the
 SLVT share, and `signoff run --early` on every level. Steps that don't
 depend on each other run side by side on 15 cores: the function checks, the
