@@ -900,3 +900,47 @@ blank until the run reaches the clock tree and routing.
      - not run
      - 
      - :doc:`clean-signoff`
+   * - slice-clean-12
+     - ``psc_slice``
+     - ``cac5af1``, fresh clone beside the project (clean-12)
+     - GDS, views; psc_slice-clean-12 SIGNOFF PASS, lock and record compared; not bit-identical to slice-clean-11 from the global route on
+     - +4.9
+     - 0
+     - +9.3 (FF)
+     - 0
+     - DRC and LVS pass
+     - 42,881 cells
+     - :doc:`clean-signoff`
+   * - tm-clean-12
+     - ``psc_tile_mgr``
+     - ``cac5af1``, fresh clone beside the project (clean-12)
+     - GDS, views; psc_tile_mgr-clean-12 SIGNOFF PASS, lock and record compared; final database identical to tm-clean-11's
+     - +10.5
+     - 0
+     - +10.3 (FF)
+     - 0
+     - DRC and LVS pass
+     - 30,933 cells
+     - :doc:`clean-signoff`
+   * - top-clean-12
+     - ``psc_top``
+     - ``cac5af1``, fresh clone beside the project (clean-12)
+     - GDS; psc_top-clean-12 SIGNOFF PASS, lock, levels and record compared; the ECO's retry after DRT-1231 ran once; the fixed swap stage took the flow's SS setup from -5.6 to +3.7 ps
+     - +21.0
+     - 0
+     - +8.2 (FF)
+     - 0
+     - DRC and LVS pass
+     - 16,010 cells
+     - :doc:`clean-signoff`
+   * - clean-12
+     - every level
+     - ``cac5af1``, fresh clone beside the project
+     - ``make signoff`` (no record written) 04:39 to 07:55, uninterrupted: STEPS PASS, all 24 steps; SIGNOFF PASS at ``psc_slice``, ``psc_tile_mgr`` and ``psc_top``; flat timing passes (setup +4.9 ps at SS, hold +8.2 ps at FF)
+     - slice +4.9, tile manager +10.5, top +21.0 (sign-off)
+     - 0
+     - slice +9.3, tile manager +10.3, top +8.2 (FF, sign-off)
+     - 0
+     - DRC and LVS pass at every level
+     - 
+     - :doc:`clean-signoff`

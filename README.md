@@ -53,6 +53,14 @@ hand-off views are written from its layouts (`make handoff`,
   top unit's reset and was placed beside the tile manager), placement keeps
   `spoke_open` beside its loads, and the ECO keeps 30 ps of hold on input
   paths. Clean-11 is the first uninterrupted run with them.
+- **After the release.** The swap stage was fixed at `cac5af1` (see the
+  weaknesses below). One uninterrupted `make signoff` at that commit,
+  clean-12 (04:39 to 07:55, no record written), also gives STEPS PASS, all
+  24 steps, with SIGNOFF PASS at every level (slice +4.9 ps, tile manager
+  +10.5 ps, top +21.0 ps of setup at SS; +9.3, +10.3 and +8.2 ps of hold at
+  FF) and flat timing met (+4.9 ps setup at SS, +8.2 ps hold at FF;
+  `runs/clean-signoff.rst`, Twelfth run). Its layouts are not the
+  release's.
 
 Each figure below names the run that made it; every clean-11 figure comes
 from commit `c29c34c`. Timing through the SRAMs rests on their typical-only
@@ -107,7 +115,11 @@ IR drop.
   FF in clean-11 (+2.6 ps in clean-9).
 - **Weaknesses.**
   - The ECO's route rounds can leave router markers, which only the
-    sign-off DRC judges (none in clean-11). Its retry after DRT-1231 ran on
+    sign-off DRC judges. Clean-11 had none; in top-clean-12 both rounds
+    ended with 48 markers in the router's own report (47 at the east
+    edge's AXI inputs, among 988 hold delay cells), and the sign-off DRC,
+    routing and LVS checks found no violation in the final layout, for a
+    reason not traced. Its retry after DRT-1231 ran on
     real stops in top-clean-9 and top-fix-10 (clean-11 did not need it).
     On a made-up case it runs with stand-ins for the global and detailed
     routers, which stop once with top-clean-9's two DRT-1231 lines (`make
@@ -117,9 +129,12 @@ IR drop.
     of the stage (`make eco-retry-check-selftest`). The stand-ins do not
     route, so the check says nothing of the second route's result.
   - Rebuilds are not bit-identical at fixed thread counts: the slice's
-    setup at SS was +11.2 ps in clean-10 and +10.1 ps in clean-11 from the
-    same slice sources (the slice's global-route TNS was -576.4 ps in
-    clean-4 and -577.6 ps in clean-5).
+    setup at SS was +11.2 ps in clean-10, +10.1 ps in clean-11 and +4.9 ps
+    in clean-12 from the same slice sources. In clean-11 and clean-12 every
+    database up to the clock tree is identical, and the global route
+    stage's `repair_timing -setup` diverges in its first 3,000 moves (231
+    against 230 buffers). The tile manager's final database was identical
+    in both.
   - The swap stage of release 1.0 (`c29c34c`) took the first of the
     paths that `find_timing_paths` returns, one for each path group. At the
     top that is the `rst_n` bound (a `set_max_delay` path with over 400 ps
@@ -132,8 +147,9 @@ IR drop.
     three wrong copies of the stage (`make swap-check-selftest`). On
     clean-11's routed databases the fixed stage makes the same swaps in the
     slice and the tile manager, and at the top it takes the flow's SS setup
-    from +0.3 to +4.5 ps (swap-trial-11, `runs/clean-signoff.rst`). Clean-11
-    was built before the fix, so release 1.0's layouts carry the old swaps.
+    from +0.3 to +4.5 ps (swap-trial-11, `runs/clean-signoff.rst`); in
+    clean-12 it took the top from -5.6 to +3.7 ps. Clean-11 was built
+    before the fix, so release 1.0's layouts carry the old swaps.
   - Hop detection skips scan nets.
   - The ECO's setup session and its hold repair still hold the cells
     between the ports and their first registers; only the swap stage
