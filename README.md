@@ -120,7 +120,8 @@ IR drop.
     edge's AXI inputs, among 988 hold delay cells), and the sign-off DRC,
     routing and LVS checks found no violation in the final layout, for a
     reason not traced. Its retry after DRT-1231 ran on
-    real stops in top-clean-9 and top-fix-10 (clean-11 did not need it).
+    real stops in top-clean-9, top-fix-10 and top-clean-12 (clean-11 did
+    not need it).
     On a made-up case it runs with stand-ins for the global and detailed
     routers, which stop once with top-clean-9's two DRT-1231 lines (`make
     eco-retry-check`): the round adds both pins' nets and routes again, and
