@@ -267,3 +267,6 @@ include mk/signoff.mk
 
 # Hand-off views from the final databases, and their read-back
 include mk/handoff.mk
+
+# Functional ECO of release 1.1
+include mk/eco.mk

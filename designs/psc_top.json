@@ -19,12 +19,12 @@
     "rtl/psc_round_robin.sv",
     "rtl/psc_view_regs.sv",
     "rtl/psc_tile_sched.sv",
-    "rtl/psc_axi_reader.sv",
+    "rtl/release_1_0/psc_axi_reader.sv",
     "rtl/psc_axi_writer.sv",
     "rtl/psc_stage_buf.sv",
     "rtl/psc_link_dn.sv",
     "rtl/psc_link_up.sv",
-    "rtl/psc_tile_mgr.sv",
+    "rtl/release_1_0/psc_tile_mgr.sv",
     "rtl/psc_reset_sync.sv",
     "rtl/psc_spoke_ingest.sv",
     "rtl/psc_spoke_bcast.sv",

@@ -256,7 +256,9 @@ Top-level ports
      - in
      - 1
      - With ``rvalid``
-     - Last beat of a burst, expected on the 16th
+     - Must be high on the 16th beat of the ID's burst and low on beats 1
+       to 15; a mismatch sets ``status_axi_error``, and the beat is still
+       written and counted
 
 Registers
 ---------
@@ -397,7 +399,9 @@ never cleared otherwise. The counters stop at 65,535.
        cycles after the sweep start. Nothing is counted while pace is 0.
    * - ``status_axi_error``
      - 1
-     - Set by a B or R response other than OKAY and held until reset
+     - Set by a B or R response other than OKAY, or by an R beat with
+       ``m_axi_rlast`` high on beats 1 to 15 of its ID's burst or low on
+       the 16th, and held until reset
 
 Spoke stream
 ------------
@@ -476,6 +480,14 @@ rules:
   address has been issued on AW and not yet answered on B.
 * A response other than OKAY on B or R sets ``status_axi_error``. The tile
   is still processed with the data as it came, and nothing is retried.
+* The R beats of each ID are counted, and every 16 beats make a burst. An
+  R beat with ``m_axi_rlast`` high on beats 1 to 15 of its ID's burst, or
+  low on the 16th, sets ``status_axi_error`` in the same way. The beat is
+  still written to the place that its count gives, so the next burst of
+  that ID starts at its own first beat whatever RLAST said. RLAST and a
+  response other than OKAY on the same beat set the flag once; the flag
+  holds until reset either way. Interleaved beats of another ID are counted
+  and checked on their own.
 
 Pixel ``(i, j)`` of a tile is the byte at its tile address plus
 ``64 j + i`` (row-major, one byte a pixel).

@@ -432,11 +432,21 @@ with the slice number as ID. Write strobes are all ones. Read data of
 different IDs may interleave. A response other than OKAY sets
 ``status_axi_error``, and the data is used as it came.
 
+The manager counts the R beats of each ID, and the count frames the bursts:
+beats 1 to 16 of an ID are its first burst, beats 17 to 32 its second, and so
+on. On every R transfer ``m_axi_rlast`` must be high on the 16th beat of
+that ID's burst and low on beats 1 to 15. A mismatch, an RLAST early or
+missing, sets ``status_axi_error`` as a response other than OKAY does, and
+the flag holds until reset. The beat is still written to its place, and the
+count still frames the burst, so one misplaced RLAST never shifts later
+bursts. A beat with both a misplaced RLAST and a response other than OKAY
+sets the flag once, as either alone would. Release 1.0 of the tile manager
+did not check ``m_axi_rlast``; release 1.1 does.
+
 Each R or W beat takes two accesses of a 128-bit staging macro. After an R
 transfer ``m_axi_rready`` is low in the next cycle, and R writes take
 priority over down-link reads. After a W transfer ``m_axi_wvalid`` is low in
-the next cycle, and W reads take priority over up-link writes. ``m_axi_rlast``
-is not checked, since the manager counts beats. A half is requested
+the next cycle, and W reads take priority over up-link writes. A half is requested
 only when it is free, so an accepted R beat always has a place and ``rready``
 never waits on a slice.
 

@@ -24,6 +24,7 @@ module psc_axi_reader
   input  logic [1:0]                       m_axi_rid,
   input  logic [255:0]                     m_axi_rdata,
   input  logic [1:0]                       m_axi_rresp,
+  input  logic                             m_axi_rlast,
 
   output logic                             stage_write,
   output logic [7:0]                       stage_address,
@@ -44,6 +45,8 @@ module psc_axi_reader
   logic [255:0] beat_data_q;
   logic [1:0]   beat_slice_q;
   logic [1:0]   beat_resp_q;
+  logic         beat_last_q;
+  logic         last_expected;
   logic         low_q;
   logic         high_q;
   logic [NUM_SLICES-1:0][4:0] fill_q;
@@ -129,6 +132,7 @@ module psc_axi_reader
     beat_data_q <= m_axi_rdata;
     beat_slice_q <= m_axi_rid;
     beat_resp_q <= m_axi_rresp;
+    beat_last_q <= m_axi_rlast;
   end
 
   // write the lower half, then the upper half
@@ -155,6 +159,11 @@ module psc_axi_reader
     staged[beat_slice_q] = high_q;
   end
 
-  assign read_error = low_q & (beat_resp_q != 2'b00);
+  // A beat's place in its burst is its ID's fill count, since fill_q counts
+  // every beat and a burst is 16 beats. RLAST must be high on the 16th beat
+  // and low on the others. A mismatch is an error like a response other
+  // than OKAY, and the count still frames the burst.
+  assign last_expected = fill_q[beat_slice_q][3:0] == 4'(BURST_BEATS - 1);
+  assign read_error = low_q & ((beat_resp_q != 2'b00) | (beat_last_q != last_expected));
 
 endmodule

@@ -1,7 +1,8 @@
 // Tile manager
 
 // Scan insertion connects scan_in and scan_mode. Every tile and burst has a
-// fixed beat count, so up_last, rlast and the upper ID bits go unread.
+// fixed beat count, so up_last and the upper ID bits go unread. The read
+// engine checks rlast against its beat count.
 /* verilator lint_off UNUSEDSIGNAL */
 module psc_tile_mgr
   import psc_pkg::*;
@@ -357,6 +358,7 @@ module psc_tile_mgr
     .m_axi_rid     (m_axi_rid[1:0]),
     .m_axi_rdata   (m_axi_rdata),
     .m_axi_rresp   (m_axi_rresp),
+    .m_axi_rlast   (m_axi_rlast),
     .stage_write   (r_write),
     .stage_address (r_address),
     .stage_data    (r_data),
@@ -403,7 +405,7 @@ module psc_tile_mgr
   assign m_axi_arsize = 3'd5;
   assign m_axi_arburst = 2'b01;
 
-  // Keep a non-OKAY response until reset.
+  // Keep a non-OKAY response or a misplaced RLAST until reset.
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
       status_axi_error <= 1'b0;

@@ -9,8 +9,13 @@ ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 
 # RTL, package first
 export SYNTH_HDL_FRONTEND = slang
+# The two files that release 1.1 changed (the tile manager's) are read as
+# released (rtl/release_1_0/), in the same order as before, so that the
+# slice's netlist is release 1.0's.
+RELEASE_1_0_FILES = psc_axi_reader.sv psc_tile_mgr.sv
 export VERILOG_FILES = $(PROJECT_DIR)/rtl/psc_pkg.sv \
-                       $(filter-out %/psc_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+                       $(foreach file,$(filter-out %/psc_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))),$\
+                         $(if $(filter $(RELEASE_1_0_FILES),$(notdir $(file))),$(PROJECT_DIR)/rtl/release_1_0/$(notdir $(file)),$(file)))
 export SDC_FILE = $(PROJECT_DIR)/constraints/psc_slice.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 841.7
 

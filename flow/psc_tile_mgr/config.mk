@@ -7,10 +7,16 @@ export PLATFORM = asap7
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 
-# RTL, package first
+# RTL, package first. Release 1.0's layout is built from the two files that
+# release 1.1 changed as they were released (rtl/release_1_0/), in the same
+# order as before; TM_RELEASE=1.1 reads rtl/ alone, for the functional ECO.
+TM_RELEASE ?= 1.0
+TM_RELEASE_1_0_FILES = psc_axi_reader.sv psc_tile_mgr.sv
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(PROJECT_DIR)/rtl/psc_pkg.sv \
-                       $(filter-out %/psc_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+                       $(foreach file,$(filter-out %/psc_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))),$\
+                         $(if $(and $(filter 1.0,$(TM_RELEASE)),$(filter $(TM_RELEASE_1_0_FILES),$(notdir $(file)))),$\
+                           $(PROJECT_DIR)/rtl/release_1_0/$(notdir $(file)),$(file)))
 export SDC_FILE = $(PROJECT_DIR)/constraints/psc_tile_mgr.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 841.7
 

@@ -17,12 +17,14 @@ export VERILOG_FILES = $(PROJECT_DIR)/rtl/psc_pkg.sv $(foreach unit,$(TOP_UNITS)
 export SDC_FILE = $(PROJECT_DIR)/constraints/psc_top.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 841.7
 
-# Placement-stage abstracts of the partitions, slow corner
+# Placement-stage abstracts of the partitions, slow corner. Release 1.1's
+# top ECO reads the tile manager's views from its ECO build (TM_ABSTRACT).
 ABSTRACT_HOME ?= $(PROJECT_DIR)/build
+TM_ABSTRACT ?= $(ABSTRACT_HOME)/psc_tile_mgr
 export ADDITIONAL_LEFS = $(ABSTRACT_HOME)/psc_slice/psc_slice.lef \
-                         $(ABSTRACT_HOME)/psc_tile_mgr/psc_tile_mgr.lef
+                         $(TM_ABSTRACT)/psc_tile_mgr.lef
 export ADDITIONAL_LIBS = $(ABSTRACT_HOME)/psc_slice/psc_slice_ss.lib \
-                         $(ABSTRACT_HOME)/psc_tile_mgr/psc_tile_mgr_ss.lib
+                         $(TM_ABSTRACT)/psc_tile_mgr_ss.lib
 
 # Keep each unit's name on its cells, so that the floorplan can find the groups
 export SYNTH_HIERARCHICAL = 1
@@ -43,7 +45,7 @@ SPLIT_REGISTERS = spoke_open top_rst_n rst_n
 
 # Final layouts of the partitions, merged into the top's GDS
 export BLOCK_GDS = $(ABSTRACT_HOME)/psc_slice/6_final.gds \
-                   $(ABSTRACT_HOME)/psc_tile_mgr/6_final.gds
+                   $(TM_ABSTRACT)/6_final.gds
 
 # The final database comes from the ECO stage on the routed one
 ROUTED_STAGE = eco
