@@ -16,7 +16,13 @@ A review of the specification's changes to the plan (configuration staging,
 programmable expiry, the interleaved sweep order, the settings packet, the
 seed unit and its exact region, and the staging pacing) found R3-1 to R3-7.
 R4-1 comes from routing runs, not from a review. A review of its change
-found R4-2 to R4-5.
+found R4-2 to R4-5. Release 1.1's RLAST check was reviewed the same way, by
+one reader who had only the specification and the change. The reader
+worked the beat timing through the RTL for back-to-back beats of one ID,
+interleaved IDs with gaps, a second burst into a slice's other staging
+half, RLAST with SLVERR or DECERR, a B error in the same cycle, RLAST
+toggling while ``rready`` is low, and reset in mid-burst, and found only
+R5-1.
 Every later change to the architecture gets the same review, and its findings
 are added to this table.
 
@@ -303,6 +309,15 @@ value).
      - low
      - None. Shift runs at 5 ns, and no hop crosses the pair.
      - scan shift simulation
+   * - R5-1
+     - The status table said that ``status_axi_error`` is set by a beat
+       whose ``m_axi_rlast`` is not high on exactly the 16th beat, which
+       reads as a missing RLAST only. ID 1 with RLAST on beats 5 and 16
+       then seems clean, yet the RTL flags beat 5.
+     - low
+     - The row now names both cases, RLAST high on beats 1 to 15 or low on
+       the 16th, as the error rules already did.
+     - rlast_early, rlast_mixed
 
 Two points were left to the specification: the widths of ``cfg_field`` and
 ``cfg_data``, and the seed unit's interval, rate and exact region near the

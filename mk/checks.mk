@@ -8,10 +8,12 @@ PARTITIONS := psc_slice psc_tile_mgr
 
 # The top's chains run through the partitions, so its check reads their databases too
 CHECK_LEVELS = $(if $(filter psc_top,$(LEVEL)),psc_top $(PARTITIONS),$(LEVEL))
-CHECK_DBS = $(foreach level,$(CHECK_LEVELS),$(PROJECT_DIR)/build/$(level)/$(CHECK_STAGE).odb)
-SCAN_REPORT = $(if $(filter psc_top,$(LEVEL)),,--report $(PROJECT_DIR)/build/$(LEVEL)/reports/scan_chains.txt)
+# CHECK_BUILD names another set of builds, such as release 1.1's views
+CHECK_BUILD ?= $(PROJECT_DIR)/build
+CHECK_DBS = $(foreach level,$(CHECK_LEVELS),$(CHECK_BUILD)/$(level)/$(CHECK_STAGE).odb)
+SCAN_REPORT = $(if $(filter psc_top,$(LEVEL)),,--report $(CHECK_BUILD)/$(LEVEL)/reports/scan_chains.txt)
 SCAN_FAULT_CHAIN = $(if $(filter psc_top,$(LEVEL)),20,1)
-SLVT_DBS ?= $(foreach level,psc_top $(PARTITIONS),$(PROJECT_DIR)/build/$(level)/$(CHECK_STAGE).odb)
+SLVT_DBS ?= $(foreach level,psc_top $(PARTITIONS),$(CHECK_BUILD)/$(level)/$(CHECK_STAGE).odb)
 
 .PHONY: xstate xstate-selftest scan-shift scan-selftest slvt-share
 

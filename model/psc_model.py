@@ -52,6 +52,12 @@ EXPIRY_RESET = 343
 ADDRESS_MASK = (1 << 32) - 1
 BASE_MASK = ADDRESS_MASK & ~0x7FF
 
+# frame-memory port
+NUM_SLICES = 4
+BURST_BEATS = 16
+RESP_OKAY = 0
+RESP_SLVERR = 2
+
 CORDIC_LIMIT = 1 << (CORDIC_W - 1)
 ANGLE_MASK = (1 << ANGLE_W) - 1
 POLAR_MASK = (1 << POLAR_W) - 1
@@ -534,6 +540,44 @@ def revisit_bounds(start1, start2, pace, position=0, next_pace=None):
         next_pace = pace
     centre = start2 - start1 + position * (next_pace - pace)
     return centre - pace, centre + next_pace
+
+
+# Frame-memory responses
+
+
+def read_beat_errors(read_beats):
+    """Return, for each R beat (id, rlast, rresp), whether it sets status_axi_error.
+
+    Beats are counted per ID, the slice number in the two low bits of the ID,
+    and every 16 beats of an ID make one burst, whatever RLAST says.
+    """
+    counts = [0] * NUM_SLICES
+    errors = []
+    for rid, rlast, rresp in read_beats:
+        slice_number = rid & (NUM_SLICES - 1)
+        last_expected = counts[slice_number] == BURST_BEATS - 1
+        counts[slice_number] = (counts[slice_number] + 1) % BURST_BEATS
+        errors.append(rresp != RESP_OKAY or bool(rlast) != last_expected)
+    return errors
+
+
+def axi_error(read_beats, write_responses=()):
+    """Return whether status_axi_error is set after R beats (id, rlast, rresp) and B responses."""
+    return any(read_beat_errors(read_beats)) or any(bresp != RESP_OKAY for bresp in write_responses)
+
+
+def read_burst(rid, rresp=RESP_OKAY, fault_beat=0, fault_resp=None):
+    """Return the 16 R beats (id, rlast, rresp) of one burst of an ID.
+
+    RLAST is inverted on beat fault_beat (1 to 16, none for 0), which also
+    carries fault_resp when given.
+    """
+    beats = []
+    for beat in range(1, BURST_BEATS + 1):
+        rlast = (beat == BURST_BEATS) != (beat == fault_beat)
+        resp = fault_resp if beat == fault_beat and fault_resp is not None else rresp
+        beats.append((rid, rlast, resp))
+    return beats
 
 
 # Accuracy against exact geometry

@@ -384,6 +384,100 @@ def test_revisit_pace_change():
         assert least < interval < greatest
 
 
+# Frame-memory errors
+
+
+def interleaved(*bursts):
+    """Return the beats of several bursts taken one beat from each in turn."""
+    beats = []
+    for group in zip(*bursts):
+        beats.extend(group)
+    return beats
+
+
+def test_axi_error_clean_bursts():
+    beats = []
+    for _ in range(3):
+        beats += interleaved(*(model.read_burst(rid) for rid in range(4)))
+    assert not model.axi_error(beats, [model.RESP_OKAY] * 12)
+
+
+def test_axi_error_clean_random_interleave():
+    # Any order that keeps each ID's own beats in order is clean.
+    rng = np.random.default_rng(5)
+    queues = {rid: model.read_burst(rid) * 5 for rid in range(4)}
+    beats = []
+    while any(queues.values()):
+        rid = int(rng.choice([rid for rid, queue in queues.items() if queue]))
+        beats.append(queues[rid].pop(0))
+    assert not model.axi_error(beats)
+
+
+def test_axi_error_rlast_early():
+    for fault_beat in range(1, 16):
+        beats = model.read_burst(1, fault_beat=fault_beat)
+        assert [beat[1] for beat in beats].count(True) == 2
+        assert model.axi_error(beats), fault_beat
+        assert model.read_beat_errors(beats) == [beat == fault_beat for beat in range(1, 17)]
+
+
+def test_axi_error_rlast_missing():
+    beats = model.read_burst(3, fault_beat=16)
+    assert not any(beat[1] for beat in beats)
+    assert model.axi_error(beats)
+    assert model.read_beat_errors(beats) == [False] * 15 + [True]
+
+
+def test_axi_error_count_frames_after_fault():
+    # A misplaced RLAST neither restarts nor stops the count, so the bursts
+    # after it are clean.
+    for fault_beat in (1, 8, 15, 16):
+        beats = model.read_burst(0, fault_beat=fault_beat) + model.read_burst(0) * 3
+        errors = model.read_beat_errors(beats)
+        assert errors.index(True) == fault_beat - 1
+        assert errors.count(True) == 1
+
+
+def test_axi_error_counted_per_id():
+    # ID 2 loses its RLAST while ID 0's clean burst interleaves with it. The
+    # error is ID 2's beat alone.
+    beats = interleaved(model.read_burst(2, fault_beat=16), model.read_burst(0))
+    beats += interleaved(model.read_burst(0), model.read_burst(2))
+    errors = model.read_beat_errors(beats)
+    assert [index for index, error in enumerate(errors) if error] == [30]
+    assert beats[30] == (2, False, model.RESP_OKAY)
+
+
+def test_axi_error_worked_by_hand():
+    # Half of ID 0's burst, all of ID 1's, then the rest of ID 0's. Counted
+    # across IDs, ID 1's last beat would be the 24th and ID 0's the 32nd.
+    first = model.read_burst(0)
+    beats = first[:8] + model.read_burst(1) + first[8:]
+    assert not model.axi_error(beats)
+    shifted = first[:8] + model.read_burst(1)[:15] + [(1, False, model.RESP_OKAY)] + first[8:]
+    assert model.read_beat_errors(shifted).index(True) == 23
+
+
+def test_axi_error_upper_id_bits():
+    # Only the two low ID bits name the slice, so ID 6 continues ID 2's count.
+    beats = model.read_burst(2)[:8] + [(6, False, model.RESP_OKAY)] * 7 + [(6, True, model.RESP_OKAY)]
+    assert not model.axi_error(beats)
+
+
+def test_axi_error_rlast_with_slverr():
+    beats = model.read_burst(1, fault_beat=8, fault_resp=model.RESP_SLVERR)
+    assert beats[7] == (1, True, model.RESP_SLVERR)
+    assert model.read_beat_errors(beats).count(True) == 1
+    assert model.axi_error(beats)
+
+
+def test_axi_error_responses():
+    assert model.axi_error(model.read_burst(0, rresp=model.RESP_SLVERR))
+    assert model.axi_error([], [model.RESP_OKAY, model.RESP_SLVERR])
+    assert not model.axi_error([], [model.RESP_OKAY])
+    assert not model.axi_error([])
+
+
 # Accuracy
 
 

@@ -17,9 +17,37 @@ reason = "IDs carry the slice number in their two low bits, and the up link move
 
 # The check taken out of the read engine: every RLAST run must fail
 [[fault]]
+name = "no_rlast_check_early"
 patch = "tests/cases/no_rlast_check.patch"
-fails = "bench:test=rlast_early"
+fails = "bench:run/test=rlast_early"
 
 [[fault]]
+name = "no_rlast_check_mixed"
 patch = "tests/cases/no_rlast_check.patch"
-fails = "bench:test=rlast_mixed"
+fails = "bench:run/test=rlast_mixed"
+
+[frozen]
+start = "build/psc_tile_mgr/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["eco_rlast_*", "u_axi_reader.beat_last_q*"]
+reason = "the patch adds the RLAST check's cone cells (eco_rlast_*, from release 1.1's synthesis), their hold delay cells (eco_rlast_hold_delay*) and one register, beat_last_q, a scan flip-flop clocked beside beat_resp_q on the beat clock's tree and stitched into an existing chain"
+
+# Goals from the patch before the run: the cone of status_axi_error and
+# beat_last_q in release 1.1's synthesis is 35 cells once its fanout buffers
+# are dropped, plus the register and at most three delay cells on each of
+# the two changed data pins
+[[goal]]
+figure = "cells_added"
+max = 42
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The patch's own nets (35 cone outputs, the register's data and output),
+# the 27 released nets that it reads, the beat clock's leaf net and the
+# two scan links, six delay cells' nets and the nets that the swept cells
+# read: about 80
+[[goal]]
+figure = "nets_rerouted"
+max = 90

@@ -11,6 +11,15 @@ module psc_axi_mem (
   input  int unsigned  error_every,
   input  logic         interleave,
 
+  // RLAST faults, one more each time the bench raises rlast_faults
+  input  int unsigned  rlast_faults,
+  input  logic [3:0]   rlast_fault_id,
+  input  int unsigned  rlast_fault_beat,
+  input  logic         rlast_fault_slverr,
+  input  logic         rlast_fault_inside,
+  output int unsigned  rlast_faults_done,
+  output int unsigned  rlast_fault_crossed,
+
   // write address
   input  logic         awvalid,
   output logic         awready,
@@ -67,6 +76,8 @@ module psc_axi_mem (
     longint      due;
     int          beats;
     logic [1:0]  resp;
+    bit          faulty;
+    int          crossed;
   } burst_t;
 
   localparam logic [1:0] OKAY = 2'b00;
@@ -84,6 +95,8 @@ module psc_axi_mem (
   logic [3:0]   last_rid;
   logic         r_taken;
   logic         w_taken;
+  int unsigned  rlast_faults_sent;
+  bit           fault_beat;
 
   // previous cycle, for the stability checks
   logic         ar_wait;
@@ -162,6 +175,14 @@ module psc_axi_mem (
     return chosen;
   endfunction
 
+  // The fault counts run from time 0 through every reset, since the bench
+  // asks for faults by raising its own count.
+  initial begin
+    rlast_faults_sent = 0;
+    rlast_faults_done = 0;
+    rlast_fault_crossed = 0;
+  end
+
   always @(posedge clk or negedge rst_n) begin
     int pick;
     logic [31:0] address;
@@ -229,7 +250,7 @@ module psc_axi_mem (
           psc_bench_pkg::fail($sformatf("axi AR %08h reads a tile whose write is still outstanding", araddr));
         end
         reads.push_back('{addr: araddr, id: arid, due: cycle + longint'(read_latency), beats: 0,
-                          resp: next_response()});
+                          resp: next_response(), faulty: 1'b0, crossed: 0});
       end
 
       // accept a write request
@@ -241,7 +262,8 @@ module psc_axi_mem (
         end else begin
           outstanding[tile] = 1;
         end
-        writes.push_back('{addr: awaddr, id: awid, due: 0, beats: 0, resp: next_response()});
+        writes.push_back('{addr: awaddr, id: awid, due: 0, beats: 0, resp: next_response(), faulty: 1'b0,
+                           crossed: 0});
       end
 
       // accept write data
@@ -297,9 +319,21 @@ module psc_axi_mem (
             pick = i;
           end
         end
+
+        // count this beat inside the started bursts of other IDs
+        foreach (reads[i]) begin
+          if (reads[i].id != rid && reads[i].beats != 0) begin
+            reads[i].crossed++;
+          end
+        end
+
         if (pick >= 0) begin
           reads[pick].beats++;
           if (reads[pick].beats == 16) begin
+            if (reads[pick].faulty) begin
+              rlast_fault_crossed <= reads[pick].crossed;
+              rlast_faults_done <= rlast_faults_done + 1;
+            end
             reads.delete(pick);
           end
         end
@@ -312,9 +346,20 @@ module psc_axi_mem (
           rvalid <= 1'b1;
           rid <= reads[pick].id;
           rdata <= read_line(address);
-          rresp <= reads[pick].resp;
-          rlast <= reads[pick].beats == 15;
           last_rid = reads[pick].id;
+
+          // Invert RLAST on the chosen beat of the chosen ID, once for each
+          // fault asked for. Beat 16 loses its RLAST, an earlier one gains it.
+          // When asked, wait for a burst that another ID's beat has entered.
+          fault_beat = rlast_faults_sent < rlast_faults && reads[pick].id == rlast_fault_id &&
+                       reads[pick].beats + 1 == int'(rlast_fault_beat) &&
+                       (!rlast_fault_inside || reads[pick].crossed != 0);
+          rlast <= (reads[pick].beats == 15) ^ fault_beat;
+          rresp <= fault_beat && rlast_fault_slverr ? SLVERR : reads[pick].resp;
+          if (fault_beat) begin
+            rlast_faults_sent++;
+            reads[pick].faulty = 1'b1;
+          end
         end
       end
 

@@ -32,6 +32,8 @@ module psc_tb;
   localparam logic [7:0] CMD_PACE_VIEW = 8'h18;
   localparam logic [7:0] CMD_BUSY_HOLD = 8'h19;
   localparam logic [7:0] CMD_WRITE_LATENCY = 8'h1a;
+  localparam logic [7:0] CMD_RLAST_FAULT = 8'h1b;
+  localparam logic [7:0] CMD_WAIT_RLAST = 8'h1c;
   localparam logic [7:0] CMD_END = 8'h1f;
 
   // word flags
@@ -116,6 +118,15 @@ module psc_tb;
   int unsigned  error_every;
   logic         interleave;
 
+  // RLAST faults
+  int unsigned  rlast_faults;
+  logic [3:0]   rlast_fault_id;
+  int unsigned  rlast_fault_beat;
+  logic         rlast_fault_slverr;
+  logic         rlast_fault_inside;
+  int unsigned  rlast_faults_done;
+  int unsigned  rlast_fault_crossed;
+
   // committed write beats
   logic         beat_valid;
   logic [31:0]  beat_addr;
@@ -179,6 +190,13 @@ module psc_tb;
     .stall_percent(stall_percent),
     .error_every  (error_every),
     .interleave   (interleave),
+    .rlast_faults (rlast_faults),
+    .rlast_fault_id (rlast_fault_id),
+    .rlast_fault_beat (rlast_fault_beat),
+    .rlast_fault_slverr (rlast_fault_slverr),
+    .rlast_fault_inside (rlast_fault_inside),
+    .rlast_faults_done (rlast_faults_done),
+    .rlast_fault_crossed (rlast_fault_crossed),
     .awvalid      (m_axi_awvalid),
     .awready      (m_axi_awready),
     .awid         (m_axi_awid),
@@ -809,6 +827,7 @@ module psc_tb;
     longint      value;
     longint      want;
     int          sweep;
+    string       fault_text;
 
     rst_n = 1'b1;
     spoke_valid = 1'b0;
@@ -820,6 +839,11 @@ module psc_tb;
     stall_percent = 0;
     error_every = 0;
     interleave = 1'b0;
+    rlast_faults = 0;
+    rlast_fault_id = '0;
+    rlast_fault_beat = 0;
+    rlast_fault_slverr = 1'b0;
+    rlast_fault_inside = 1'b0;
     cycle = 0;
     tiles_done = 0;
     segment_tiles = 0;
@@ -995,6 +1019,36 @@ module psc_tb;
             next_cycle();
           end
           $display("bench: status_busy %0d at cycle %0d", argument[0], cycle);
+        end
+        CMD_RLAST_FAULT: begin
+          rlast_fault_id = argument[59:56];
+          rlast_fault_beat = int'(argument[55:48]);
+          rlast_fault_slverr = argument[40];
+          rlast_fault_inside = argument[41];
+          rlast_faults++;
+          fault_text = rlast_fault_beat == 16 ? "low" : "high";
+          fault_text = $sformatf("RLAST %s on beat %0d of the next burst of ID %0d", fault_text, rlast_fault_beat,
+                                 rlast_fault_id);
+          if (rlast_fault_inside) begin
+            fault_text = {fault_text, " that another ID has entered"};
+          end
+          if (rlast_fault_slverr) begin
+            fault_text = {fault_text, ", with SLVERR"};
+          end
+          $display("bench: %s, at cycle %0d", fault_text, cycle);
+        end
+        CMD_WAIT_RLAST: begin
+
+          // Wait until the faulty burst has ended, so that its last beat has
+          // been taken before the status check.
+          while (rlast_faults_done < rlast_faults) begin
+            next_cycle();
+          end
+          $display("bench: faulty burst ended at cycle %0d, %0d beats of other IDs inside it", cycle,
+                   rlast_fault_crossed);
+          if (argument[0] && rlast_fault_crossed == 0) begin
+            psc_bench_pkg::fail("no beat of another ID came inside the faulty burst");
+          end
         end
         CMD_LIMIT: begin
           limit_cycles = longint'(argument);

@@ -37,6 +37,8 @@ WAIT_BUSY = 0x17
 PACE_VIEW = 0x18
 BUSY_HOLD = 0x19
 WRITE_LATENCY = 0x1A
+RLAST_FAULT = 0x1B
+WAIT_RLAST = 0x1C
 END = 0x1F
 
 # word flags
@@ -158,6 +160,19 @@ class Case:
 
     def note(self, step):
         self.command(NOTE, argument=step)
+
+    def rlast_fault(self, rid, beat, slverr=False, inside=False):
+        """Invert RLAST on a beat (1 to 16) of the next burst of an ID that reaches it.
+
+        With slverr the beat also carries SLVERR. With inside the burst must
+        already hold a beat of another ID when it reaches that beat.
+        """
+        flags = int(slverr) | (int(inside) << 1)
+        self.command(RLAST_FAULT, argument=(rid << 56) | (beat << 48) | (flags << 40))
+
+    def wait_rlast(self, interleaved=False):
+        """Wait for the faulty burst to end; with interleaved, another ID's beat must have come inside it."""
+        self.command(WAIT_RLAST, argument=int(interleaved))
 
     def end(self):
         self.command(END)
@@ -968,6 +983,77 @@ def stalls():
     return case
 
 
+# misplaced RLAST: early on beats 1, 8 and 15, each after a reset of its own
+
+def rlast_expected(rid, beat, slverr=False):
+    """Return status_axi_error after clean bursts of every ID and one burst with RLAST inverted on a beat."""
+    beats = []
+    for slice_number in range(model.NUM_SLICES):
+        beats += model.read_burst(slice_number)
+    fault_resp = model.RESP_SLVERR if slverr else None
+    beats += model.read_burst(rid, fault_beat=beat, fault_resp=fault_resp)
+    beats += model.read_burst(rid)
+    return int(model.axi_error(beats))
+
+
+def rlast_episode(case, episode, rid, beat, slverr=False, interleaved=False, after=16):
+    """Run one sweep from reset with one RLAST fault, checking the flag before and after it."""
+    config = model.ViewConfig(origin_x=0, origin_y=0, scale=4096, decay=2 + episode, enable=1,
+                              base=region_base(episode + 1) + 2048 * 7 * episode)
+    case.note(episode)
+    if episode:
+        case.reset()
+    case.sync()
+    case.view(0, config)
+    case.settings(pace=0)
+    case.tick()
+    case.mark()
+
+    # Every slice has written a tile, so every ID has ended clean bursts.
+    case.wait_tiles(6)
+    case.check(AXI_ERROR, 0)
+    case.rlast_fault(rid, beat, slverr, inside=interleaved)
+    case.wait_rlast(interleaved)
+    case.idle(8)
+    case.check(AXI_ERROR, rlast_expected(rid, beat, slverr))
+
+    # Later bursts of every ID, the faulty one's tile among them, must be
+    # written back unshifted while the flag holds.
+    case.mark()
+    case.wait_tiles(after)
+    case.check(AXI_ERROR, 1)
+
+
+def rlast_early():
+    case = Case("rlast_early", seed=22, limit=120000)
+    case.command(LATENCY, argument=64)
+
+    # Each view has no spoke in its window, so every written pixel is the
+    # decayed pixel that its tile read, and a beat staged in the wrong place
+    # shows in the write-back.
+    for episode, (rid, beat) in enumerate(((0, 1), (1, 8), (3, 15))):
+        rlast_episode(case, episode, rid, beat)
+    case.end()
+    return case
+
+
+# RLAST missing and early between interleaved IDs, and with SLVERR on the same beat
+
+def rlast_mixed():
+    case = Case("rlast_mixed", seed=23, limit=150000)
+    case.command(LATENCY, argument=100)
+    case.command(INTERLEAVE, argument=1)
+
+    # Other IDs' clean bursts interleave beat by beat with the faulty one.
+    rlast_episode(case, 0, rid=2, beat=16, interleaved=True, after=24)
+    rlast_episode(case, 1, rid=1, beat=4, interleaved=True)
+
+    # SLVERR alone would set the flag, so this comes last.
+    rlast_episode(case, 2, rid=3, beat=12, slverr=True)
+    case.end()
+    return case
+
+
 CASES = {
     "workload": workload,
     "latency700": lambda: workload("latency700", latency=700),
@@ -981,6 +1067,8 @@ CASES = {
     "expiry": expiry,
     "cfgtick": cfgtick,
     "stalls": stalls,
+    "rlast_early": rlast_early,
+    "rlast_mixed": rlast_mixed,
 }
 
 
