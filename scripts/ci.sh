@@ -79,6 +79,15 @@ for level in psc_slice:3:start_low psc_tile_mgr:2:start_low psc_top:6:start; do
     run "signoff/$name.toml" --only lock,design,bench,coverage,mutants -j "$jobs"
 done
 
+# Start release 1.1's function checks: the tile manager's twelve runs with
+# coverage, mutants and the faults that take the RLAST check out, and the
+# top's runs with the RLAST runs as its extra bench
+start_low "psc_tile_mgr_rlast function checks" signoff_step build/signoff/ci_function_psc_tile_mgr_rlast \
+  run signoff/psc_tile_mgr_rlast.toml --only lock,design,bench,coverage,mutants,faults -j 2
+start_low "psc_top_rlast bench" signoff_step build/signoff/ci_bench_psc_top_rlast \
+  run signoff/psc_top_rlast.toml --only lock,design,bench -j 1
+start_low "ECO patch gives release 1.1's RTL" make eco-rtl-check
+
 # Start the four-state reset checks, each a synthesis and a simulation on one core
 start_low "four-state reset check" make xstate
 start_low "four-state reset check fails on a missing reset" make xstate-selftest
