@@ -14,12 +14,13 @@ HANDOFF_JOBS ?= 2
 HANDOFF_LEVELS := psc_slice psc_tile_mgr psc_top
 HANDOFF_PARTITIONS := psc_slice psc_tile_mgr
 HANDOFF_CORNERS := ss tt ff
-HANDOFF_SDC := $(foreach level,$(HANDOFF_LEVELS),$(wildcard constraints/$(level).sdc constraints/$(level)_*.sdc))
+HANDOFF_MODES := func shift
 HANDOFF_LOGS = $(HANDOFF_WORK)/logs
 
 # Views that are written here rather than copied
 HANDOFF_TOP_VIEWS := $(HANDOFF_DIR)/lef/psc_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/psc_top_$(corner).lib)
 HANDOFF_SUPPLY_NETLISTS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/verilog/$(level)_pg.v)
+HANDOFF_CONSTRAINTS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(level)_$(mode).sdc))
 
 # The top's views are written by the partitions' abstract script, on the
 # partitions' handed-over views at the same corner
@@ -45,8 +46,8 @@ handoff:
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --from $(HANDOFF_FROM) \
 	  --runs-table runs/runs.rst $(HANDOFF_RUNS)
 
-# Copy what the flow wrote: layouts, netlists, parasitics, the partitions'
-# abstracts and every level's constraints
+# Copy what the flow wrote: layouts, netlists, parasitics and the
+# partitions' abstracts
 handoff-copy:
 	@set -e; for level in $(HANDOFF_LEVELS); do \
 	  source=$(HANDOFF_FROM)/$$level; \
@@ -64,9 +65,8 @@ handoff-copy:
 	  done; \
 	  echo "handoff: copied the abstract of $$level"; \
 	done
-	cp $(HANDOFF_SDC) $(HANDOFF_DIR)/sdc/
 
-handoff-write: $(HANDOFF_TOP_VIEWS) $(HANDOFF_SUPPLY_NETLISTS)
+handoff-write: $(HANDOFF_TOP_VIEWS) $(HANDOFF_SUPPLY_NETLISTS) $(HANDOFF_CONSTRAINTS)
 
 $(HANDOFF_DIR)/lef/psc_top.lef:
 	@$(call HANDOFF_SESSION,env $(HANDOFF_TOP_ENV) ABSTRACT_VIEW=lef ABSTRACT_OUT=$(@D) \
@@ -80,8 +80,23 @@ $(HANDOFF_DIR)/verilog/%_pg.v:
 	@$(call HANDOFF_SESSION,env LEVEL=$* HANDOFF_DB=$(HANDOFF_FROM)/$*/6_final.odb HANDOFF_NETLIST=$@ \
 	  $(HANDOFF_OPENROAD) scripts/handoff_netlist.tcl,$*_pg)
 
+# Write each mode's constraints as plain SDC with literal values, from the
+# project's constraints read on the handed-over netlist. The project's files
+# need the sign-off installation's Tcl for the port budgets, which a chip
+# integrator does not have.
+HANDOFF_SDC_SESSION = $(call HANDOFF_SESSION,env LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_DIR=$(HANDOFF_DIR) \
+  HANDOFF_SDC_WRITE=$(HANDOFF_DIR)/sdc/$(1)_$(2).sdc HANDOFF_SCRATCH=$(HANDOFF_WORK)/sdc/$(1)_$(2) \
+  sta -no_init -no_splash -exit scripts/handoff_sdc.tcl,$(1)_$(2)_sdc)
+
+$(HANDOFF_DIR)/sdc/%_func.sdc:
+	@$(call HANDOFF_SDC_SESSION,$*,func)
+
+$(HANDOFF_DIR)/sdc/%_shift.sdc:
+	@$(call HANDOFF_SDC_SESSION,$*,shift)
+
 # Read every view back: checksums, the top's flat timing against the flat
-# runs' figures, each LEF and Liberty in openroad, each GDS in KLayout
+# runs' figures, each LEF and Liberty in openroad, each GDS in KLayout, and
+# each SDC in sta against the project's constraints
 HANDOFF_FLAT ?= $(FLAT_ROOT)/$(SIGNOFF_FLAT_STAGE)
 HANDOFF_TOLERANCE ?= 2.0
 HANDOFF_CHECK = $(PYTHON_EXE) scripts/handoff_check.py --flat $(HANDOFF_FLAT) \
@@ -90,16 +105,18 @@ HANDOFF_CHECK = $(PYTHON_EXE) scripts/handoff_check.py --flat $(HANDOFF_FLAT) \
 handoff-check:
 	$(HANDOFF_CHECK) --dir $(HANDOFF_DIR) --work $(HANDOFF_WORK)/check
 
-# Run the read-back on copies of the views with one fault each, every one of
-# which it must fail: a slice Liberty file cut in half, the tile manager's
-# SS SPEF replaced by the slice's, and the slice's GDS replaced by the tile
-# manager's. The copy links to every file that is left unchanged.
+# Run the read-back on copies of the views with faults, every one of which
+# it must fail: a slice Liberty file cut in half, the tile manager's SS SPEF
+# replaced by the slice's, the slice's GDS replaced by the tile manager's,
+# and two SDC files, the slice's func file with its first input delay moved
+# and the tile manager's shift file sourcing the sign-off Tcl again. The
+# copy links to every file that is left unchanged.
 HANDOFF_FAULTS = $(HANDOFF_WORK)/selftest
 
 handoff-selftest:
 	rm -rf $(HANDOFF_FAULTS)
 	mkdir -p $(HANDOFF_FAULTS)
-	set -o pipefail; for fault in liberty spef gds; do \
+	set -o pipefail; for fault in liberty spef gds sdc; do \
 	  mkdir -p $(HANDOFF_FAULTS)/$$fault; \
 	  cp -as $(abspath $(HANDOFF_DIR))/. $(HANDOFF_FAULTS)/$$fault/views; \
 	done
@@ -108,6 +125,12 @@ handoff-selftest:
 	  > $(HANDOFF_FAULTS)/liberty/views/lib/psc_slice_ss.lib
 	ln -sf $(abspath $(HANDOFF_DIR))/spef/psc_slice_ss.spef $(HANDOFF_FAULTS)/spef/views/spef/psc_tile_mgr_ss.spef
 	ln -sf $(abspath $(HANDOFF_DIR))/gds/psc_tile_mgr.gds $(HANDOFF_FAULTS)/gds/views/gds/psc_slice.gds
+	rm $(HANDOFF_FAULTS)/sdc/views/sdc/psc_slice_func.sdc $(HANDOFF_FAULTS)/sdc/views/sdc/psc_tile_mgr_shift.sdc
+	sed '0,/^set_input_delay /s/^set_input_delay [-0-9.]*/set_input_delay 999.0000/' $(HANDOFF_DIR)/sdc/psc_slice_func.sdc \
+	  > $(HANDOFF_FAULTS)/sdc/views/sdc/psc_slice_func.sdc
+	! cmp -s $(HANDOFF_DIR)/sdc/psc_slice_func.sdc $(HANDOFF_FAULTS)/sdc/views/sdc/psc_slice_func.sdc
+	{ head -n 1 $(HANDOFF_DIR)/sdc/psc_tile_mgr_shift.sdc; echo "source /opt/signoff/sdc.tcl"; \
+	  tail -n +2 $(HANDOFF_DIR)/sdc/psc_tile_mgr_shift.sdc; } > $(HANDOFF_FAULTS)/sdc/views/sdc/psc_tile_mgr_shift.sdc
 	set -o pipefail; ! $(HANDOFF_CHECK) --dir $(HANDOFF_FAULTS)/liberty/views --work $(HANDOFF_FAULTS)/liberty \
 	  --parts manifest,views 2>&1 | tee $(HANDOFF_FAULTS)/liberty.log
 	grep -q "^FAIL manifest: lib/psc_slice_ss.lib" $(HANDOFF_FAULTS)/liberty.log
@@ -119,4 +142,8 @@ handoff-selftest:
 	set -o pipefail; ! $(HANDOFF_CHECK) --dir $(HANDOFF_FAULTS)/gds/views --work $(HANDOFF_FAULTS)/gds \
 	  --parts gds 2>&1 | tee $(HANDOFF_FAULTS)/gds.log
 	grep -q "^FAIL gds psc_slice: top cell psc_tile_mgr" $(HANDOFF_FAULTS)/gds.log
-	@echo "handoff-selftest: the read-back failed on the cut Liberty, the wrong SPEF and the wrong GDS, as it must"
+	set -o pipefail; ! $(HANDOFF_CHECK) --dir $(HANDOFF_FAULTS)/sdc/views --work $(HANDOFF_FAULTS)/sdc \
+	  --parts sdc --sdc-levels psc_slice,psc_tile_mgr 2>&1 | tee $(HANDOFF_FAULTS)/sdc.log
+	grep -q "^FAIL sdc psc_slice_func: 1 port delays differ: input delay of " $(HANDOFF_FAULTS)/sdc.log
+	grep -q "^FAIL sdc psc_tile_mgr_shift: line 2: source is not an SDC command" $(HANDOFF_FAULTS)/sdc.log
+	@echo "handoff-selftest: the read-back failed on the cut Liberty, the wrong SPEF, the wrong GDS and both faulty SDC files, as it must"

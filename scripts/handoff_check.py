@@ -1,6 +1,7 @@
 """Read-back of the hand-off views."""
 
 import argparse
+import collections
 import concurrent.futures
 import hashlib
 import json
@@ -15,7 +16,7 @@ LEVELS = ["psc_slice", "psc_tile_mgr", "psc_top"]
 PARTITIONS = ["psc_slice", "psc_tile_mgr"]
 CORNERS = ["ss", "tt", "ff"]
 MODES = ["func", "shift"]
-PARTS = ["manifest", "timing", "views", "gds"]
+PARTS = ["manifest", "timing", "views", "gds", "sdc"]
 
 # Warnings that the sessions may print, each with its reason. Any other
 # warning or error line fails the part that printed it.
@@ -26,6 +27,24 @@ ALLOWED = [
 ]
 PROBLEM = re.compile(r"\b(WARNING|Warning|ERROR|Error|CRITICAL)\b")
 
+# What a stand-alone SDC may hold: SDC commands, object queries inside
+# brackets, and 'set' only for a timer setting with a literal value
+SDC_COMMANDS = {
+    "current_design", "create_clock", "create_generated_clock", "group_path", "set_case_analysis",
+    "set_clock_gating_check", "set_clock_groups", "set_clock_latency", "set_clock_sense", "set_clock_transition",
+    "set_clock_uncertainty", "set_data_check", "set_disable_timing", "set_drive", "set_driving_cell",
+    "set_false_path", "set_fanout_load", "set_ideal_latency", "set_ideal_network", "set_ideal_transition",
+    "set_input_delay", "set_input_transition", "set_load", "set_logic_dc", "set_logic_one", "set_logic_zero",
+    "set_max_capacitance", "set_max_delay", "set_max_fanout", "set_max_time_borrow", "set_max_transition",
+    "set_min_capacitance", "set_min_delay", "set_min_pulse_width", "set_multicycle_path", "set_operating_conditions",
+    "set_output_delay", "set_port_fanout_number", "set_propagated_clock", "set_resistance", "set_sense",
+    "set_timing_derate", "set_units", "set_wire_load_min_block_size", "set_wire_load_mode", "set_wire_load_model",
+    "set_wire_load_selection_group", "set",
+}
+OBJECT_COMMANDS = {"get_ports", "get_pins", "get_cells", "get_nets", "get_clocks", "get_lib_cells", "get_lib_pins",
+                   "get_libs", "all_inputs", "all_outputs", "all_clocks", "all_registers", "list"}
+SDC_GENERATOR = "scripts/handoff_sdc.tcl"
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--dir", required=True, help="hand-off folder")
 parser.add_argument("--work", required=True, help="folder for logs and reports")
@@ -33,6 +52,7 @@ parser.add_argument("--flat", required=True, help="flat timing runs to compare w
 parser.add_argument("--tolerance", type=float, default=2.0, help="largest slack difference in ps")
 parser.add_argument("--parts", default=",".join(PARTS))
 parser.add_argument("--timing-corners", default="ss,ff")
+parser.add_argument("--sdc-levels", default=",".join(LEVELS), help="levels whose SDC files are read back")
 parser.add_argument("--jobs", type=int, default=2)
 args = parser.parse_args()
 
@@ -40,6 +60,9 @@ parts = args.parts.split(",")
 for part in parts:
     if part not in PARTS:
         sys.exit(f"handoff_check: unknown part {part}, expected one of {', '.join(PARTS)}")
+for level in args.sdc_levels.split(","):
+    if level not in LEVELS:
+        sys.exit(f"handoff_check: unknown level {level}, expected one of {', '.join(LEVELS)}")
 views = os.path.abspath(args.dir)
 work = os.path.abspath(args.work)
 root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -68,7 +91,7 @@ def expected_files():
         names += [f"gds/{level}.gds", f"lef/{level}.lef", f"verilog/{level}.v", f"verilog/{level}_pg.v"]
         names += [f"lib/{level}_{corner}.lib" for corner in CORNERS]
         names += [f"spef/{level}_{corner}.spef" for corner in CORNERS]
-        names += [f"sdc/{level}.sdc"] + [f"sdc/{level}_{mode}.sdc" for mode in MODES]
+        names += [f"sdc/{level}_{mode}.sdc" for mode in MODES]
     return sorted(names)
 
 
@@ -234,6 +257,170 @@ def check_gds(level):
     screen("gds", level, code, lines)
 
 
+def command_problems(text):
+    """What in one SDC command needs more than an SDC reader."""
+    problems = []
+    first = text.split()[0]
+    if first not in SDC_COMMANDS:
+        problems.append(f"{first} is not an SDC command")
+    elif first == "set" and not re.fullmatch(r"set sta_\w+ [\w.]+", text):
+        problems.append("set is only taken for a timer setting with a literal value")
+    depth = 0
+    index = 0
+    while index < len(text):
+        char = text[index]
+        if char == "\\":
+            index += 1
+        elif char == "{":
+            depth += 1
+        elif char == "}":
+            depth -= 1
+            if depth < 0:
+                problems.append("unbalanced braces")
+                break
+        elif depth == 0 and char == "$":
+            problems.append("a variable is substituted")
+        elif depth == 0 and char == ";":
+            problems.append("two commands on one line")
+        elif depth == 0 and char == "[":
+            called = re.match(r"\[\s*(\S+)", text[index:])
+            if not called or called.group(1) not in OBJECT_COMMANDS:
+                problems.append(f"[{called.group(1) if called else ''}] is not an object query")
+        index += 1
+    if depth > 0:
+        problems.append("unbalanced braces")
+    return problems
+
+
+def logical_lines(path):
+    """Each command of a file with its first line number, continued lines joined."""
+    with open(path, errors="replace") as stream:
+        lines = stream.read().split("\n")
+    number = 0
+    while number < len(lines):
+        first = number
+        text = lines[number]
+        while text.endswith("\\") and number + 1 < len(lines):
+            number += 1
+            text = text[:-1] + " " + lines[number]
+        number += 1
+        text = text.strip()
+        if text and not text.startswith("#"):
+            yield first + 1, " ".join(text.split())
+
+
+def sdc_problems(path):
+    with open(path, errors="replace") as stream:
+        first = stream.readline()
+    problems = [] if SDC_GENERATOR in first else [f"line 1 does not name {SDC_GENERATOR}"]
+    commands = 0
+    for number, text in logical_lines(path):
+        commands += 1
+        problems += [f"line {number}: {problem}" for problem in command_problems(text)]
+    if not commands:
+        problems.append("no command")
+    return problems
+
+
+def read_report(path):
+    """The applied constraints that a session reported: (kind, object, detail) to values."""
+    entries = collections.defaultdict(list)
+    with open(path) as stream:
+        for line in stream:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4:
+                raise ValueError(f"unparsed line in {path}: {line.strip()}")
+            entries[tuple(fields[:3])].append(fields[3])
+    return entries
+
+
+def read_dump(path):
+    """The constraints that a session wrote back: port delays by port and options, and the other commands."""
+    delays = {}
+    others = collections.Counter()
+    pattern = re.compile(r"(set_input_delay|set_output_delay) (\S+) (.*) \[get_ports (?:\{([^{}]+)\}|([^\]\s]+))\]")
+    for _, text in logical_lines(path):
+        found = pattern.fullmatch(text)
+        if not found:
+            others[text] += 1
+            continue
+        command, value, options, braced, bare = found.groups()
+        port = braced or bare
+        options = re.sub(r"\[get_\w+ (?:\{([^{}]+)\}|([^\]\s]+))\]", lambda match: match.group(1) or match.group(2), options)
+        key = (command.split("_")[1], port, options)
+        if key in delays:
+            raise ValueError(f"two {command} lines for {port} with {options} in {path}")
+        delays[key] = value
+    return delays, others
+
+
+def tell(name, kind, differences, show=3):
+    """Fail one kind of difference, with its count and the first few."""
+    if differences:
+        shown = "; ".join(differences[:show])
+        more = f" (and {len(differences) - show} more)" if len(differences) > show else ""
+        fault(f"sdc {name}", f"{len(differences)} {kind} differ: {shown}{more}")
+
+
+def check_sdc(level, mode):
+    name = f"{level}_{mode}"
+    handed = os.path.join(views, "sdc", f"{name}.sdc")
+    if not os.path.isfile(handed):
+        fault(f"sdc {name}", f"{handed} is missing")
+        return
+    problems = sdc_problems(handed)
+    for problem in problems[:5]:
+        fault(f"sdc {name}", problem)
+    if len(problems) > 5:
+        fault(f"sdc {name}", f"{len(problems) - 5} more lines need more than an SDC reader")
+
+    # Read the project's mode constraints and the hand-off file the same way
+    out = os.path.join(work, "sdc")
+    reports = {}
+    for side in ("project", "handoff"):
+        applied = os.path.join(out, f"{name}_{side}.rpt")
+        for stale in (applied, applied[:-4] + ".sdc"):
+            if os.path.exists(stale):
+                os.remove(stale)
+        env = {"LEVEL": level, "HANDOFF_MODE": mode, "HANDOFF_SDC_REPORT": applied,
+               "HANDOFF_SCRATCH": os.path.join(out, f"{name}_{side}")}
+        if side == "handoff":
+            env["HANDOFF_SDC_READ"] = handed
+        code, lines = run(f"sdc_{name}_{side}", ["sta", "-no_init", "-no_splash", "-exit", SDC_GENERATOR], env)
+        screen("sdc", f"{name} {side}", code, lines)
+        if code != 0:
+            return
+        try:
+            reports[side] = (read_report(applied), *read_dump(applied[:-4] + ".sdc"))
+        except (OSError, ValueError) as error:
+            fault(f"sdc {name}", f"the {side} session's report can't be read: {error}")
+            return
+
+    # Compare the applied constraints, then what write_sdc gives back
+    (project, project_delays, project_others), (handoff, handoff_delays, handoff_others) = \
+        reports["project"], reports["handoff"]
+    for kind, label in (("setting", "timer settings"), ("clock", "clocks"), ("case", "case values"),
+                        ("logic", "logic values"), ("path", "port paths"), ("slack", "slack figures")):
+        keys = sorted({key for key in project if key[0] == kind} | {key for key in handoff if key[0] == kind})
+        tell(name, label, [f"{' '.join(part for part in key[1:] if part != '-')}: "
+                           f"{'/'.join(project.get(key, ['none']))} against {'/'.join(handoff.get(key, ['none']))}"
+                           for key in keys if project.get(key) != handoff.get(key)])
+    keys = sorted(set(project_delays) | set(handoff_delays))
+    tell(name, "port delays", [f"{kind} delay of {port} ({options}): {project_delays.get((kind, port, options), 'none')} "
+                               f"against {handoff_delays.get((kind, port, options), 'none')}"
+                               for kind, port, options in keys
+                               if project_delays.get((kind, port, options)) != handoff_delays.get((kind, port, options))])
+    tell(name, "other commands", [f"{'project only' if project_others[text] > handoff_others[text] else 'hand-off only'}: "
+                                  f"{text[:160]}" for text in sorted(set(project_others) | set(handoff_others))
+                                  if project_others[text] != handoff_others[text]])
+    counts = collections.Counter(key[0] for key in project)
+    if not counts["clock"] or not counts["path"] or not project_delays:
+        fault(f"sdc {name}", f"the project's constraints gave {counts['clock']} clocks, {counts['path']} port paths "
+                             f"and {len(project_delays)} port delays, so nothing was compared")
+    report(f"sdc {name}: compared {counts['clock']} clocks, {counts['case']} case values, {counts['path']} port paths, "
+           f"{len(project_delays)} port delays and {sum(project_others.values())} other commands")
+
+
 # Checksums first, then the sessions side by side
 if "manifest" in parts:
     check_manifest()
@@ -244,6 +431,8 @@ if "views" in parts:
     tasks += [(check_views, group, corner) for group in ("partitions", "top") for corner in CORNERS]
 if "gds" in parts:
     tasks += [(check_gds, level) for level in LEVELS]
+if "sdc" in parts:
+    tasks += [(check_sdc, level, mode) for level in args.sdc_levels.split(",") for mode in MODES]
 with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
     for future in [pool.submit(*task) for task in tasks]:
         future.result()

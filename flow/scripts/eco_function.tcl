@@ -43,7 +43,38 @@ if {$step eq "route"} {
   puts $out [join [lsort [dict keys $nets]] \n]
   close $out
 
-  set rounds 2
+  # Nets of the cells within a micron of each marker, so that a later round
+  # can move the kept wires that a marker's own nets run against
+  proc nets_near_markers {file} {
+    global block
+    set dbu [$block getDbUnitsPerMicron]
+    set nets {}
+    set handle [open $file]
+    set boxes [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} [read $handle]]
+    close $handle
+    foreach {match x1 y1 x2 y2} $boxes {
+      set box [list [expr {int(($x1 - 1.0) * $dbu)}] [expr {int(($y1 - 1.0) * $dbu)}] \
+        [expr {int(($x2 + 1.0) * $dbu)}] [expr {int(($y2 + 1.0) * $dbu)}]]
+      foreach inst [$block getInsts] {
+        set cell [$inst getBBox]
+        if {[$cell xMax] < [lindex $box 0] || [$cell xMin] > [lindex $box 2] ||
+            [$cell yMax] < [lindex $box 1] || [$cell yMin] > [lindex $box 3]} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    }
+    return $nets
+  }
+
+  # Route in rounds: the changed nets first, then the nets in the markers,
+  # then those and their neighbours' nets
+  set rounds 3
   set passes 30
   for {set round 1} {$round <= $rounds} {incr round} {
     set nets [route_round $nets $round $passes]
@@ -51,6 +82,9 @@ if {$step eq "route"} {
     puts "Round $round: $markers router violations on [dict size $marked] nets"
     if {$markers == 0} {
       break
+    }
+    if {$round >= 2} {
+      set marked [dict merge $marked [nets_near_markers $report_dir/eco_drc_$round.rpt]]
     }
     set nets $marked
   }
@@ -90,6 +124,36 @@ if {[info exists ::env(ECO_PATCH)] && $::env(ECO_PATCH) ne ""} {
   set patch [dict create prefix $::env(ECO_PREFIX) registers {} cells {} inputs {}]
 }
 set prefix [dict get $patch prefix]
+
+# Stop unless each named endpoint is reached from a port by a routed net
+if {[info exists ::env(ECO_ENDPOINTS)]} {
+  foreach pin_name $::env(ECO_ENDPOINTS) {
+    set at [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$at - 1}]]]
+    if {$inst eq "NULL"} {
+      error "no cell for the endpoint $pin_name"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$at + 1}] end]] getNet]
+    set path {}
+    while {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend path [$net getName]
+      if {[llength [$net getBTerms]]} {
+        break
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+          set driver [$iterm getInst]
+        }
+      }
+      set net [expr {$driver eq "" ? "NULL" : [[$driver findITerm A] getNet]}]
+    }
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "$pin_name is not reached from a port by routed nets and buffers ([join $path {, }])"
+    }
+    puts "$pin_name is reached from port [[lindex [$net getBTerms] 0] getName] by routed nets [join $path {, }]"
+  }
+}
 
 # Give a netlist's instance name the database's escapes
 proc db_name {name} {
