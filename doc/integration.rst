@@ -22,6 +22,29 @@ of this page. Every figure names the run that made it; figures that name
 older runs (top-eco-1, clean-4, clean-5, clean-7, clean-8 or clean-9) were
 not measured again on clean-11.
 
+Release 1.1
+-----------
+
+Release 1.1 changes one function of the tile manager: it checks
+``m_axi_rlast`` against its own beat count of each ID and sets
+``status_axi_error`` on a mismatch, as it does on a response other than
+OKAY. The beat is still written where the count puts it. Nothing changes
+at the pins: the ports, their budgets, the outline, the pin places and
+order, the supplies and the clock are release 1.0's, and you need change
+nothing in your integration. If your interconnect truncates or extends
+bursts, ``status_axi_error`` now shows it.
+
+The change was put into release 1.0's tile manager layout by a functional
+ECO (``make eco-function``): released cells locked and none moved, the new
+cells placed in the gaps and only the nets whose pins changed routed again.
+The top's layout takes the new tile manager and delays the new timed input
+``m_axi_rlast`` on its way to it (``make eco-top``). Release 1.1 is not
+signed off yet and its views are not handed off: the ECO's layout of the
+tile manager (tm-eco-rlast-3) adds 39 cells, sweeps 4 and moves none, with
+72 nets routed again, but misses setup on the new path, and the top's ECO
+has not run (``runs/tm-eco-rlast.rst``). Integrate release 1.0 until
+release 1.1's views are handed off.
+
 Views
 -----
 
@@ -54,10 +77,9 @@ for every corner.
      - ``spef/LEVEL_ss.spef``, ``spef/LEVEL_tt.spef``, ``spef/LEVEL_ff.spef``
      - every level at SS, TT and FF
    * - constraints
-     - ``sdc/psc_top.sdc`` with ``psc_top_func.sdc`` and
-       ``psc_top_shift.sdc``, and the same three files for ``psc_slice`` and
-       for ``psc_tile_mgr``
-     - one set per level, one file per mode
+     - ``sdc/psc_top_func.sdc`` and ``sdc/psc_top_shift.sdc``, and the same
+       two files for ``psc_slice`` and for ``psc_tile_mgr``
+     - one file per level and mode, stand-alone
 
 Each Liberty view is written by ``flow/scripts/abstract.tcl`` in a session
 with its one corner loaded, from the level's constraints without the input
@@ -77,10 +99,17 @@ the reading tool derates itself.
 
 You integrate ``psc_top`` from its GDS, LEF, Liberty and the netlist with
 supply pins. The partitions' views serve a flat analysis of the block, with
-each level's SPEF at its own corner. The constraint files read
-``/opt/signoff/sdc.tcl`` of the sign-off installation for the port budgets'
-reference (see Port budgets). Timing through the SRAMs in every view is an
-estimate (see SRAM timing).
+each level's SPEF at its own corner. The constraint files are plain SDC
+with literal values, written by ``scripts/handoff_sdc.tcl`` from the
+project's constraints after they are applied (``write_sdc``), so you need
+no script of the project to read them. The port budgets' reference
+register, which the project's constraints choose from the clock arrivals,
+is written into each file by name, with its distance from the mean arrival
+in a comment (see Port budgets). ``make handoff-check`` reads each file back
+in OpenSTA with the hand-off netlist and Liberty, beside the project's
+constraints read the same way, and fails unless the clocks, case analysis,
+port delays and the port paths' slacks agree. Timing through the SRAMs in
+every view is an estimate (see SRAM timing).
 
 Pins
 ----

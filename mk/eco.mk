@@ -50,7 +50,7 @@ $(BUILD_DIR)/eco_patch.json: $(BUILD_DIR)/1_synth.v $(ECO_BASE)/1_synth.v flow/s
 
 ECO_FROM := $(ECO_BASE)
 ECO_INPUTS := $(BUILD_DIR)/eco_patch.json
-ECO_ENV := ECO_PATCH=$(BUILD_DIR)/eco_patch.json
+ECO_ENV := ECO_PATCH=$(BUILD_DIR)/eco_patch.json ECO_SETUP_MARGIN=250
 endif
 ifeq ($(BUILD_DIR),$(ECO_TOP_DIR))
 ECO_FROM := $(ECO_TOP_BASE)

@@ -944,3 +944,80 @@ blank until the run reaches the clock tree and routing.
      - DRC and LVS pass at every level
      - 
      - :doc:`clean-signoff`
+   * - slice-clean-13
+     - ``psc_slice``
+     - ``2ec7901``, fresh clone beside the project (clean-13)
+     - GDS, views; psc_slice_full of clean-13 SIGNOFF PASS, 29 passed, lock and record compared; global route 231 buffers
+     - +11.2
+     - 0
+     - +9.5 (FF)
+     - 0
+     - DRC and LVS pass
+     - 42,879 cells
+     - :doc:`rebuild-spread`
+   * - tm-clean-13
+     - ``psc_tile_mgr``
+     - ``2ec7901``, fresh clone beside the project (clean-13)
+     - GDS, views; psc_tile_mgr_full of clean-13 SIGNOFF PASS, 29 passed, lock and record compared; the base of release 1.1's ECO
+     - +10.5
+     - 0
+     - +10.3 (FF)
+     - 0
+     - DRC and LVS pass
+     - 30,933 cells
+     - :doc:`release-1.0-findings`
+   * - top-clean-13
+     - ``psc_top``
+     - ``2ec7901``, fresh clone beside the project (clean-13)
+     - GDS; psc_top_full of clean-13 SIGNOFF PASS, 30 passed, lock, levels and record compared; the ECO's retry after DRT-1231 ran once, and its route ended with 0 router markers
+     - +12.5
+     - 0
+     - +11.8 (FF)
+     - 0
+     - DRC and LVS pass
+     - 15,850 cells
+     - :doc:`release-1.0-findings`
+   * - clean-13
+     - every level
+     - ``2ec7901``, fresh clone beside the project
+     - ``make signoff`` (no record written) 14:55 to 19:21 on 2026-12-28, uninterrupted, beside the release 1.1 work: STEPS PASS, all 24 steps; flat timing passes (setup +10.5 ps at SS, hold +2.5 ps at FF)
+     - slice +11.2, tile manager +10.5, top +12.5 (sign-off)
+     - 0
+     - slice +9.5, tile manager +10.3, top +11.8 (FF, sign-off)
+     - 0
+     - DRC and LVS pass at every level
+     - 
+     - :doc:`release-1.0-findings`
+   * - tm-eco-rlast-1
+     - ``psc_tile_mgr``
+     - ``98f1150``, on tm-clean-13
+     - functional ECO placed (39 cells added, 4 swept, 0 moved); route stopped on 5 router markers after two rounds
+     - 
+     - 
+     - 
+     - 0
+     - 5 router markers
+     - 
+     - :doc:`tm-eco-rlast`
+   * - tm-eco-rlast-2
+     - ``psc_tile_mgr``
+     - ``87d2bda``, on tm-clean-13
+     - the same placement; three route rounds, the third with the nets of the cells beside the markers, left the same 5 markers; stopped
+     - 
+     - 
+     - 
+     - 0
+     - 5 router markers
+     - 
+     - :doc:`tm-eco-rlast`
+   * - tm-eco-rlast-3
+     - ``psc_tile_mgr``
+     - ``87d2bda`` and the route's stop on unchanged markers, on tm-clean-13
+     - GDS and SS timing, not signed off; 5 router markers left to the sign-off DRC
+     - -119.0 (flow, SS)
+     - -119.0
+     - +8.1 (SS)
+     - 0
+     - 5 router markers
+     - 30,968 cells
+     - :doc:`tm-eco-rlast`

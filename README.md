@@ -17,6 +17,115 @@ columns on the west, the tile manager east of them with its staging pair at
 mid-height, the SRAMs in grey, and the links and the spoke broadcast
 crossing the east slices on M6 (purple) and M7.
 
+## Release 1.1 (in progress, not signed off)
+
+Release 1.1 adds one function to the tile manager: it checks `m_axi_rlast`.
+On every R transfer RLAST must be high on the 16th beat of that ID's burst
+and low on beats 1 to 15, with the count kept for each ID. A mismatch sets
+`status_axi_error` until reset, as a response other than OKAY does, and the
+beat is still written where the count puts it (`doc/spec.rst`,
+Frame-memory port; `doc/interface.rst`). No port, register, budget or
+throughput figure changes, and nothing changes at the block's pins.
+
+The change goes into release 1.0's layout by a functional ECO, not by a new
+place and route. Release 1.1 is not signed off yet: see the status below.
+
+**Two versions of two files.** `rtl/` holds release 1.1. The two files that
+the change touches are kept as released in `rtl/release_1_0/`
+(`psc_axi_reader.sv` and `psc_tile_mgr.sv`), and release 1.0's build reads
+them there, in the same order as before, so that `make` still builds
+release 1.0's three layouts (the tile manager's synthesized netlist is the
+same as before, source paths aside). `eco/rlast_check.patch` is the change
+as a patch on the released files; `make eco-rtl-check` applies it to a copy
+and requires the result to equal `rtl/`. The released sign-off
+configurations (`signoff/psc_*.toml`) read release 1.0's RTL, and the
+`-rlast` configurations read release 1.1's.
+
+**The ECO** (`make eco-function`, `mk/eco.mk`) starts from the tile
+manager's final database as `main` builds it:
+
+1. Release 1.1 is synthesized as the flow synthesizes the tile manager
+   (`TM_RELEASE=1.1`, `build/psc_tile_mgr_rlast/1_synth.v`).
+2. `flow/scripts/eco_patch.py` takes from that netlist the fan-in cones of
+   the registers whose next state changed (`status_axi_error`) and of the
+   new one (`beat_last_q`), cut at registers, macros and ports whose names
+   match the released netlist. Synthesis's fanout buffers are left out.
+   The patch is 35 cells and one register.
+3. `flow/scripts/eco_function.tcl` (`ECO_FUNCTION_STEP=place`) puts the
+   cells into the released database, joins each input to the nearest
+   buffered copy of its net, moves the data pin of `status_axi_error` to
+   the patch and sweeps the 4 cells that drive nothing after it.
+   `beat_last_q` becomes a scan flip-flop, clocked from the beat clock's
+   leaf beside its siblings and stitched into chain 3 (the chain count and
+   scan ports are unchanged). The new cells are repaired with every
+   released cell and net held, delayed for hold where short, and legalized
+   with every released cell locked; fill cells give way where new cells
+   stand.
+4. The second session (`ECO_FUNCTION_STEP=route`) routes only the nets
+   whose pins changed (72), in rounds, and stops if the router's markers
+   remain.
+5. Fill, GDS, timing and views follow as in the flow.
+
+The top's RTL does not change; its ECO (`make eco-top`) delays the new
+timed pin `u_tile_mgr/m_axi_rlast`, after checking that the top's port
+reaches it by a routed net, and streams the top with the tile manager's
+new GDS. `make signoff` now runs release 1.0 and then release 1.1: the
+ECOs, the `psc_tile_mgr-rlast` and `psc_top-rlast` sign-off runs, and the
+scan, four-state, SLVT, flat-timing, port-slack and IR checks on release
+1.1's builds (`build/release_1_1/`).
+
+**Status.** Release 1.1 is not signed off, and release 1.0 (below)
+remains the released block. What has run:
+  - The function: the tile manager's twelve bench runs (the ten released
+    ones and `rlast_early`, `rlast_mixed`) pass on release 1.1's RTL, and
+    the two new runs fail on release 1.0's. The sign-off command's faults
+    (`tests/cases/no_rlast_check.patch`, which takes the check out) are
+    caught by both new runs, and coverage and mutants stay above their
+    bars (`signoff/psc_tile_mgr_rlast.toml --only
+    lock,design,bench,coverage,mutants,faults`, in CI at `87d2bda`). The
+    top's twelve released runs pass with the two RLAST runs as its extra
+    bench (`signoff/psc_top_rlast.toml --only lock,design,bench`).
+  - The ECO, on tm-clean-13 (`runs/tm-eco-rlast.rst`): 39 cells added, 4
+    swept, none moved, 72 nets with changed pins. Its route leaves five
+    router markers beside the new register in every round, and its layout
+    (tm-eco-rlast-3) misses setup at SS by 119.0 ps on the new path into
+    `status_axi_error`, because the placement estimate read that path 213
+    ps too fast and the patch was not repaired. {{RUN4}}
+  - Not run: the sign-off of `psc_tile_mgr-rlast` and `psc_top-rlast`
+    (so `frozen`, equivalence, the goals, DRC and LVS have not judged an ECO
+    layout), the top's ECO, flat timing and the port-slack record on
+    release 1.1, its hand-off views, and the one uninterrupted `make
+    signoff SIGNOFF_FLAGS=--record` that release 1.1 is to come from.
+
+**Findings on release 1.0** (`runs/release-1.0-findings.rst`,
+`runs/rebuild-spread.rst`):
+
+- The slice's rebuild spread is the tool's: no input of its global route
+  stage changed between `c29c34c` and `cac5af1`, and one `cts.odb` gives
+  230 or 231 buffers in two runs at four threads, and the same database
+  twice at one thread. Clean-13's slice signs off at +11.2 ps of setup at
+  SS (+10.1 in clean-11, +4.9 in clean-12). Running that stage at one
+  thread is the planned fix; release 1.0's layouts are not rebuilt for it.
+- Clean-12's 48 ECO router markers could not be traced: its build is gone,
+  and the rebuilt top (top-clean-13) ends its ECO route with none.
+- The top's AXI input delay cells all serve the flow's 30 ps input margin,
+  not hold at 0 ps; the fix at the cause (budget the inputs' hold from the
+  capture registers' arrival, and let the ECO count the global route's
+  cells) is planned, not applied.
+- The hand-off SDCs no longer need the sign-off installation: each level
+  and mode gets a plain SDC written by `scripts/handoff_sdc.tcl`, which the
+  read-back loads in OpenSTA beside the project's constraints and compares
+  (clocks, case analysis, port delays, port paths' slacks). On clean-13's
+  final netlists all six files pass that part. The full `make
+  handoff-check` was not run on clean-13: with the stand-alone files the
+  top's FF setup reads 184.08 ps against 174.14 ps with the project's
+  constraints, because the flat run picks its reference register again at
+  each corner while a stand-alone file names one, so its comparison with
+  the flat run at FF is expected to miss its 2 ps tolerance.
+- `main` builds clean-13's layouts, not clean-11's. They differ from
+  release 1.0's in the slice and, through the slice's views, in the top;
+  the tile manager came out with the same figures.
+
 ## Release 1.0
 
 Release 1.0 is the block of run clean-11 (`runs/clean-signoff.rst`,
@@ -99,7 +208,10 @@ IR drop.
 
 `signoff/pending` is empty. What is still open, and the weaknesses known:
 
-- **Thin flat margins.** The thinnest flat hold is +6.0 ps at FF, on the
+- **Thin flat margins.** Clean-13, the rebuild that release 1.1 starts
+  from, has +2.5 ps of flat hold at FF on the tile manager's link down
+  (`g_slice[0].u_link_dn.dn_data[58]` into `u_dn_mgr0/skid_data[58]`).
+  In clean-11 the thinnest flat hold is +6.0 ps at FF, on the
   tile manager's link down into the top's `u_dn_mgr0` (the 14 worst hold
   paths at FF are all on that link, +6.0 to +8.9 ps); the thinnest port
   group setup is +16.9 ps at SS, on `u_slice1`'s up link into the tile
@@ -115,13 +227,13 @@ IR drop.
   FF in clean-11 (+2.6 ps in clean-9).
 - **Weaknesses.**
   - The ECO's route rounds can leave router markers, which only the
-    sign-off DRC judges. Clean-11 had none; in top-clean-12 both rounds
-    ended with 48 markers in the router's own report (47 at the east
-    edge's AXI inputs, among 988 hold delay cells), and the sign-off DRC,
-    routing and LVS checks found no violation in the final layout, for a
-    reason not traced. Its retry after DRT-1231 ran on
-    real stops in top-clean-9, top-fix-10 and top-clean-12 (clean-11 did
-    not need it).
+    sign-off DRC judges. Clean-11 and clean-13 had none; in top-clean-12
+    both rounds ended with 48 markers in the router's own report (47 at the
+    east edge's AXI inputs, among 988 hold delay cells), and the sign-off
+    DRC, routing and LVS checks found no violation in the final layout.
+    Clean-12's build is gone, so why was not traced
+    (`runs/release-1.0-findings.rst`). Its retry after DRT-1231 ran on
+    real stops in top-clean-9, top-fix-10, top-clean-12 and top-clean-13.
     On a made-up case it runs with stand-ins for the global and detailed
     routers, which stop once with top-clean-9's two DRT-1231 lines (`make
     eco-retry-check`): the round adds both pins' nets and routes again, and
@@ -130,12 +242,13 @@ IR drop.
     of the stage (`make eco-retry-check-selftest`). The stand-ins do not
     route, so the check says nothing of the second route's result.
   - Rebuilds are not bit-identical at fixed thread counts: the slice's
-    setup at SS was +11.2 ps in clean-10, +10.1 ps in clean-11 and +4.9 ps
-    in clean-12 from the same slice sources. In clean-11 and clean-12 every
-    database up to the clock tree is identical, and the global route
-    stage's `repair_timing -setup` diverges in its first 3,000 moves (231
-    against 230 buffers). The tile manager's final database was identical
-    in both.
+    setup at SS was +11.2 ps in clean-10, +10.1 ps in clean-11, +4.9 ps in
+    clean-12 and +11.2 ps in clean-13 from the same slice sources. No input
+    of its global route stage changed, and two runs of that stage on one
+    `cts.odb` at four threads inserted 230 and 231 buffers, while two at
+    one thread wrote identical databases (`runs/rebuild-spread.rst`). The
+    slice's margin is about this spread. The stage is still run at four
+    threads, since release 1.0's layouts are not rebuilt.
   - The swap stage of release 1.0 (`c29c34c`) took the first of the
     paths that `find_timing_paths` returns, one for each path group. At the
     top that is the `rst_n` bound (a `set_max_delay` path with over 400 ps
