@@ -279,8 +279,12 @@ IR drop.
     setup by 5.8 and 8.4 ps in clean-4 and clean-7, and meet in clean-8,
     clean-9 and clean-11.
   - Flow code is duplicated in the clock trunks, the pad loops, the
-    flavour swap (also between the swap stage's setup and slew loops) and
-    the hand-off `sha256`.
+    flavour swap (also between the swap stage's setup and slew loops), the
+    hand-off `sha256`, the changed-net list of the two ECO stages
+    (`eco.tcl` and `eco_function.tcl`, kept apart so that release 1.0's
+    stage is not edited) and the kit's Liberty loop of the flat timing and
+    the hand-off SDC writer. `rtl/release_1_0/` repeats two RTL files on
+    purpose.
 
 The partitions' Liberty views carry the constraints' on-chip-variation
 derates on their input constraints, which the model generator leaves out
