@@ -40,9 +40,9 @@ cells placed in the gaps and only the nets whose pins changed routed again.
 The top's layout takes the new tile manager and delays the new timed input
 ``m_axi_rlast`` on its way to it (``make eco-top``). Release 1.1 is not
 signed off yet and its views are not handed off: the ECO's layout of the
-tile manager (tm-eco-rlast-3) adds 39 cells, sweeps 4 and moves none, with
-72 nets routed again, but misses setup on the new path, and the top's ECO
-has not run (``runs/tm-eco-rlast.rst``). Integrate release 1.0 until
+tile manager (tm-eco-rlast-4) adds 39 cells, sweeps 4 and moves none, with
+72 nets routed again; it meets setup at SS in the flow's timing but misses
+hold at FF by 1.3 ps on the new scan link, and the top's ECO has not run (``runs/tm-eco-rlast.rst``). Integrate release 1.0 until
 release 1.1's views are handed off.
 
 Views

@@ -1021,3 +1021,14 @@ blank until the run reaches the clock tree and routing.
      - 5 router markers
      - 30,968 cells
      - :doc:`tm-eco-rlast`
+   * - tm-eco-rlast-4
+     - ``psc_tile_mgr``
+     - ``457d628``, on tm-clean-13
+     - GDS, views, not signed off; patch repaired to a 250 ps margin when placed; 5 router markers left to the sign-off DRC; hold -1.3 ps at FF on the new scan link into ``beat_last_q/SI``
+     - +9.5 (flow, SS)
+     - 0
+     - -1.3 (FF)
+     - 0
+     - 5 router markers
+     - 30,968 cells
+     - :doc:`tm-eco-rlast`

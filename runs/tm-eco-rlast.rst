@@ -92,7 +92,24 @@ estimate left the path above the flow's 10 ps margin.
 **Fix, tm-eco-rlast-4.** The placement session repairs the patch to a
 setup margin of 250 ps (``ECO_SETUP_MARGIN``), above the 213 ps that the
 estimate missed by, so that sizing and buffers go on the patch's long
-nets; released cells and nets stay held. {{RUN4}}
+nets; released cells and nets stay held. Run tm-eco-rlast-4 (``457d628``) gave, on the flow's own timing of the
+final database (mode func, extracted wires, one corner a session)::
+
+    func ss wns_ps 9.5 tns_ps 0.0 hold_wns_ps 8.1 hold_tns_ps 0.0
+    func tt wns_ps 147.5 tns_ps 0.0 hold_wns_ps 3.1 hold_tns_ps 0.0
+    func ff wns_ps 205.5 tns_ps 0.0 hold_wns_ps -1.3 hold_tns_ps -1.3
+
+The repair sized the patch in place (still 39 cells added, 4 swept, none
+moved; ``status_axi_error/D`` estimated at +197.4 ps after legalization),
+and the new path no longer limits setup: the worst path at SS is a
+released one (``u_axi_reader.high_q`` into ``u_stage_buf.u_read_bank.addr_q[0]``,
++9.5 ps; tm-clean-13 read +10.5 ps on the same report). The route left the
+same five markers. One hold path misses at FF, by 1.3 ps: the new scan
+link from ``u_axi_writer.write_tile[134]`` into ``beat_last_q/SI``, a short
+hop from a register on the free clock into one on the late beat clock.
+The patch's hold repair delays only the new data pins. The next fix is to
+delay the new register's ``SI`` the same way, or to stitch it behind a
+register of the beat clock; it was not run before this record was landed.
 
 **Not run.** ``psc_tile_mgr-rlast`` has not been signed off, so the
 ``frozen`` check, equivalence with release 1.1's synthesis, the goals

@@ -90,7 +90,11 @@ remains the released block. What has run:
     router markers beside the new register in every round, and its layout
     (tm-eco-rlast-3) misses setup at SS by 119.0 ps on the new path into
     `status_axi_error`, because the placement estimate read that path 213
-    ps too fast and the patch was not repaired. {{RUN4}}
+    ps too fast and the patch was not repaired. With the patch repaired to a 250 ps margin in the
+    placement session (tm-eco-rlast-4) the layout meets setup at SS (+9.5
+    ps, on a released path) but misses hold at FF by 1.3 ps on the new
+    scan link into `beat_last_q/SI`, which the patch's hold step does not
+    delay (flow timing of the final database; not signed off).
   - Not run: the sign-off of `psc_tile_mgr-rlast` and `psc_top-rlast`
     (so `frozen`, equivalence, the goals, DRC and LVS have not judged an ECO
     layout), the top's ECO, flat timing and the port-slack record on
