@@ -104,7 +104,8 @@ moved; ``status_axi_error/D`` estimated at +197.4 ps after legalization),
 and the new path no longer limits setup: the worst path at SS is a
 released one (``u_axi_reader.high_q`` into ``u_stage_buf.u_read_bank.addr_q[0]``,
 +9.5 ps; tm-clean-13 read +10.5 ps on the same report). The route left the
-same five markers. One hold path misses at FF, by 1.3 ps: the new scan
+same five markers. One hold path misses at FF, by 1.3 ps (tm-clean-13
+read +11.3 ps of hold at FF on the same report): the new scan
 link from ``u_axi_writer.write_tile[134]`` into ``beat_last_q/SI``, a short
 hop from a register on the free clock into one on the late beat clock.
 The patch's hold repair delays only the new data pins. The next fix is to
