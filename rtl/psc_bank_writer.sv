@@ -22,7 +22,7 @@ module psc_bank_writer
   output logic [7:0]                      write_addr,
   output logic [63:0]                     write_data,
 
-  // bank of a write that can come in the next cycle
+  // bank of the write in the next cycle
   output logic                            announce_valid,
   output logic [2:0]                      announce_bank,
 
@@ -87,7 +87,7 @@ module psc_bank_writer
     next_slot = slot;
     next_count = count;
     if (header) begin
-      next_active = 1'b1;
+      next_active = ~word_last;
       next_slot = azimuth[4:0];
       next_count = '0;
     end else if (write) begin
@@ -98,7 +98,9 @@ module psc_bank_writer
     end
   end
 
-  assign announce_valid = next_active;
+  // A bank is announced only in the cycle before a payload word is written:
+  // a word of this packet at the pins, with the packet still open
+  assign announce_valid = next_active & bc_valid & ~bc_first;
   assign announce_bank = {next_slot[1:0], next_count[0]};
 
   always_ff @(posedge clk) begin

@@ -356,8 +356,9 @@ module psc_tile_sched
       in_flight_q <= in_flight_q + 6'(deal) - 6'(tile_done);
       status_busy <= start | (dealing_q & ~sweep_end) | deal | (in_flight_q != '0);
 
-      // count overruns and late tiles
-      if (tick_q & dealing_q & (status_overrun != '1)) begin
+      // count deferred ticks and late tiles: a tick that starts the next
+      // sweep at once is not deferred
+      if (tick_q & dealing_q & ~start & (status_overrun != '1)) begin
         status_overrun <= status_overrun + 16'd1;
       end
 
