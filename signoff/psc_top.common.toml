@@ -42,10 +42,34 @@ reason = "rst_n is the chip's asynchronous reset; u_reset_sync asserts at once a
 
 [[crossing]]
 scheme = "static"
-from = ["u_tile_mgr.m_axi_araddr", "u_tile_mgr.m_axi_arburst", "u_tile_mgr.m_axi_arid", "u_tile_mgr.m_axi_arlen",
-  "u_tile_mgr.m_axi_arsize", "u_tile_mgr.m_axi_awaddr", "u_tile_mgr.m_axi_awburst", "u_tile_mgr.m_axi_awid",
-  "u_tile_mgr.m_axi_awlen", "u_tile_mgr.m_axi_awsize", "u_tile_mgr.m_axi_wstrb"]
-reason = "the tile manager ties these AXI bits to constants, each through a tie cell of its own: every burst is INCR, 16 beats of 32 bytes, aligned to 512 bytes, with all write strobes set, and the ID's upper bits are 0 (Frame-memory port); the view gives them no clock, so they read as asynchronous"
+from = ["u_tile_mgr.m_axi_araddr[0]", "u_tile_mgr.m_axi_araddr[1]", "u_tile_mgr.m_axi_araddr[2]",
+  "u_tile_mgr.m_axi_araddr[3]", "u_tile_mgr.m_axi_araddr[4]", "u_tile_mgr.m_axi_araddr[5]",
+  "u_tile_mgr.m_axi_araddr[6]", "u_tile_mgr.m_axi_araddr[7]", "u_tile_mgr.m_axi_araddr[8]",
+  "u_tile_mgr.m_axi_awaddr[0]", "u_tile_mgr.m_axi_awaddr[1]", "u_tile_mgr.m_axi_awaddr[2]",
+  "u_tile_mgr.m_axi_awaddr[3]", "u_tile_mgr.m_axi_awaddr[4]", "u_tile_mgr.m_axi_awaddr[5]",
+  "u_tile_mgr.m_axi_awaddr[6]", "u_tile_mgr.m_axi_awaddr[7]", "u_tile_mgr.m_axi_awaddr[8]",
+  "u_tile_mgr.m_axi_arburst[0]", "u_tile_mgr.m_axi_arburst[1]", "u_tile_mgr.m_axi_awburst[0]",
+  "u_tile_mgr.m_axi_awburst[1]", "u_tile_mgr.m_axi_arlen[0]", "u_tile_mgr.m_axi_arlen[1]",
+  "u_tile_mgr.m_axi_arlen[2]", "u_tile_mgr.m_axi_arlen[3]", "u_tile_mgr.m_axi_arlen[4]",
+  "u_tile_mgr.m_axi_arlen[5]", "u_tile_mgr.m_axi_arlen[6]", "u_tile_mgr.m_axi_arlen[7]",
+  "u_tile_mgr.m_axi_awlen[0]", "u_tile_mgr.m_axi_awlen[1]", "u_tile_mgr.m_axi_awlen[2]",
+  "u_tile_mgr.m_axi_awlen[3]", "u_tile_mgr.m_axi_awlen[4]", "u_tile_mgr.m_axi_awlen[5]",
+  "u_tile_mgr.m_axi_awlen[6]", "u_tile_mgr.m_axi_awlen[7]", "u_tile_mgr.m_axi_arsize[0]",
+  "u_tile_mgr.m_axi_arsize[1]", "u_tile_mgr.m_axi_arsize[2]", "u_tile_mgr.m_axi_awsize[0]",
+  "u_tile_mgr.m_axi_awsize[1]", "u_tile_mgr.m_axi_awsize[2]", "u_tile_mgr.m_axi_arid[2]",
+  "u_tile_mgr.m_axi_arid[3]", "u_tile_mgr.m_axi_awid[2]", "u_tile_mgr.m_axi_awid[3]",
+  "u_tile_mgr.m_axi_wstrb[0]", "u_tile_mgr.m_axi_wstrb[1]", "u_tile_mgr.m_axi_wstrb[2]",
+  "u_tile_mgr.m_axi_wstrb[3]", "u_tile_mgr.m_axi_wstrb[4]", "u_tile_mgr.m_axi_wstrb[5]",
+  "u_tile_mgr.m_axi_wstrb[6]", "u_tile_mgr.m_axi_wstrb[7]", "u_tile_mgr.m_axi_wstrb[8]",
+  "u_tile_mgr.m_axi_wstrb[9]", "u_tile_mgr.m_axi_wstrb[10]", "u_tile_mgr.m_axi_wstrb[11]",
+  "u_tile_mgr.m_axi_wstrb[12]", "u_tile_mgr.m_axi_wstrb[13]", "u_tile_mgr.m_axi_wstrb[14]",
+  "u_tile_mgr.m_axi_wstrb[15]", "u_tile_mgr.m_axi_wstrb[16]", "u_tile_mgr.m_axi_wstrb[17]",
+  "u_tile_mgr.m_axi_wstrb[18]", "u_tile_mgr.m_axi_wstrb[19]", "u_tile_mgr.m_axi_wstrb[20]",
+  "u_tile_mgr.m_axi_wstrb[21]", "u_tile_mgr.m_axi_wstrb[22]", "u_tile_mgr.m_axi_wstrb[23]",
+  "u_tile_mgr.m_axi_wstrb[24]", "u_tile_mgr.m_axi_wstrb[25]", "u_tile_mgr.m_axi_wstrb[26]",
+  "u_tile_mgr.m_axi_wstrb[27]", "u_tile_mgr.m_axi_wstrb[28]", "u_tile_mgr.m_axi_wstrb[29]",
+  "u_tile_mgr.m_axi_wstrb[30]", "u_tile_mgr.m_axi_wstrb[31]"]
+reason = "the tile manager ties these 80 AXI bits to constants, each through a tie cell of its own, as its constant_output allow lists them: every burst is INCR, 16 beats of 32 bytes, aligned to 512 bytes, with all write strobes set, and the ID's upper bits are 0 (Frame-memory port); the view gives them no clock, so they read as asynchronous"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
