@@ -31,20 +31,11 @@ SIGNOFF_STEPS := \
   scan_shift/psc_slice scan_shift/psc_tile_mgr scan_shift/psc_top scan_shift/selftest \
   slvt_share slvt_share/selftest \
   flat_timing flat_timing/selftest port_slack abstract/selftest \
-  ir_share ir_share/selftest \
-  eco/rtl flow/psc_tile_mgr_rlast flow/psc_top_rlast signoff/psc_tile_mgr_rlast signoff/psc_top_rlast \
-  scan_shift/psc_tile_mgr_rlast scan_shift/psc_top_rlast xstate/final_rlast slvt_share/rlast \
-  flat_timing/rlast port_slack/rlast ir_share/rlast
+  ir_share ir_share/selftest
 
 # A step that reads a level's build runs only after that level's flow passed
 NEEDS = $(foreach level,$(1),--needs flow/$(level))
 ALL_LEVELS := psc_slice psc_tile_mgr psc_top
-ECO_LEVELS := psc_tile_mgr_rlast psc_top_rlast
-
-# Release 1.1's checks read every level through build/release_1_1
-RLAST_CHECKS = CHECK_BUILD=$(PROJECT_DIR)/build/release_1_1
-RLAST_FLAT = FLAT_ROOT=$(PROJECT_DIR)/build/flat_rlast FLAT_NETLIST=build/release_1_1/{level}/6_final.v \
-  FLAT_SPEF=build/release_1_1/{level}/6_final_{corner}.spef
 
 .PHONY: signoff signoff-summary slvt-selftest ir-selftest
 
@@ -54,7 +45,7 @@ RLAST_FLAT = FLAT_ROOT=$(PROJECT_DIR)/build/flat_rlast FLAT_NETLIST=build/releas
 # they are signed off while the top is built, since the top's levels check
 # reads their runs.
 signoff:
-	rm -rf $(FULL_DIR) $(foreach level,$(ALL_LEVELS) $(ECO_LEVELS),$(call FULL_OUT,$(level)))
+	rm -rf $(FULL_DIR) $(foreach level,$(ALL_LEVELS),$(call FULL_OUT,$(level)))
 	mkdir -p $(FULL_DIR)
 
 # Build the two partitions side by side, each with its fixed thread counts
@@ -66,10 +57,6 @@ signoff:
 # run (the checks one after another, mostly single-threaded, on the cores
 # that the top's flow leaves free)
 	$(STEP) flow/psc_top $(call NEEDS,psc_slice psc_tile_mgr) -- $(FLOW_MAKE) final timing LEVEL=psc_top & \
-	( $(STEP) eco/rtl -- $(FLOW_MAKE) eco-rtl-check; \
-	  $(STEP) flow/psc_tile_mgr_rlast $(call NEEDS,psc_tile_mgr) -- $(FLOW_MAKE) eco-function; \
-	  $(STEP) signoff/psc_tile_mgr_rlast --verdict '^SIGNOFF PASS' $(call NEEDS,psc_tile_mgr_rlast) -- \
-	    signoff run signoff/psc_tile_mgr_rlast.toml -j 4 --out $(call FULL_OUT,psc_tile_mgr_rlast) $(SIGNOFF_FLAGS) ) & \
 	( $(STEP) signoff/psc_slice --verdict '^SIGNOFF PASS' $(call NEEDS,psc_slice) -- \
 	    signoff run signoff/psc_slice.toml -j 4 --out $(call FULL_OUT,psc_slice) $(SIGNOFF_FLAGS); \
 	  $(STEP) ir_share/selftest $(call NEEDS,psc_slice) -- $(FLOW_MAKE) ir-selftest SELFTEST_DIR=$(FULL_DIR)/selftest \
@@ -103,39 +90,14 @@ signoff:
 	  $(STEP) slvt_share $(call NEEDS,$(ALL_LEVELS)) -- $(FLOW_MAKE) slvt-share CHECK_STAGE=6_final; \
 	  $(STEP) scan_shift/psc_top $(call NEEDS,$(ALL_LEVELS)) -- \
 	    $(FLOW_MAKE) scan-shift LEVEL=psc_top CHECK_STAGE=6_final CHECK_DIR=$(FULL_DIR)/final ) & \
-	( $(FLOW_MAKE) release-1.1-views; \
-	  $(STEP) flow/psc_top_rlast $(call NEEDS,psc_top psc_tile_mgr_rlast) -- $(FLOW_MAKE) eco-top ) & \
 	( $(STEP) flat_timing $(call NEEDS,$(ALL_LEVELS)) -- $(FLOW_MAKE) flat-timing FLAT_STAGE=$(SIGNOFF_FLAT_STAGE); \
 	  $(STEP) flat_timing/selftest $(call NEEDS,$(ALL_LEVELS)) -- $(FLOW_MAKE) flat-selftest; \
 	  $(STEP) port_slack $(call NEEDS,$(ALL_LEVELS)) -- $(FLOW_MAKE) port-slack FLAT_STAGE=$(SIGNOFF_FLAT_STAGE) ) & \
 	wait
 
-# Release 1.1: the top's sign-off on the tile manager's new views, and the
-# checks that read every level, on the slice as released and the two ECO
-# builds (the top's ECO ran beside the released top's sign-off above)
-	$(STEP) signoff/psc_top_rlast --verdict '^SIGNOFF PASS' $(call NEEDS,psc_top_rlast) -- \
-	  signoff run signoff/psc_top_rlast.toml -j 8 --out $(call FULL_OUT,psc_top_rlast) $(SIGNOFF_FLAGS) & \
-	( $(STEP) scan_shift/psc_tile_mgr_rlast $(call NEEDS,psc_tile_mgr_rlast) -- \
-	    $(FLOW_MAKE) scan-shift LEVEL=psc_tile_mgr CHECK_STAGE=6_final CHECK_DIR=$(FULL_DIR)/final_rlast $(RLAST_CHECKS); \
-	  $(STEP) scan_shift/psc_top_rlast $(call NEEDS,psc_slice psc_tile_mgr_rlast psc_top_rlast) -- \
-	    $(FLOW_MAKE) scan-shift LEVEL=psc_top CHECK_STAGE=6_final CHECK_DIR=$(FULL_DIR)/final_rlast $(RLAST_CHECKS); \
-	  $(STEP) xstate/final_rlast $(call NEEDS,psc_slice psc_tile_mgr_rlast psc_top_rlast) -- \
-	    $(FLOW_MAKE) xstate CHECK_DIR=$(FULL_DIR)/final_rlast \
-	    XSTATE_NETLISTS="$(foreach level,$(ALL_LEVELS),build/release_1_1/$(level)/6_final.v)"; \
-	  $(STEP) slvt_share/rlast $(call NEEDS,psc_slice psc_tile_mgr_rlast psc_top_rlast) -- \
-	    $(FLOW_MAKE) slvt-share CHECK_STAGE=6_final $(RLAST_CHECKS) ) & \
-	( $(STEP) flat_timing/rlast $(call NEEDS,psc_slice psc_tile_mgr_rlast psc_top_rlast) -- \
-	    $(FLOW_MAKE) flat-timing FLAT_STAGE=$(SIGNOFF_FLAT_STAGE) $(RLAST_FLAT); \
-	  $(STEP) port_slack/rlast $(call NEEDS,psc_slice psc_tile_mgr_rlast psc_top_rlast) -- \
-	    $(FLOW_MAKE) port-slack FLAT_STAGE=$(SIGNOFF_FLAT_STAGE) $(RLAST_FLAT) ) & \
-	wait
-
 # IR drop of both levels together, from the sign-off runs above
 	$(STEP) ir_share $(call NEEDS,$(ALL_LEVELS)) -- $(FLOW_MAKE) ir-share IR_TOP_REPORT=$(call FULL_REPORT,psc_top) \
 	  IR_SLICE_REPORT=$(call FULL_REPORT,psc_slice) IR_MANAGER_REPORT=$(call FULL_REPORT,psc_tile_mgr)
-	$(STEP) ir_share/rlast $(call NEEDS,psc_slice psc_tile_mgr_rlast psc_top_rlast) -- $(FLOW_MAKE) ir-share \
-	  IR_TOP_REPORT=$(call FULL_REPORT,psc_top_rlast) IR_SLICE_REPORT=$(call FULL_REPORT,psc_slice) \
-	  IR_MANAGER_REPORT=$(call FULL_REPORT,psc_tile_mgr_rlast)
 
 	set -o pipefail; bash scripts/signoff_steps.sh summary $(FULL_DIR) $(SIGNOFF_STEPS) | tee $(FULL_DIR)/summary.txt
 

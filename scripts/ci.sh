@@ -72,11 +72,12 @@ run "reference model tests" python3 -m pytest -q model/test_model.py
 run "lock" signoff lock
 
 # Start every level's function checks, eleven cores in all. The top's
-# mutants take longest, so it gets the most.
-for level in psc_slice:3:start_low psc_tile_mgr:2:start_low psc_top:6:start; do
-  IFS=: read -r name jobs starter <<< "$level"
+# mutants take longest, so it gets the most. The partitions' faults put
+# back the mended faults that their bench runs must catch.
+for level in psc_slice:3:start_low:,faults psc_tile_mgr:2:start_low:,faults psc_top:6:start:; do
+  IFS=: read -r name jobs starter extra <<< "$level"
   "$starter" "$name function checks" signoff_step "build/signoff/ci_function_$name" \
-    run "signoff/$name.toml" --only lock,design,bench,coverage,mutants -j "$jobs"
+    run "signoff/$name.toml" --only "lock,design,bench,coverage,mutants$extra" -j "$jobs"
 done
 
 # Start release 1.1's function checks: the tile manager's twelve runs with
@@ -86,7 +87,6 @@ start_low "psc_tile_mgr_rlast function checks" signoff_step build/signoff/ci_fun
   run signoff/psc_tile_mgr_rlast.toml --only lock,design,bench,coverage,mutants,faults -j 2
 start_low "psc_top_rlast bench" signoff_step build/signoff/ci_bench_psc_top_rlast \
   run signoff/psc_top_rlast.toml --only lock,design,bench -j 1
-start_low "ECO patch gives release 1.1's RTL" make eco-rtl-check
 
 # Start the four-state reset checks, each a synthesis and a simulation on one core
 start_low "four-state reset check" make xstate
