@@ -156,10 +156,14 @@ module psc_fetch
   logic [LANES-1:0]             pending;
   logic [LANES-1:0]             inside_held;
   logic [LANES-1:0]             conflict;
+  logic [LANES-1:0]             free;
+  logic [LANES-1:0]             announced;
   logic [LANES-1:0]             blocked;
   logic [LANES-1:0]             issue;
   logic [LANES-1:0]             inside_now;
   logic                         issue_done;
+  logic                         done_announced;
+  logic                         done_free;
   logic                         issue_gclk;
 
   // window test against the tags of this cycle
@@ -186,12 +190,18 @@ module psc_fetch
                             & (issue_addr[earlier][bank] != issue_addr[lane][bank]));
         end
       end
-      blocked[lane] = announce_valid & issue_banks[lane][announce_bank];
-      issue[lane] = pending[lane] & ~conflict[lane] & ~blocked[lane];
+      free[lane] = pending[lane] & ~conflict[lane];
+      announced[lane] = issue_banks[lane][announce_bank];
+      blocked[lane] = announce_valid & announced[lane];
+      issue[lane] = free[lane] & ~blocked[lane];
     end
   end
 
-  assign issue_done = (pending & ~issue) == '0;
+  // Select the group's completion by the announce last, because the announce
+  // comes late in the cycle from the slice's spoke pins
+  assign done_announced = (pending & ~(free & ~announced)) == '0;
+  assign done_free = (pending & ~free) == '0;
+  assign issue_done = announce_valid ? done_announced : done_free;
   assign issue_ready = ~issue_valid | issue_done;
 
   psc_clock_gate u_issue_gate (
