@@ -370,8 +370,9 @@ section Sweep) does not hold for them.
 Status outputs
 ~~~~~~~~~~~~~~
 
-Every status output is a register on ``clk``. It is 0 after reset and is
-never cleared otherwise. The counters stop at 65,535.
+Every status output is a register on ``clk``. Each output shows its event
+within 8 cycles of the transfer or tick that causes it. Each is 0 after reset
+and is never cleared otherwise. The counters stop at 65,535.
 
 .. list-table:: Status outputs
    :header-rows: 1
@@ -384,7 +385,7 @@ never cleared otherwise. The counters stop at 65,535.
      - 1
      - High from the start of a sweep until every tile that it dealt has
        been written and answered on B. It stays high when a deferred sweep
-       follows.
+       follows. A sweep with no view enabled raises it for one cycle.
    * - ``status_dropped``
      - 16
      - Packets dropped by the ingest for an unknown type or a wrong length,
@@ -392,7 +393,8 @@ never cleared otherwise. The counters stop at 65,535.
        not counted.
    * - ``status_overrun``
      - 16
-     - Ticks that arrived while a sweep was dealing tiles, one count a tick
+     - Ticks deferred because a sweep was still dealing tiles, one count a
+       tick
    * - ``status_late``
      - 16
      - Tiles dealt at or after the next position's slot, ``(p + 1) * pace``
@@ -439,8 +441,9 @@ Because a spoke packet is broadcast before its length is known, the slices see
 the part of a bad spoke packet that came before the drop. They do not complete
 its slot, because they accept a spoke only when exactly 64 payload words
 follow the header and the 64th carries ``bc_last``. The header alone clears
-the slot. A cut-short spoke therefore removes the spoke that was there before
-it.
+the slot. The word that carries an early ``spoke_last`` is broadcast too, so a
+spoke header with ``spoke_last`` clears its slot. A cut-short spoke therefore
+removes the spoke that was there before it.
 
 Committed configuration packets reach the tile manager in the order of
 their ``spoke_last``, however closely they follow each other, and none is
@@ -477,7 +480,8 @@ rules:
   come burst by burst in AW order, but the W beats of a burst can come
   before, with or after its AW.
 * An AR to a tile address is not issued while a write burst to the same tile
-  address has been issued on AW and not yet answered on B.
+  address is outstanding. A write is outstanding from the cycle in which its
+  AW is offered until its B is accepted.
 * A response other than OKAY on B or R sets ``status_axi_error``. The tile
   is still processed with the data as it came, and nothing is retried.
 * The R beats of each ID are counted, and every 16 beats make a burst. An
@@ -783,8 +787,8 @@ a testbench must accept both.
      - The order is free. It changes only the timing of ``sN_up_ready`` and
        ``m_axi_wvalid``, because a half is written only when it is free and
        read out only when its 16 beats are staged.
-   * - A read of a tile whose write burst is outstanding (issued on AW, not
-       answered on B)
+   * - A read of a tile whose write burst is outstanding, from the cycle in
+       which its AW is offered until its B is accepted
      - The AR waits for the B. The read then returns the written pixels.
    * - A read of a tile whose write is not issued yet (views whose frames
        overlap)
@@ -873,8 +877,8 @@ reset at the same edge. A link therefore never has one side in reset.
      - Must stay low until a burst is issued
    * - ``frame_tick``
      - Ignored
-     - A tick in the first cycle after release is taken. Every view is
-       disabled after reset, and its sweep deals no tile.
+     - Taken from the fourth rising edge after ``rst_n`` rises (R4). Every
+       view is disabled after reset, and its sweep deals no tile.
    * - ``status_*``
      - 0 no later than the fourth rising edge after ``rst_n`` falls
      - 0 until the first count

@@ -176,10 +176,12 @@ cycle in which the pixel's reads are issued, and made again whenever a read
 slips to a later cycle. A read therefore never returns a spoke that is newer
 than the one tested.
 
-Slots expire. When no spoke header has reached the slice for the spoke expiry
-time (in units of 65,536 cycles, from the latest tile header; 343 units, or
-18.9 ms, after reset), every complete bit is cleared. An expiry of 0 keeps
-every slot out of the window. The default exceeds the
+Slots expire. A slice takes the spoke expiry ``E``, in units of 65,536
+cycles, from the latest tile header, and ``E`` is 343 (18.9 ms) after reset.
+If no spoke header follows one that reached the slice, every complete bit is
+cleared between ``E * 65536`` and ``E * 65536 + 8`` cycles after that header
+was transferred at ``spoke_*``. An expiry of 0 keeps every slot out of the
+window. The default exceeds the
 31 spoke periods for which a bearing stays in the window, so every spoke pair
 is readable until every tile has been visited once after it arrived, and a
 stopped radar's wedge decays from about one frame later.
@@ -375,8 +377,9 @@ depend on which views are enabled. The tiles of position ``p = 60 ty + tx``
 are dealt no earlier than ``p * pace`` cycles after the sweep starts. A tile
 that is dealt at or after the next position's slot, ``(p + 1) * pace`` cycles
 after the start, counts in ``status_late``. The moment a tile is dealt is the
-moment it is assigned to a slice; its first read request follows within a few
-cycles when its read region is free.
+moment it is assigned to a slice. Its first read request follows within a few
+cycles once a half of the slice's read region is free, which can be long after
+the dealing while the slice's previous tile still holds both halves.
 
 When pace is not 0, two sweeps start at ``t1`` and ``t2`` with the same pace,
 and neither deals a tile late, every tile is revisited after between
@@ -385,9 +388,11 @@ A change of pace by ``d`` moves position ``p`` by ``p * d`` for one sweep, so
 a change of more than 656 cycles between two sweeps can push the last tile row
 past the 2.2 ms margin below. While pace is 0 no tile counts as late and no
 revisit bound holds.
+
 ``status_busy`` is high from the start of a sweep until every tile that it
 dealt has been written and answered on B, and stays high when the next sweep
-starts before that. A tick counts in ``status_overrun`` and is deferred only
+starts before that. A sweep with no view enabled raises ``status_busy`` for
+one cycle. A tick counts in ``status_overrun`` and is deferred only
 while the sweep is still dealing tiles. A tick in the cycle in which a sweep
 deals its last tile is either counted and deferred or starts the next sweep
 at once.
@@ -410,7 +415,9 @@ Dealing
 
 Each slice has a read staging region and a write staging region of 1 KB, each
 two halves of 512 B. The manager deals the next tile to a slice whose read
-region is free, the lowest-numbered one on a tie. It reads the tile's old
+region is free, the lowest-numbered one on a tie. A read region is free for
+the next tile once every tile dealt to that slice has issued its four read
+bursts. It reads the tile's old
 pixels with four 16-beat bursts, each into a half that is free, sends the
 header beat and the data beats down the slice's link as they arrive, takes the
 merged tile back into the write region, and writes it with four 16-beat
@@ -420,7 +427,8 @@ the tile is the byte at offset ``64 j + i``, little-endian within each 32-byte
 beat, so a tile word is 8 consecutive bytes and a beat 32. The address travels with
 the tile from read to write, as do its view's range scale, decay step and
 origin. Addresses are taken modulo ``2^32``. A read of a tile whose write is
-outstanding (AW issued and B not yet received) waits for the answer. Views
+outstanding (from the cycle in which its AW is offered until its B is
+accepted) waits for the answer. Views
 must not share frame memory. If they do, their tiles are not ordered and the
 later write wins.
 
