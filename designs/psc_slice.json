@@ -70,7 +70,9 @@
       "+test=overwrite",
       "+test=expiry",
       "+test=cfgtick",
-      "+test=stalls"
+      "+test=stalls",
+      "+test=spoke_end",
+      "+test=spoke_gaps"
     ]
   },
   "spec": "doc/spec.rst",

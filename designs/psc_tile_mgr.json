@@ -70,7 +70,8 @@
       "+test=overwrite",
       "+test=expiry",
       "+test=cfgtick",
-      "+test=stalls"
+      "+test=stalls",
+      "+test=tick_start"
     ]
   },
   "spec": "doc/spec.rst",

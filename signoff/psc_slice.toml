@@ -66,3 +66,15 @@ reason = "scan flip-flops are swapped in after floorplan and stitched by locatio
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+# A line bank announced through the whole of an open spoke packet: both
+# spoke runs must fail
+[[fault]]
+name = "announce_open_packet_end"
+patch = "tests/cases/announce_open_packet.patch"
+fails = "bench:run/test=spoke_end"
+
+[[fault]]
+name = "announce_open_packet_gaps"
+patch = "tests/cases/announce_open_packet.patch"
+fails = "bench:run/test=spoke_gaps"

@@ -34,6 +34,7 @@ module psc_tb;
   localparam logic [7:0] CMD_WRITE_LATENCY = 8'h1a;
   localparam logic [7:0] CMD_RLAST_FAULT = 8'h1b;
   localparam logic [7:0] CMD_WAIT_RLAST = 8'h1c;
+  localparam logic [7:0] CMD_WINDOW = 8'h1d;
   localparam logic [7:0] CMD_END = 8'h1f;
 
   // word flags
@@ -286,6 +287,10 @@ module psc_tb;
   bit           quiet;
   bit           measure;
   int           measure_latency;
+  real          rate_floor;
+  bit           window_open;
+  longint       window_start;
+  longint       window_cycles;
   bit           pace_check;
   longint       pace_ticks [$];
   longint       pace_of [PACE_SWEEPS];
@@ -600,9 +605,12 @@ module psc_tb;
           if (!entries[entry][48 + ENTRY_OPTIONAL]) begin
             required_left--;
           end
-          if (entries[entry][48 + ENTRY_MEASURED]) begin
-            measured_done[beat_id[1:0]].push_back(cycle);
-          end
+        end
+
+        // A tile counts towards its slice's rate when it is flagged or
+        // written back inside the measured window.
+        if (window_open || (entry != 0 && entries[entry][48 + ENTRY_MEASURED])) begin
+          measured_done[beat_id[1:0]].push_back(cycle);
         end
       end
     end
@@ -653,29 +661,46 @@ module psc_tb;
   task automatic report_rate();
     real rate;
     real least;
+    int count;
     longint first;
     longint last;
     least = 1.0e9;
     first = cycle;
     last = 0;
+    if (window_open) begin
+      window_cycles += cycle - window_start;
+      window_open = 1'b0;
+    end
+
+    // A window's rate is its tiles over its length, so that a slice that
+    // stalls after its last tile is not taken at its earlier pace.
     for (int slice = 0; slice < 4; slice++) begin
-      if (measured_done[slice].size() < 8) begin
-        psc_bench_pkg::fail($sformatf("slice %0d wrote back %0d measured tiles, want at least 8",
-                                      slice, measured_done[slice].size()));
-        least = 0.0;
-        continue;
+      count = measured_done[slice].size();
+      if (window_cycles != 0) begin
+        rate = real'(2048 * count) / real'(window_cycles);
+      end else if (count >= 2) begin
+        rate = real'(2048 * (count - 1)) / real'(measured_done[slice][$] - measured_done[slice][0]);
+      end else begin
+        rate = 0.0;
       end
-      rate = real'(2048 * (measured_done[slice].size() - 1)) /
-             real'(measured_done[slice][$] - measured_done[slice][0]);
-      $display("bench: slice %0d wrote %0d measured tiles, %0.3f pixels per cycle", slice,
-               measured_done[slice].size(), rate);
+      $display("bench: slice %0d wrote %0d measured tiles, %0.3f pixels per cycle", slice, count, rate);
+      if (count < 8) begin
+        psc_bench_pkg::fail($sformatf("slice %0d wrote back %0d measured tiles, want at least 8", slice, count));
+      end
       if (rate < least) begin
         least = rate;
       end
-      first = measured_done[slice][0] < first ? measured_done[slice][0] : first;
-      last = measured_done[slice][$] > last ? measured_done[slice][$] : last;
+      if (count != 0) begin
+        first = measured_done[slice][0] < first ? measured_done[slice][0] : first;
+        last = measured_done[slice][$] > last ? measured_done[slice][$] : last;
+      end
     end
-    if (measure_latency == 0) begin
+    if (rate_floor > 0.0) begin
+      $display("bench: least slice rate %0.3f pixels per cycle, floor %0.3f", least, rate_floor);
+      if (least < rate_floor) begin
+        psc_bench_pkg::fail($sformatf("slice rate %0.3f pixels per cycle, below %0.3f", least, rate_floor));
+      end
+    end else if (measure_latency == 0) begin
       $display("FIGURE slice_pixels_per_cycle %0.3f", least);
 
       // Hold the workload to the rate that the specification states for it
@@ -862,6 +887,10 @@ module psc_tb;
     first_after_release = 1'b0;
     first_edge = 0;
     measure_latency = 0;
+    rate_floor = 0.0;
+    window_open = 1'b0;
+    window_start = 0;
+    window_cycles = 0;
     finished = 1'b0;
 
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1006,8 +1035,22 @@ module psc_tb;
           end
         end
         CMD_MEASURE: begin
+
+          // A floor, in thousandths of a pixel per cycle, replaces the
+          // workload's figure and limit.
           measure = 1'b1;
-          measure_latency = int'(argument);
+          measure_latency = int'(argument[31:0]);
+          rate_floor = real'(argument[47:32]) / 1000.0;
+        end
+        CMD_WINDOW: begin
+          if (argument[0] && !window_open) begin
+            window_start = cycle;
+          end else if (!argument[0] && window_open) begin
+            window_cycles += cycle - window_start;
+          end
+          window_open = argument[0];
+          $display("bench: measured window %s at cycle %0d, %0d tiles written so far",
+                   window_open ? "opened" : "closed", cycle, tiles_done);
         end
         CMD_WAIT_DONE: begin
           while (required_left > 0) begin

@@ -39,6 +39,7 @@ BUSY_HOLD = 0x19
 WRITE_LATENCY = 0x1A
 RLAST_FAULT = 0x1B
 WAIT_RLAST = 0x1C
+WINDOW = 0x1D
 END = 0x1F
 
 # word flags
@@ -1054,6 +1055,173 @@ def rlast_mixed():
     return case
 
 
+# spoke packets that end at their header or stop inside their payload, each after a reset
+
+def spoke_end():
+    case = Case("spoke_end", seed=24, limit=90000)
+    case.command(LATENCY, argument=4)
+
+    # Spokes centred on the bearing of pixel (32, 16), which lies in tile 0.
+    origin_x, origin_y, scale = 160, 70, 6000
+    centre = model.exact_point(32 - origin_x, 16 - origin_y, scale)[1] >> 6
+    wedge = [(centre + n) % model.SPOKES for n in range(-16, 16)]
+
+    # Part 0 sends a spoke header alone with spoke_last, which the ingest
+    # drops. Later parts send a header and a few payload words, and the
+    # source then stops inside the packet.
+    for part, payload in enumerate((0, 1, 2, 31, 62)):
+        config = model.ViewConfig(origin_x=origin_x, origin_y=origin_y, scale=scale, decay=200, enable=1,
+                                  base=region_base(0x20 + part))
+        case.note(part)
+        if part:
+            case.reset()
+        case.sync()
+        case.settings(pace=0)
+        case.view(0, config)
+        for azimuth in wedge:
+            case.spoke(azimuth, watch=False)
+        if payload == 0:
+            cut = centre
+            case.packet([model.packet_header(model.PKT_SPOKE, cut)])
+        else:
+            cut = (wedge[-1] + 1) % model.SPOKES
+            case.packet(model.spoke_packet(cut, case.samples())[:payload + 1], last_at=-1)
+        case.invalidate(cut)
+        window = case.window()
+        case.tick()
+        case.mark()
+        case.check(DROPPED, 1 if payload == 0 else 0)
+
+        # The bench waits for every required tile of the run at once, so
+        # only the first part has required tiles, and later parts count
+        # theirs. The first part also measures the slices' rate over the
+        # tiles of positions 8 to 47.
+        count = 48 if part == 0 else 12
+        inside = 0
+        for position, header, _ in model.sweep([config]):
+            if position >= count + 16:
+                break
+            measured = part == 0 and 8 <= position < count
+            inside += case.expect(config, 0, header.tx, header.ty, [window], measured=measured,
+                                  optional=part != 0 or position >= count)[0]
+        print(f"gen_cases: spoke_end: part {part}, {inside} inside pixels in {count + 16} tiles")
+        case.wait_tiles(count)
+        if part == 0:
+            case.command(MEASURE, argument=1000 << 32)
+        case.check(DROPPED, 1 if payload == 0 else 0)
+    case.end()
+    return case
+
+
+# spokes spread over their spoke period while eight views sweep unpaced
+
+def spoke_gaps():
+    case = Case("spoke_gaps", seed=25, limit=130000)
+    case.sync()
+    case.command(LATENCY, argument=256)
+    case.command(WRITE_LATENCY, argument=20)
+    case.settings(pace=0)
+
+    # Origins step south-east across the screen, and the range scales shrink
+    # with the distance to row 0, so that most tiles of the first 40
+    # positions lie within cell 510 and need the line banks.
+    views = []
+    for view in range(8):
+        origin_y = 300 + 214 * view
+        config = model.ViewConfig(origin_x=600 + 371 * view, origin_y=origin_y,
+                                  scale=max(1000, min(3000, 440 * 4096 // (origin_y + 200))),
+                                  decay=1 + round(29 * view / 7), enable=1, base=region_base(view + 1))
+        views.append(config)
+        case.view(view, config)
+
+    # a wedge around north, which crosses row 0 above every origin
+    wedge = list(range(4080, 4096)) + list(range(16))
+    for azimuth in wedge:
+        case.spoke(azimuth, watch=False)
+    start = case.window()
+    case.tick()
+    case.mark()
+
+    # At 24 rpm a spoke of 65 words lasts about 724,700 cycles, so the
+    # source sends a word every 11,149 cycles. The next spoke starts about
+    # 25,000 cycles into the sweep, and its header takes slot 16.
+    spacing = 11149
+    started = 83
+    words = model.spoke_packet(16, case.samples())
+    case.wait_tiles(started)
+    case.word(words[0])
+    case.invalidate(16)
+    changes = [(-1000, start), (started, case.window())]
+    case.command(WINDOW, argument=1)
+    for data in words[1:5]:
+        case.idle(spacing - 1)
+        case.word(data)
+    case.command(WINDOW, argument=0)
+    case.command(MEASURE, argument=1000 << 32)
+
+    # Four words of the spoke take about 45,000 cycles, in which the
+    # slices write about 160 tiles at their usual rate.
+    required = started + 120
+    for k, (_, header, _) in enumerate(model.sweep(views)):
+        if k >= started + 200:
+            break
+        case.expect(views[header.view], header.view, header.tx, header.ty, windows_around(changes, k),
+                    optional=k >= required)
+    case.command(WAIT_DONE)
+    for field in (DROPPED, OVERRUN, LATE, AXI_ERROR):
+        case.check(field, 0)
+    case.end()
+    return case
+
+
+# ticks that start the next sweep at once, with no view and with one
+
+def tick_start():
+    case = Case("tick_start", seed=26, limit=60000)
+    case.sync()
+    case.settings(pace=0)
+
+    # A sweep with no view ends at once, so a tick in the next cycle starts
+    # the next sweep and is not counted.
+    case.command(NO_AXI, argument=1)
+    case.tick()
+    case.tick(settle=0)
+    case.idle(8)
+    case.check(OVERRUN, 0)
+    case.check(BUSY, 0)
+
+    # The same for 600 ticks in consecutive cycles
+    case.idle(20)
+    for _ in range(600):
+        case.tick(settle=0)
+    case.idle(8)
+    case.check(OVERRUN, 0)
+    case.check(BUSY, 0)
+    case.command(NO_AXI, argument=0)
+
+    # Ticks while a sweep deals tiles are counted, one count a tick, two in
+    # consecutive cycles among them. The cycle in which a sweep with tiles
+    # deals its last one cannot be seen at the ports, so no tick is placed
+    # there.
+    config = model.ViewConfig(origin_x=160, origin_y=8000, scale=250, decay=7, enable=1, base=region_base(1))
+    case.view(0, config)
+    case.command(LATENCY, argument=32)
+    case.tick()
+    case.mark()
+    case.wait_tiles(4)
+    case.tick(settle=0)
+    case.idle(8)
+    case.check(OVERRUN, 1)
+    case.tick(settle=0)
+    case.tick(settle=0)
+    case.idle(8)
+    case.check(OVERRUN, 3)
+    case.check(BUSY, 1)
+    case.wait_tiles(8)
+    case.end()
+    return case
+
+
 CASES = {
     "workload": workload,
     "latency700": lambda: workload("latency700", latency=700),
@@ -1069,6 +1237,9 @@ CASES = {
     "stalls": stalls,
     "rlast_early": rlast_early,
     "rlast_mixed": rlast_mixed,
+    "spoke_end": spoke_end,
+    "spoke_gaps": spoke_gaps,
+    "tick_start": tick_start,
 }
 
 
