@@ -75,7 +75,9 @@ module psc_bank_writer
   assign write_data = word_data;
 
   // state after this cycle
-  logic        next_active;
+  // Keep next_active as a net of its own, so that synthesis leaves the late
+  // spoke pins at the end of the announce instead of folding them into it
+  (* keep *) logic        next_active;
   logic [4:0]  next_slot;
   logic [5:0]  next_count;
   logic        finished;
