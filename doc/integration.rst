@@ -22,10 +22,30 @@ of this page. Every figure names the run that made it; figures that name
 older runs (top-eco-1, clean-4, clean-5, clean-7, clean-8 or clean-9) were
 not measured again on clean-11.
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 mends two faults of release 1.0. In release 1.0 the slices
+stop writing tiles while your spoke source pauses inside a spoke packet,
+and for good after a spoke packet that ends at its header or that your
+source never finishes, until the next spoke header arrives. Release 1.0
+also counts a tick in ``status_overrun`` when the tick starts the next
+sweep at once. If your source can pause, stop or send a one-word spoke
+packet, you need release 1.0.1.
+
+The ports, budgets, supplies, clock and modes do not change. The slice is
+1.08 um taller (152.064 x 153.630 um), because its outline follows its
+cell count. Release 1.0.1 is not signed off and has no hand-off views yet:
+its slice misses the static IR limit (1.186% on VSS against 1.0%, in one
+row under a macro's halo), and its tile manager and top have not been
+signed off (``runs/release-1.0.1.rst``). Integrate release 1.0 until
+release 1.0.1's views are handed off, and keep the spoke source free of
+pauses inside a packet meanwhile.
+
 Release 1.1
 -----------
 
-Release 1.1 changes one function of the tile manager: it checks
+Release 1.1 adds to release 1.0.1 one function of the tile manager: it checks
 ``m_axi_rlast`` against its own beat count of each ID and sets
 ``status_axi_error`` on a mismatch, as it does on a response other than
 OKAY. The beat is still written where the count puts it. Nothing changes

@@ -1032,3 +1032,47 @@ blank until the run reaches the clock tree and routing.
      - 5 router markers
      - 30,968 cells
      - :doc:`tm-eco-rlast`
+   * - slice-try-14
+     - ``psc_slice``
+     - ``859ccbe``
+     - global route, stopped; synthesized netlist's latest register arrival 842 ps at SS against 727 ps at ``da9c3de``
+     - -94.2
+     - -6,673.5
+     - +15.0 (FF)
+     -
+     -
+     - 37,963 synthesized cells
+     - :doc:`release-1.0.1`
+   * - tm-14a
+     - ``psc_tile_mgr``
+     - ``a57e38c`` (the tile manager's sources are the same at ``7dd18f4``)
+     - GDS, views; not signed off; overwritten when ``make signoff`` at ``7dd18f4`` synthesized the tile manager again, because its file list takes every ``rtl/*.sv`` and two slice files had changed
+     - +11.8 (flow, SS)
+     - 0
+     - +8.0 (flow, FF)
+     - 0
+     - 0 router violations
+     - 31,179 cells
+     - :doc:`release-1.0.1`
+   * - slice-clean-14
+     - ``psc_slice``
+     - ``7dd18f4``, in the project's build (empty at the start)
+     - GDS, views; sign-off run psc_slice_hand14 SIGNOFF FAIL, 28 passed, failed ir (``drop/VSS`` 1.186% against 1.0%) and record (synth_cells 39,997 against 39,071 recorded)
+     - +13.8
+     - 0
+     - +8.1 (FF)
+     - 0
+     - DRC and LVS pass
+     - 43,463 cells
+     - :doc:`release-1.0.1`
+   * - clean-14
+     - every level
+     - ``7dd18f4``, in the project's build
+     - ``make signoff SIGNOFF_FLAGS=--record`` from 17:28 on 2026-12-29, found the slice built and synthesized the tile manager again; at 19:20 the tile manager was at its ECO stage, no level had been signed off by the run, and the top had not started. The run does not outlive the session
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release-1.0.1`

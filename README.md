@@ -17,7 +17,58 @@ columns on the west, the tile manager east of them with its staging pair at
 mid-height, the SRAMs in grey, and the links and the spoke broadcast
 crossing the east slices on M6 (purple) and M7.
 
-## Release 1.1 (in progress, not signed off)
+## Release 1.0.1
+
+Release 1.0.1 is release 1.0 with two faults mended, built again from
+scratch. The ports, budgets, supplies, clock and modes are release 1.0's.
+The slice's outline comes from its cell count, and is 1.08 um taller
+(152.064 x 153.630 um, slice-clean-14).
+
+- **A spoke packet that pauses, or ends at its header, no longer holds a
+  line bank away from the lanes.** A slice announces a bank only in the
+  cycle before a payload word is written, with a word of the open packet at
+  its pins, and a spoke header with `spoke_last` leaves the packet closed
+  (`rtl/psc_bank_writer.sv`). In release 1.0 the walk stopped while a
+  source paused inside a spoke packet, and for good after a one-word spoke
+  packet or a packet that the source never finished.
+- **A tick that starts the next sweep at once is no longer counted in
+  `status_overrun`** (`rtl/psc_tile_sched.sv`). Only a deferred tick counts.
+- `rtl/psc_fetch.sv` selects an issue group's completion by the announce
+  last, because the announce now comes late from the spoke pins (same
+  function, proved by `yosys equiv_induct`).
+
+The bench runs `spoke_end` and `spoke_gaps` (slice) and `tick_start` (tile
+manager) fail with each fault put back, through the sign-off command's
+faults, and pass on the mended RTL (`runs/release-1.0.1.rst`).
+
+**Status: not signed off.** Release 1.0 (below) remains the signed-off
+block; it carries both faults. The three levels of release 1.0.1 were built
+again from `7dd18f4` as clean-14 (`runs/release-1.0.1.rst`):
+
+| level | what ran | setup at SS | hold at FF | verdict |
+|---|---|---|---|---|
+| slice | slice-clean-14, signed off by hand (psc_slice_hand14) | +13.8 ps | +8.1 ps | SIGNOFF FAIL: IR drop on VSS 1.186% against 1.0%, and the record (synthesized cells 39,997 against 39,071, which a `--record` run takes) |
+| tile manager | tm-14a reached GDS (flow timing), then `make signoff` built it again | +11.8 ps (flow) | +8.0 ps (flow) | not signed off |
+| top | not built | | | not signed off |
+
+- The slice's IR miss is local: the clock tree put a BUFx16f in the row
+  under the tile buffer's halo, on a VSS rail piece that from its place is
+  fed only beyond the macro's edges (inferred, not traced). It stands in
+  `signoff/pending`; the fix (keep clock buffers out of those rows, or feed
+  the rail there) is not applied.
+- Every other check of the slice passed in that run: the bench with the
+  new runs, gate-level simulation, coverage, mutants, both faults,
+  equivalence, crossings, DRC, LVS and timing at every corner and mode.
+- `make signoff SIGNOFF_FLAGS=--record` at `7dd18f4` started at 17:28
+  and was still building the tile manager when this was written; it does
+  not outlive the session, so release 1.0.1 needs one such run: it rebuilds
+  every level, signs them off, and reruns flat timing and the port-slack
+  record. The top's static crossing entry, which now names the 80 tied AXI
+  bits one by one, has not yet been judged by a sign-off of the top.
+- CI (`.ci/run` on a fresh clone of `7dd18f4`, empty `HOME`) passed, 28
+  steps in 1,246 s.
+
+## Release 1.1 (waiting, not signed off)
 
 Release 1.1 adds one function to the tile manager: it checks `m_axi_rlast`.
 On every R transfer RLAST must be high on the 16th beat of that ID's burst
@@ -27,79 +78,47 @@ beat is still written where the count puts it (`doc/spec.rst`,
 Frame-memory port; `doc/interface.rst`). No port, register, budget or
 throughput figure changes, and nothing changes at the block's pins.
 
-The change goes into release 1.0's layout by a functional ECO, not by a new
-place and route. Release 1.1 is not signed off yet: see the status below.
+Release 1.1 waits while release 1.0.1 (above) is closed. Its function is in
+`rtl/` and is tested in CI; its ECO is not part of `make signoff` or CI.
 
 **Two versions of two files.** `rtl/` holds release 1.1. The two files that
 the change touches are kept as released in `rtl/release_1_0/`
-(`psc_axi_reader.sv` and `psc_tile_mgr.sv`), and release 1.0's build reads
-them there, in the same order as before, so that `make` still builds
-release 1.0's three layouts (the tile manager's synthesized netlist is the
-same as before, source paths aside). `eco/rlast_check.patch` is the change
-as a patch on the released files; `make eco-rtl-check` applies it to a copy
-and requires the result to equal `rtl/`. The released sign-off
-configurations (`signoff/psc_*.toml`) read release 1.0's RTL, and the
-`-rlast` configurations read release 1.1's.
+(`psc_axi_reader.sv` and `psc_tile_mgr.sv`), and the build of releases 1.0
+and 1.0.1 reads them there, in the same order as before. Every other file
+in `rtl/` is shared, so the mends of release 1.0.1 are in release 1.1's
+function too. `eco/rlast_check.patch` is the change as a patch on the
+released files (`make eco-rtl-check` applies it to a copy and requires the
+result to equal `rtl/`). The released sign-off configurations
+(`signoff/psc_*.toml`) read the `release_1_0` files, and the `-rlast`
+configurations read release 1.1's.
 
-**The ECO** (`make eco-function`, `mk/eco.mk`) starts from the tile
-manager's final database as `main` builds it:
+**The ECO** (`make eco-function`, then `make eco-top`; `mk/eco.mk`,
+`flow/scripts/eco_patch.py`, `flow/scripts/eco_function.tcl`) runs at
+`da9c3de`, where `make signoff` still includes it, on clean-13's layouts
+(tm-eco-rlast-4 ran it at `457d628`). It synthesizes release 1.1, takes the
+fan-in cones of `status_axi_error` and of the new `beat_last_q` (35 cells),
+places them in the tile manager's final database with every released cell
+locked, stitches `beat_last_q` into chain 3, routes only the nets whose pins
+changed, and then fills, streams and writes the views. In tm-eco-rlast-4
+(`runs/tm-eco-rlast.rst`) it added 39 cells, swept 4 and moved none, with 72
+nets rerouted. Five router markers beside the new register stayed in every
+route round, and the flow's timing of the final database met setup at SS
+(+9.5 ps) but missed hold at FF by 1.3 ps on the new scan link into
+`beat_last_q/SI`. The top's ECO has not run. Neither `-rlast`
+configuration has been signed off, and release 1.1 has no hand-off views.
+The ECO's base is now release 1.0.1's tile manager, on which it has not
+run.
 
-1. Release 1.1 is synthesized as the flow synthesizes the tile manager
-   (`TM_RELEASE=1.1`, `build/psc_tile_mgr_rlast/1_synth.v`).
-2. `flow/scripts/eco_patch.py` takes from that netlist the fan-in cones of
-   the registers whose next state changed (`status_axi_error`) and of the
-   new one (`beat_last_q`), cut at registers, macros and ports whose names
-   match the released netlist. Synthesis's fanout buffers are left out.
-   The patch is 35 cells and one register.
-3. `flow/scripts/eco_function.tcl` (`ECO_FUNCTION_STEP=place`) puts the
-   cells into the released database, joins each input to the nearest
-   buffered copy of its net, moves the data pin of `status_axi_error` to
-   the patch and sweeps the 4 cells that drive nothing after it.
-   `beat_last_q` becomes a scan flip-flop, clocked from the beat clock's
-   leaf beside its siblings and stitched into chain 3 (the chain count and
-   scan ports are unchanged). The new cells are repaired with every
-   released cell and net held, delayed for hold where short, and legalized
-   with every released cell locked; fill cells give way where new cells
-   stand.
-4. The second session (`ECO_FUNCTION_STEP=route`) routes only the nets
-   whose pins changed (72), in rounds, and stops if the router's markers
-   remain.
-5. Fill, GDS, timing and views follow as in the flow.
-
-The top's RTL does not change; its ECO (`make eco-top`) delays the new
-timed pin `u_tile_mgr/m_axi_rlast`, after checking that the top's port
-reaches it by a routed net, and streams the top with the tile manager's
-new GDS. `make signoff` now runs release 1.0 and then release 1.1: the
-ECOs, the `psc_tile_mgr-rlast` and `psc_top-rlast` sign-off runs, and the
-scan, four-state, SLVT, flat-timing, port-slack and IR checks on release
-1.1's builds (`build/release_1_1/`).
-
-**Status.** Release 1.1 is not signed off, and release 1.0 (below)
-remains the released block. What has run:
-  - The function: the tile manager's twelve bench runs (the ten released
-    ones and `rlast_early`, `rlast_mixed`) pass on release 1.1's RTL, and
-    the two new runs fail on release 1.0's. The sign-off command's faults
-    (`tests/cases/no_rlast_check.patch`, which takes the check out) are
-    caught by both new runs, and coverage and mutants stay above their
-    bars (`signoff/psc_tile_mgr_rlast.toml --only
-    lock,design,bench,coverage,mutants,faults`, in CI at `87d2bda`). The
-    top's twelve released runs pass with the two RLAST runs as its extra
-    bench (`signoff/psc_top_rlast.toml --only lock,design,bench`).
-  - The ECO, on tm-clean-13 (`runs/tm-eco-rlast.rst`): 39 cells added, 4
-    swept, none moved, 72 nets with changed pins. Its route leaves five
-    router markers beside the new register in every round, and its layout
-    (tm-eco-rlast-3) misses setup at SS by 119.0 ps on the new path into
-    `status_axi_error`, because the placement estimate read that path 213
-    ps too fast and the patch was not repaired. With the patch repaired to a 250 ps margin in the
-    placement session (tm-eco-rlast-4) the layout meets setup at SS (+9.5
-    ps, on a released path) but misses hold at FF by 1.3 ps on the new
-    scan link into `beat_last_q/SI`, which the patch's hold step does not
-    delay (flow timing of the final database; not signed off).
-  - Not run: the sign-off of `psc_tile_mgr-rlast` and `psc_top-rlast`
-    (so `frozen`, equivalence, the goals, DRC and LVS have not judged an ECO
-    layout), the top's ECO, flat timing and the port-slack record on
-    release 1.1, its hand-off views, and the one uninterrupted `make
-    signoff SIGNOFF_FLAGS=--record` that release 1.1 is to come from.
+**Function of release 1.1.** The tile manager's twelve bench runs (the ten
+released ones and `rlast_early`, `rlast_mixed`) pass on release 1.1's RTL,
+and the two new runs fail with the check taken out
+(`tests/cases/no_rlast_check.patch`, the sign-off command's faults), with
+coverage and mutants above their bars (`signoff/psc_tile_mgr_rlast.toml
+--only lock,design,bench,coverage,mutants,faults`, in CI). The top's twelve
+runs pass with the two RLAST runs as its extra bench
+(`signoff/psc_top_rlast.toml --only lock,design,bench`, in CI). The
+tile manager's `tick_start` run of release 1.0.1 is not among release
+1.1's twelve runs, which is the bench's maximum.
 
 **Findings on release 1.0** (`runs/release-1.0-findings.rst`,
 `runs/rebuild-spread.rst`):
@@ -109,7 +128,7 @@ remains the released block. What has run:
   230 or 231 buffers in two runs at four threads, and the same database
   twice at one thread. Clean-13's slice signs off at +11.2 ps of setup at
   SS (+10.1 in clean-11, +4.9 in clean-12). Running that stage at one
-  thread is the planned fix; release 1.0's layouts are not rebuilt for it.
+  thread is the planned fix; release 1.0.1 was built without it.
 - Clean-12's 48 ECO router markers could not be traced: its build is gone,
   and the rebuilt top (top-clean-13) ends its ECO route with none.
 - The top's AXI input delay cells all serve the flow's 30 ps input margin,
@@ -126,9 +145,9 @@ remains the released block. What has run:
   constraints, because the flat run picks its reference register again at
   each corner while a stand-alone file names one, so its comparison with
   the flat run at FF is expected to miss its 2 ps tolerance.
-- `main` builds clean-13's layouts, not clean-11's. They differ from
-  release 1.0's in the slice and, through the slice's views, in the top;
-  the tile manager came out with the same figures.
+- `main` builds release 1.0.1, not release 1.0: clean-11 (`c29c34c`) is
+  release 1.0's build, and clean-13 (`2ec7901`) is the base on which release
+  1.1's ECO last ran.
 
 ## Release 1.0
 
@@ -268,6 +287,19 @@ IR drop.
     from +0.3 to +4.5 ps (swap-trial-11, `runs/clean-signoff.rst`); in
     clean-12 it took the top from -5.6 to +3.7 ps. Clean-11 was built
     before the fix, so release 1.0's layouts carry the old swaps.
+  - The slice's timing rests on ABC's mapping of the whole flattened
+    slice, which a small RTL change can move by over 100 ps in units far
+    from the change: the latest register arrival of the synthesized slice
+    was 727 ps at `da9c3de`, 842 ps at `859ccbe` and 681 ps at `7dd18f4`,
+    whose `keep` on `next_active` was chosen among the variants tried by
+    that figure (`runs/release-1.0.1.rst`).
+  - The read ordering holds an AR only against writes already offered on
+    AW. A write that the slice has not yet offered (its tile still in the
+    write staging) is not ordered against a read of the same tile in the
+    next sweep; this was found by reading the RTL and not simulated, and a
+    sweep of 4,080 tiles makes it unlikely outside very short sweeps.
+  - The tile manager's `tick_start` run is in `designs/psc_tile_mgr.json`
+    only; release 1.1's configuration is at the bench's twelve runs.
   - Hop detection skips scan nets.
   - The ECO's setup session and its hold repair still hold the cells
     between the ports and their first registers; only the swap stage
