@@ -180,8 +180,8 @@ inferred from the positions, and the grid under the halo was not traced.
 The slice is 1.08 um taller than in release 1.0, because its outline
 follows the cell count, so its rows lie differently against the macros.
 The routed slice (``runs/psc_slice_route_clean14.png``, drawn by
-``flow/scripts/route_image.py`` from slice-clean-14's GDS) shows the M5
-straps stopping at each macro's edge. The fix, not applied: keep clock buffers out of the rows under a macro's
+``flow/scripts/route_image.py`` from slice-clean-14's GDS) shows the
+vertical supply straps stopping at each macro's edge. The fix, not applied: keep clock buffers out of the rows under a macro's
 halo, or feed those rail pieces from the macro's side, then build the slice
 again. The row is listed in ``signoff/pending``.
 
