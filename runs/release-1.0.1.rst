@@ -131,7 +131,7 @@ list takes every ``rtl/*.sv`` and two slice files had changed after its
 first build (tm-14a, which had reached GDS at +11.8 ps of setup at SS and
 +8.0 ps of hold at FF in the flow's timing). That second build of the tile
 manager was at its ECO stage at 19:20, and the top had not started, so the
-run could not finish within the session.
+run could not finish within the session; it was stopped at 19:53.
 
 The slice was signed off by hand beside it (``signoff run
 signoff/psc_slice.toml -j 4``, run psc_slice_hand14, 35 minutes):

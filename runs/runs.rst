@@ -1068,7 +1068,7 @@ blank until the run reaches the clock tree and routing.
    * - clean-14
      - every level
      - ``7dd18f4``, in the project's build
-     - ``make signoff SIGNOFF_FLAGS=--record`` from 17:28 on 2026-12-29, found the slice built and synthesized the tile manager again; at 19:20 the tile manager was at its ECO stage, no level had been signed off by the run, and the top had not started. The run does not outlive the session
+     - ``make signoff SIGNOFF_FLAGS=--record`` from 17:28 on 2026-12-29, found the slice built and synthesized the tile manager again; at 19:20 the tile manager was at its ECO stage, no level had been signed off by the run, and the top had not started; the run was stopped at 19:53
      -
      -
      -

@@ -60,8 +60,8 @@ again from `7dd18f4` as clean-14 (`runs/release-1.0.1.rst`):
   new runs, gate-level simulation, coverage, mutants, both faults,
   equivalence, crossings, DRC, LVS and timing at every corner and mode.
 - `make signoff SIGNOFF_FLAGS=--record` at `7dd18f4` started at 17:28
-  and was still building the tile manager when this was written; it does
-  not outlive the session, so release 1.0.1 needs one such run: it rebuilds
+  and was stopped at 19:53 while it was still building the tile manager,
+  so release 1.0.1 needs one such run: it rebuilds
   every level, signs them off, and reruns flat timing and the port-slack
   record. The top's static crossing entry, which now names the 80 tied AXI
   bits one by one, has not yet been judged by a sign-off of the top.
