@@ -16,6 +16,15 @@ set tile_buffer_pattern {*tile*}
 set pin_channel 12.0
 set macro_halo 2.0
 
+# The power grid's halo is smaller than the placement halo. At 2.0 um the
+# grid's edge under the north macros (y 110.544) fell at 108.544, inside the
+# VSS rail at 108.54 that tops the last row of cells below them; pdngen gave
+# that rail no vias to the straps over the macros' whole width, and it fed
+# its cells from the channels alone, up to 20 um away (8.3 mV at a clock
+# buffer in release 1.0.1's first slice). At 1.5 um the edge falls between
+# rails at both rows of macros (109.044 and 44.604).
+set grid_halo 1.5
+
 # Power grid
 # The straps carry a line bank's 8.5 W/mm2, fed every 10 um by the top's M6:
 # 0.216 um at 5.4 um drop about 1.7 mV along a strap at 0.7 V.

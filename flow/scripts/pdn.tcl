@@ -21,8 +21,11 @@ if {[file exists $flow_dir/$level/pdn.tcl]} {
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
 
-  # Macros: the M5 straps cross their M4 supply pins
-  define_pdn_grid -name macros -voltage_domains CORE -macro -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -default
+  # Macros: the M5 straps cross their M4 supply pins. The core grid's rails
+  # and their vias stop at the grid's halo, which is the placement halo
+  # unless the level sets grid_halo, as the slice does.
+  if {![info exists grid_halo]} { set grid_halo $macro_halo }
+  define_pdn_grid -name macros -voltage_domains CORE -macro -halo [list $grid_halo $grid_halo $grid_halo $grid_halo] -default
   add_pdn_connect -grid macros -layers {M4 M5}
 }
 
