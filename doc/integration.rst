@@ -35,12 +35,14 @@ packet, you need release 1.0.1.
 
 The ports, budgets, supplies, clock and modes do not change. The slice is
 1.08 um taller (152.064 x 153.630 um), because its outline follows its
-cell count. Release 1.0.1 is not signed off and has no hand-off views yet:
-its slice misses the static IR limit (1.186% on VSS against 1.0%, in one
-row under a macro's halo), and its tile manager and top have not been
-signed off (``runs/release-1.0.1.rst``). Integrate release 1.0 until
-release 1.0.1's views are handed off, and keep the spoke source free of
-pauses inside a packet meanwhile.
+cell count, and the top, with two slices in each column, is 2.16 um
+taller (426.762 x 327.510 um), so its pins along the west and east edges
+may stand elsewhere than in release 1.0. Release 1.0.1 is
+signed off at every level (clean-15, ``runs/release-1.0.1.rst``), with flat
+timing met across both levels, but its hand-off views have not been written
+yet (``make handoff`` with clean-15's runs). Until they are, integrate
+release 1.0's views and keep the spoke source free of pauses inside a
+packet.
 
 Release 1.1
 -----------

@@ -174,27 +174,109 @@ and every timing check passed. The IR check's report::
 The worst nodes are the VSS rail of the row just under the halo of
 ``u_tile_buffer.g_side[0]`` (macro from x 91.96 to 108.68 um, y 110.544 um
 up; the row's top edge is at 108.54 um), where the clock tree placed a
-BUFx16f (``clkbuf_5_24__f_clk_regs``, x 96.552 to 97.740 um). From its
-place that rail piece is fed only beyond the macro's edges; this was
-inferred from the positions, and the grid under the halo was not traced.
-The slice is 1.08 um taller than in release 1.0, because its outline
-follows the cell count, so its rows lie differently against the macros.
-The routed slice (``runs/psc_slice_route_clean14.png``, drawn by
-``flow/scripts/route_image.py`` from slice-clean-14's GDS) shows the
-vertical supply straps stopping at each macro's edge. The fix, not applied: keep clock buffers out of the rows under a macro's
-halo, or feed those rail pieces from the macro's side, then build the slice
-again. The row is listed in ``signoff/pending``.
+BUFx16f (``clkbuf_5_24__f_clk_regs``, x 96.552 to 97.740 um). The cause
+was first inferred from the positions; it was traced in the grid for
+clean-15 (below). The row was listed in ``signoff/pending``.
+
+Clean-15
+--------
+
+**The cause, traced.** The via stacks of the slice's grid database were
+listed by rail (an OpenROAD script over the VSS and VDD special wires of
+``pdn.odb``). The M5 straps cross the macros. The core grid, however, stops
+at the macros' halo, which was the 2.0 um placement halo: under the north
+macros (y 110.544 um) its edge fell at 108.544 um, inside the VSS rail at
+108.54 um (0.018 um wide) that tops the last row of cells. pdngen placed no
+M2 to M5 via where the rail meets the grid's edge, so of the 85 crossings of
+that rail with a strap only 7 had a via, all in the channels (x 23.9, 67.1,
+72.5, 76.0, 115.7, 142.7, 148.1 um); the rows below had all 85. The rail's
+cells under a macro were fed along M1 and M2 from up to about 20 um away.
+
+**The fix** (``7003b76``): the power grid's halo is 1.5 um in the slice
+(``grid_halo`` in ``flow/psc_slice/settings.tcl``, read by
+``flow/scripts/pdn.tcl``; the tile manager keeps its placement halo). The
+grid's edge then falls between rails under both rows of macros (109.044 and
+44.604 um), and the rebuilt grid has a via at all 85 crossings of the rail
+at 108.54 um. The placement halo and the rows are unchanged. The top's grid
+had met the same fault earlier and has its own narrower halo.
+
+**The run.** The slice was built again from its floorplan at ``7003b76``
+on clean-14's synthesized netlist (slice-clean-15, 20:35 to 21:28, four
+threads and eight to route); its clock tree read -3.8 ps as in clean-14,
+its global route -9.2 ps (-12.5 in clean-14), and the routed slice +12.1 ps.
+The tile manager of clean-14 (tm-clean-14) was up to date and was signed off
+by hand meanwhile (psc_tile_mgr_s16: SIGNOFF PASS). ``make signoff
+SIGNOFF_FLAGS=--record`` at ``7003b76`` then ran from 21:28 to 23:57 and
+built only the top.
+
+.. list-table:: Clean-15 sign-off
+   :header-rows: 1
+
+   * - level
+     - sign-off run
+     - setup at SS
+     - hold at FF
+     - IR drop, worst rail
+     - verdict
+   * - slice
+     - psc_slice_full (clean-15), then psc_slice_s16 (``37ade9e``)
+     - +12.1 ps (``u_fetch.group_delay_inside[1]``)
+     - +9.0 ps
+     - 0.788% VDD, 0.692% VSS (limit 1.0%)
+     - FAIL only on the pending row that nothing failed under any more;
+       with the row removed, SIGNOFF PASS, 29 passed
+   * - tile manager
+     - psc_tile_mgr_full (clean-15)
+     - +11.8 ps
+     - +7.2 ps
+     - 0.469% VSS
+     - SIGNOFF PASS, 29 passed
+   * - top
+     - psc_top_full (clean-15)
+     - +14.8 ps (``m_axi_arready``)
+     - +14.4 ps
+     - 1.194% VDD (limit 1.5%)
+     - SIGNOFF PASS, 29 passed; crossings: 2 reset and 80 static crossings
+
+The other steps of the run all passed: floorplan, four-state (RTL and final
+netlists), scan shift through every chain (24 at the top, 34,577 scan flops),
+SLVT share (at most 32%), flat timing (mode func: +11.8 ps of setup at SS,
++9.1 ps of hold at FF; mode shift: +200.3 ps and +9.1 ps), the port-slack
+record (``runs/port-slack-clean-15.rst``: worst setup 22.2 ps at the tile
+manager's AXI ports, worst hold 11.4 ps at ``u_slice1``'s link up), the IR
+share (1.98% at most, slice VDD with the top's, limit 2.5%) and every
+self-test. The routed top is ``runs/psc_top_route_clean15.png`` and the
+routed slice ``runs/psc_slice_route_clean15.png``, each drawn by
+``flow/scripts/route_image.py`` from its GDS.
+
+Release runs
+------------
+
+With the record committed (``0c25a8e``), ``signoff run --release`` ran on
+each level side by side (slice and tile manager at four jobs, top at seven,
+01:09 to 02:00 on 2026-12-30): psc_slice_release16, psc_tile_mgr_release16
+and psc_top_release16 each give SIGNOFF PASS, 30 passed, with the record
+check passed and nothing left unrun. ``signoff/pending`` is empty. CI
+(``.ci/run`` in a fresh clone of ``0c25a8e`` with an empty ``HOME``) passed
+beside them, 28 steps in 2,076 s.
+
+Release 1.1's ECO on release 1.0.1
+----------------------------------
+
+Beside the slice's build, release 1.1's ECO (``make eco-function``, four
+threads) ran on tm-clean-14 (tm-eco-rlast-15). It added 37 cells, swept 4
+and moved none, and ended its second route round with 12 router
+violations. The flow's timing of its final database misses setup by 6.7 ps
+at SS (``u_axi_reader.beat_slice_q[0]`` to ``status_axi_error``) and hold by
+7.3 ps at FF (into ``u_axi_reader.beat_last_q``). The top's ECO did not
+run, and neither ``-rlast`` configuration was signed off.
 
 What was not run
 ----------------
 
-- The tile manager and the top of release 1.0.1 were not signed off, and
-  the top was not built. Flat timing, the port-slack record, the top's
-  crossings with the new static list, and the other own checks of
-  ``make signoff`` were not run on release 1.0.1.
-- The slice misses its IR limit (above).
-- Release 1.1's ECO was not run on release 1.0.1's layouts, and neither
-  ``-rlast`` configuration was signed off.
 - The hand-off views of release 1.0.1 were not written.
-- CI (``.ci/run`` in a fresh clone of ``7dd18f4`` with an empty ``HOME``)
-  passed, 28 steps in 1,246 s, beside the flow runs.
+- The ``psc_top-rlast`` configuration, which shares the top's static
+  crossing entry, was not signed off: it needs release 1.1's ECO layouts of
+  the tile manager and the top, and those are not clean (above).
+- Clean-14's CI (``.ci/run`` in a fresh clone of ``7dd18f4`` with an empty
+  ``HOME``) passed, 28 steps in 1,246 s, beside the flow runs.

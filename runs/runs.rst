@@ -1076,3 +1076,58 @@ blank until the run reaches the clock tree and routing.
      -
      -
      - :doc:`release-1.0.1`
+   * - slice-clean-15
+     - ``psc_slice``
+     - ``7003b76``, from the floorplan on clean-14's synthesized netlist (the sources of synthesis are the same)
+     - GDS, views; in clean-15's ``make signoff`` it failed only on the pending IR row that it no longer needed; after the row was removed, sign-off run psc_slice_s16 (``37ade9e``) SIGNOFF PASS, 29 passed; IR 0.79% (VDD), 0.69% (VSS)
+     - +12.1
+     - 0
+     - +9.0 (FF)
+     - 0
+     - DRC and LVS pass
+     - 43,473 cells
+     - :doc:`release-1.0.1`
+   * - tm-clean-14
+     - ``psc_tile_mgr``
+     - ``7dd18f4``, built by clean-14's ``make signoff`` (its sources are the same at ``7003b76``)
+     - GDS, views; sign-off runs psc_tile_mgr_s16 (by hand) and psc_tile_mgr_full (clean-15) SIGNOFF PASS, 29 passed
+     - +11.8
+     - 0
+     - +7.2 (FF)
+     - 0
+     - DRC and LVS pass
+     - 31,179 cells
+     - :doc:`release-1.0.1`
+   * - top-clean-15
+     - ``psc_top``
+     - ``7003b76``, in clean-15's ``make signoff``
+     - GDS; sign-off run psc_top_full SIGNOFF PASS, 29 passed; crossings pass with the 80 tied bits listed; IR 1.19% (VDD, limit 1.5%)
+     - +14.8
+     - 0
+     - +14.4 (FF)
+     - 0
+     - DRC and LVS pass
+     - 15,467 cells (181,673 logic cells in all levels)
+     - :doc:`release-1.0.1`
+   * - clean-15
+     - every level
+     - ``7003b76``, in the project's build (the partitions' databases of slice-clean-15 and tm-clean-14 were up to date)
+     - ``make signoff SIGNOFF_FLAGS=--record`` from 21:28 to 23:57 on 2026-12-29 (2 h 30 min); 23 of 24 steps passed, the slice's sign-off failed on its pending row alone (above); flat timing +11.8 ps setup at SS, +9.1 ps hold at FF; port slack in :doc:`port-slack-clean-15`
+     - +11.8 (flat)
+     - 0
+     - +9.1 (flat, FF)
+     - 0
+     - -
+     - -
+     - :doc:`release-1.0.1`
+   * - tm-eco-rlast-15
+     - ``psc_tile_mgr``
+     - ``7aaba3d`` (release 1.1's tile manager sources are the same at ``7003b76``), on tm-clean-14
+     - GDS, views; not signed off; 37 cells added, 4 swept, none moved; 12 router violations left after the second route round; flow timing misses setup by 6.7 ps at SS (``u_axi_reader.beat_slice_q[0]`` to ``status_axi_error``) and hold by 7.3 ps at FF (into ``u_axi_reader.beat_last_q``)
+     - -6.7 (flow, SS)
+     - -6.7
+     - -7.3 (FF)
+     - 0
+     - 12 router violations
+     - -
+     - :doc:`release-1.0.1`

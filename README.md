@@ -9,9 +9,9 @@ memory over a 256-bit AXI4 master. The top `psc_top` holds four hardened
 slices `psc_slice` (ten SRAMs each) and a hardened tile manager
 `psc_tile_mgr` (two SRAMs).
 
-![Routed top, top-clean-11](runs/psc_top_route.png)
+![Routed top, top-clean-15](runs/psc_top_route_clean15.png)
 
-The routed top of run top-clean-11 (the eleventh clean run, release 1.0),
+The routed top of run top-clean-15 (release 1.0.1),
 drawn by `flow/scripts/route_image.py` from its GDS: the four slices in two
 columns on the west, the tile manager east of them with its staging pair at
 mid-height, the SRAMs in grey, and the links and the spoke broadcast
@@ -22,7 +22,7 @@ crossing the east slices on M6 (purple) and M7.
 Release 1.0.1 is release 1.0 with two faults mended, built again from
 scratch. The ports, budgets, supplies, clock and modes are release 1.0's.
 The slice's outline comes from its cell count, and is 1.08 um taller
-(152.064 x 153.630 um, slice-clean-14).
+(152.064 x 153.630 um), and the top 2.16 um taller (426.762 x 327.510 um).
 
 - **A spoke packet that pauses, or ends at its header, no longer holds a
   line bank away from the lanes.** A slice announces a bank only in the
@@ -36,37 +36,48 @@ The slice's outline comes from its cell count, and is 1.08 um taller
 - `rtl/psc_fetch.sv` selects an issue group's completion by the announce
   last, because the announce now comes late from the spoke pins (same
   function, proved by `yosys equiv_induct`).
+- The slice's power grid stops 1.5 um from its macros, inside the 2.0 um
+  placement halo, so that the last rail under the north macros has its
+  vias to the straps (`flow/psc_slice/settings.tcl`).
 
 The bench runs `spoke_end` and `spoke_gaps` (slice) and `tick_start` (tile
 manager) fail with each fault put back, through the sign-off command's
 faults, and pass on the mended RTL (`runs/release-1.0.1.rst`).
 
-**Status: not signed off.** Release 1.0 (below) remains the signed-off
-block; it carries both faults. The three levels of release 1.0.1 were built
-again from `7dd18f4` as clean-14 (`runs/release-1.0.1.rst`):
+**Status: signed off at every level.** The layouts are clean-15's: the
+slice built at `7003b76` (slice-clean-15), the tile manager at `7dd18f4`
+(tm-clean-14; its sources are the same at `7003b76`), and the top in
+`make signoff SIGNOFF_FLAGS=--record` at `7003b76` (top-clean-15), whose
+record is `runs/signoff.csv` (`0c25a8e`):
 
-| level | what ran | setup at SS | hold at FF | verdict |
-|---|---|---|---|---|
-| slice | slice-clean-14, signed off by hand (psc_slice_hand14) | +13.8 ps | +8.1 ps | SIGNOFF FAIL: IR drop on VSS 1.186% against 1.0%, and the record (synthesized cells 39,997 against 39,071, which a `--record` run takes) |
-| tile manager | tm-14a reached GDS (flow timing), then `make signoff` built it again | +11.8 ps (flow) | +8.0 ps (flow) | not signed off |
-| top | not built | | | not signed off |
+| level | sign-off run | setup at SS | hold at FF | IR drop, worst rail | verdict |
+|---|---|---|---|---|---|
+| slice | psc_slice_s16 (`37ade9e`) | +12.1 ps | +9.0 ps | 0.79% (VDD) | SIGNOFF PASS, 29 passed |
+| tile manager | psc_tile_mgr_full (clean-15) | +11.8 ps | +7.2 ps | 0.47% (VSS) | SIGNOFF PASS, 29 passed |
+| top | psc_top_full (clean-15) | +14.8 ps | +14.4 ps | 1.19% (VDD, limit 1.5%) | SIGNOFF PASS, 29 passed |
 
-- The slice's IR miss is local: the clock tree put a BUFx16f in the row
-  under the tile buffer's halo, on a VSS rail piece that from its place is
-  fed only beyond the macro's edges (inferred, not traced). It stands in
-  `signoff/pending`; the fix (keep clock buffers out of those rows, or feed
-  the rail there) is not applied.
-- Every other check of the slice passed in that run: the bench with the
-  new runs, gate-level simulation, coverage, mutants, both faults,
-  equivalence, crossings, DRC, LVS and timing at every corner and mode.
-- `make signoff SIGNOFF_FLAGS=--record` at `7dd18f4` started at 17:28
-  and was stopped at 19:53 while it was still building the tile manager,
-  so release 1.0.1 needs one such run: it rebuilds
-  every level, signs them off, and reruns flat timing and the port-slack
-  record. The top's static crossing entry, which now names the 80 tied AXI
-  bits one by one, has not yet been judged by a sign-off of the top.
-- CI (`.ci/run` on a fresh clone of `7dd18f4`, empty `HOME`) passed, 28
-  steps in 1,246 s.
+- Flat timing across both levels (clean-15) passes in both modes at SS and
+  FF: +11.8 ps of setup at SS and +9.1 ps of hold at FF in mode func. The
+  port-slack record is `runs/port-slack-clean-15.rst` (worst setup 22.2 ps
+  at the tile manager's AXI ports, worst hold 11.4 ps at `u_slice1`'s link
+  up). The IR share sums to 1.98% at most (slice VDD with the top's, limit
+  2.5%).
+- The top's crossing check passes with its static entry naming the 80
+  tied AXI bits one by one (80 crossings, `psc_top_full`).
+- Every step of clean-15's `make signoff` passed but one, the slice's
+  sign-off: its only miss was the pending row for the IR drop that the
+  grid fix above removed, which the command asked to take out. The row was
+  removed (`37ade9e`) and the slice was signed off again on the same
+  layout (psc_slice_s16); the top's levels check read that run.
+- `signoff run --release` on each level, against the committed record
+  (`0c25a8e`), gives SIGNOFF PASS with 30 checks passed at every level and
+  nothing open (psc_slice_release16, psc_tile_mgr_release16,
+  psc_top_release16, 01:09 to 02:00 on 2026-12-30). `signoff/pending` is
+  empty.
+- CI (`.ci/run` on a fresh clone of `0c25a8e`, empty `HOME`) passed, 28
+  steps in 2,076 s beside the release runs.
+- The hand-off views of release 1.0.1 were not written (`make handoff`
+  was not run on clean-15).
 
 ## Release 1.1 (waiting, not signed off)
 
@@ -78,8 +89,8 @@ beat is still written where the count puts it (`doc/spec.rst`,
 Frame-memory port; `doc/interface.rst`). No port, register, budget or
 throughput figure changes, and nothing changes at the block's pins.
 
-Release 1.1 waits while release 1.0.1 (above) is closed. Its function is in
-`rtl/` and is tested in CI; its ECO is not part of `make signoff` or CI.
+Release 1.1 waits; its layout is not closed. Its function is in `rtl/`
+and is tested in CI; its ECO is not part of `make signoff` or CI.
 
 **Two versions of two files.** `rtl/` holds release 1.1. The two files that
 the change touches are kept as released in `rtl/release_1_0/`
@@ -106,8 +117,11 @@ route round, and the flow's timing of the final database met setup at SS
 (+9.5 ps) but missed hold at FF by 1.3 ps on the new scan link into
 `beat_last_q/SI`. The top's ECO has not run. Neither `-rlast`
 configuration has been signed off, and release 1.1 has no hand-off views.
-The ECO's base is now release 1.0.1's tile manager, on which it has not
-run.
+On release 1.0.1's tile manager (tm-clean-14) the same ECO
+(tm-eco-rlast-15, `runs/release-1.0.1.rst`) added 37 cells and ended with
+12 router violations, and the flow's timing misses setup by 6.7 ps at SS
+(into `status_axi_error`) and hold by 7.3 ps at FF (into `beat_last_q`);
+it was not signed off, and the top's ECO did not run on it.
 
 **Function of release 1.1.** The tile manager's twelve bench runs (the ten
 released ones and `rlast_early`, `rlast_mixed`) pass on release 1.1's RTL,
