@@ -39,10 +39,13 @@ cell count, and the top, with two slices in each column, is 2.16 um
 taller (426.762 x 327.510 um), so its pins along the west and east edges
 may stand elsewhere than in release 1.0. Release 1.0.1 is
 signed off at every level (clean-15, ``runs/release-1.0.1.rst``), with flat
-timing met across both levels, but its hand-off views have not been written
-yet (``make handoff`` with clean-15's runs). Until they are, integrate
-release 1.0's views and keep the spoke source free of pauses inside a
-packet.
+timing met across both levels. Its hand-off views are written by
+``make handoff HANDOFF_RUNS="psc_slice=slice-clean-15 psc_tile_mgr=tm-clean-14 psc_top=top-clean-15"`` from clean-15's layouts. Their read-back in a fresh
+``sta`` session with the stand-alone SDC matches the flat run at the
+binding corners (setup at SS, hold at FF) but misses its 2 ps tolerance on
+hold at SS and setup at FF (``runs/release-1.0.1.rst``), so read the
+stand-alone SDC's slacks at those two corners against the flat figures
+there.
 
 Release 1.1
 -----------

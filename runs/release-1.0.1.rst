@@ -260,6 +260,25 @@ check passed and nothing left unrun. ``signoff/pending`` is empty. CI
 (``.ci/run`` in a fresh clone of ``0c25a8e`` with an empty ``HOME``) passed
 beside them, 28 steps in 2,076 s.
 
+Hand-off views
+--------------
+
+``make handoff HANDOFF_RUNS="psc_slice=slice-clean-15 psc_tile_mgr=tm-clean-14 psc_top=top-clean-15"`` at ``06cccc6`` wrote 37 files and their manifest into
+``build/handoff`` in about two minutes. ``make handoff-check
+HANDOFF_JOBS=8`` then read them back in 136 s and gave HANDOFF CHECK FAIL,
+2 faults, both in the top's timing with the stand-alone SDC against the
+flat run (tolerance 2 ps)::
+
+    timing ss: setup WNS 11.83 ps, flat 11.8 ps, difference +0.03 ps, within 2.0 ps
+    timing ss: hold WNS 19.49 ps, flat 31.5 ps, difference -12.01 ps, OVER 2.0 ps
+    timing ff: setup WNS 185.07 ps, flat 168.9 ps, difference +16.17 ps, OVER 2.0 ps
+    timing ff: hold WNS 9.12 ps, flat 9.1 ps, difference +0.02 ps, within 2.0 ps
+
+The FF setup miss was expected from clean-13's trial (the flat run picks
+its reference register again at each corner, while a stand-alone file
+names one). The SS hold miss is new; that it has the same cause was not
+traced. The manifest, views, GDS and SDC parts passed.
+
 Release 1.1's ECO on release 1.0.1
 ----------------------------------
 
@@ -268,13 +287,17 @@ threads) ran on tm-clean-14 (tm-eco-rlast-15). It added 37 cells, swept 4
 and moved none, and ended its second route round with 12 router
 violations. The flow's timing of its final database misses setup by 6.7 ps
 at SS (``u_axi_reader.beat_slice_q[0]`` to ``status_axi_error``) and hold by
-7.3 ps at FF (into ``u_axi_reader.beat_last_q``). The top's ECO did not
-run, and neither ``-rlast`` configuration was signed off.
+7.3 ps at FF (into ``u_axi_reader.beat_last_q``). The top's ECO (``make
+eco-top``, four threads, at ``06cccc6``) on top-clean-15 and these views
+crashed in its place step: OpenROAD stopped with signal 11 inside
+``repair_timing`` (``rsz::UnbufferMove::doMove``, from
+``estimateSlewsAfterBufferRemoval``), and was not run again. Neither
+``-rlast`` configuration was signed off, so the crossing check of
+``psc_top-rlast``, which shares the top's static entry, has not run.
 
 What was not run
 ----------------
 
-- The hand-off views of release 1.0.1 were not written.
 - The ``psc_top-rlast`` configuration, which shares the top's static
   crossing entry, was not signed off: it needs release 1.1's ECO layouts of
   the tile manager and the top, and those are not clean (above).

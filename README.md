@@ -76,8 +76,17 @@ record is `runs/signoff.csv` (`0c25a8e`):
   empty.
 - CI (`.ci/run` on a fresh clone of `0c25a8e`, empty `HOME`) passed, 28
   steps in 2,076 s beside the release runs.
-- The hand-off views of release 1.0.1 were not written (`make handoff`
-  was not run on clean-15).
+- Hand-off views: `make handoff HANDOFF_RUNS="psc_slice=slice-clean-15 psc_tile_mgr=tm-clean-14 psc_top=top-clean-15"`
+  at `06cccc6` writes them from clean-15's layouts into `build/handoff`
+  (37 files with their manifest). Its read-back, `make handoff-check`,
+  FAILS on two items of the top's timing in a fresh `sta` session with the
+  stand-alone SDC against the flat run: hold at SS reads 19.49 ps against
+  31.5 ps, and setup at FF 185.07 ps against 168.9 ps (tolerance 2 ps).
+  The binding figures agree: setup at SS 11.83 against 11.8 ps, hold at FF
+  9.12 against 9.1 ps. The FF setup miss is the one expected below (the
+  flat run picks its reference register again at each corner, while a
+  stand-alone file names one); that the SS hold miss has the same cause was
+  not traced. Manifest, views, GDS and SDC parts pass.
 
 ## Release 1.1 (waiting, not signed off)
 
@@ -121,7 +130,9 @@ On release 1.0.1's tile manager (tm-clean-14) the same ECO
 (tm-eco-rlast-15, `runs/release-1.0.1.rst`) added 37 cells and ended with
 12 router violations, and the flow's timing misses setup by 6.7 ps at SS
 (into `status_axi_error`) and hold by 7.3 ps at FF (into `beat_last_q`);
-it was not signed off, and the top's ECO did not run on it.
+it was not signed off. The top's ECO on top-clean-15 crashed in its
+place step (signal 11 inside OpenROAD's `repair_timing`) and was not run
+again.
 
 **Function of release 1.1.** The tile manager's twelve bench runs (the ten
 released ones and `rlast_early`, `rlast_mixed`) pass on release 1.1's RTL,
