@@ -256,7 +256,11 @@ IR drop.
 
 `signoff/pending` is empty. What is still open, and the weaknesses known:
 
-- **Thin flat margins.** Clean-13, the rebuild that release 1.1 starts
+- **Thin flat margins.** In clean-15 (release 1.0.1) the thinnest flat
+  hold is +9.1 ps at FF, the thinnest port group hold +11.4 ps at FF
+  (`u_slice1`'s link up) and setup +22.2 ps at SS (the tile manager's AXI
+  ports; `runs/port-slack-clean-15.rst`), and the tile manager alone has
+  +7.2 ps of hold at FF. Clean-13, the rebuild that release 1.1 starts
   from, has +2.5 ps of flat hold at FF on the tile manager's link down
   (`g_slice[0].u_link_dn.dn_data[58]` into `u_dn_mgr0/skid_data[58]`).
   In clean-11 the thinnest flat hold is +6.0 ps at FF, on the
@@ -325,6 +329,10 @@ IR drop.
     sweep of 4,080 tiles makes it unlikely outside very short sweeps.
   - The tile manager's `tick_start` run is in `designs/psc_tile_mgr.json`
     only; release 1.1's configuration is at the bench's twelve runs.
+  - The bench cannot place a tick in the exact cycle in which a sweep
+    deals its last tile while tiles are in flight, since the deal is not
+    seen at the ports; the overrun mend is tested there only through a
+    sweep with no view enabled (`tick_start`).
   - Hop detection skips scan nets.
   - The ECO's setup session and its hold repair still hold the cells
     between the ports and their first registers; only the swap stage
