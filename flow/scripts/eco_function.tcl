@@ -508,14 +508,42 @@ foreach net [$block getNets] {
 estimate_parasitics -placement
 report_corner_slack eco_function_placed
 report_endpoints $endpoints
-# Repair setup to a wider margin than the flow's, since placement-estimated
-# wires read the patch's long nets too fast: tm-eco-rlast-3 estimated
-# status_axi_error/D at +94.5 ps and routed it at -119.0 ps at SS
-set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : $setup_margin}]
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-report_corner_slack eco_function_setup
-report_endpoints $endpoints
+
+# Repair the patch's cells for setup. A level without patch cells (the top)
+# has nothing that the repair may touch: there, repair_timing with every
+# cell held crashed in its buffer removal (signal 11, make eco-top on
+# top-clean-15).
+if {[llength [dict get $patch cells]] || [llength $new_flops]} {
+  # The ECO route detours the patch's long nets around the released wires:
+  # in tm-eco-rlast-15 eco_rlast_net15008 ran 157 um for pins 55 um apart,
+  # and the patch's long nets read 2.7 to 2.9 times their estimated wire
+  # capacitance once extracted. The repair therefore reads the wires at
+  # ECO_WIRE_RC_SCALE times the platform's resistance and capacitance per
+  # micron, and then to the margin ECO_SETUP_MARGIN.
+  set rc_scale [expr {[info exists ::env(ECO_WIRE_RC_SCALE)] ? $::env(ECO_WIRE_RC_SCALE) : 1.0}]
+  if {$rc_scale != 1.0} {
+    set handle [open $platform_dir/setRC.tcl]
+    set rc_text [read $handle]
+    close $handle
+    if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)$} $rc_text -> wire_r wire_c]} {
+      error "no signal wire resistance and capacitance in $platform_dir/setRC.tcl"
+    }
+    set_wire_rc -signal -resistance [expr {$wire_r * $rc_scale}] -capacitance [expr {$wire_c * $rc_scale}]
+    puts "Repair reads signal wires at $rc_scale times [format %.4g $wire_r] ohm and [format %.4g $wire_c] fF a micron"
+    estimate_parasitics -placement
+    report_corner_slack eco_function_scaled
+    report_endpoints $endpoints
+  }
+  set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : $setup_margin}]
+  repair_design
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+  report_corner_slack eco_function_setup
+  report_endpoints $endpoints
+  if {$rc_scale != 1.0} {
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+  }
+}
 
 foreach object $held {
   $object setDoNotTouch 0
@@ -527,7 +555,14 @@ foreach object $held {
 set target [expr {[info exists port_hold_margin] ? max($hold_margin, $port_hold_margin) : $hold_margin}]
 set cells [expr {[info exists port_hold_cells] ? $port_hold_cells : $load_delay_cells}]
 unset_dont_use [get_lib_cells $hold_cells]
-foreach pin_name $endpoints {
+# A new register's scan input is a hold endpoint too: in tm-eco-rlast-4
+# and -15 the scan link into beat_last_q/SI, from a register on the free
+# clock into one on the later beat clock, missed hold at FF
+set hold_endpoints $endpoints
+foreach entry $new_flops {
+  lappend hold_endpoints [[lindex $entry 0] getName]/SI
+}
+foreach pin_name $hold_endpoints {
   for {set count 0} {$count < 3} {incr count} {
     if {[delay_at_pin $pin_name $target $cells] in {"" met}} {
       break
