@@ -72,17 +72,105 @@ if {$step eq "route"} {
     return $nets
   }
 
-  # Route in rounds: the changed nets first, then the nets in the markers,
-  # then those and their neighbours' nets
-  # Route in rounds: the changed nets first, then the nets in the markers
-  # and the cells beside them. Stop when a round leaves the markers as they
-  # were: on the first release 1.1 ECO three rounds left the same five
-  # markers at one place (runs/tm-eco-rlast.rst).
+  # Route the changed nets with every other net held. The router moves any
+  # net in a marker's way, wires kept or not: in tm-eco-rlast-15 two rounds
+  # changed the wires of 371 released nets besides the 70 whose pins
+  # changed, and left 12 markers, 10 of them between released nets. Here
+  # each other net's wires become special wires for the router's session,
+  # which neither rips nor moves them, and come back as they were after it.
+  proc route_held {nets round passes} {
+    global block report_dir signal_layers clock_layers layer_adjustment
+    set destroyed 0
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    grt::clear_route_guides
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        $net clearGuides
+      }
+    }
+    set iterator [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    set held {}
+    set boxes 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [dict exists $nets [$net getName]]} {
+        continue
+      }
+      set swire ""
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        set swire [odb::dbSWire_create $net ROUTED]
+        $iterator begin $wire
+        while {[$iterator getNextPath $path]} {
+          while {[$iterator getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+              set via [$shape getTechVia]
+              if {$via eq "NULL"} {
+                set via [$shape getVia]
+              }
+              lassign [$shape getViaXY] x y
+              odb::dbSBox_create $swire $via $x $y NONE
+            } else {
+              odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+            incr boxes
+          }
+        }
+      }
+      $net setSpecial
+      lappend held $net $swire
+    }
+    puts "Round $round: held [expr {[llength $held] / 2}] nets as $boxes special shapes"
+
+    # The router stopped with signal 11 while it wrote the access points
+    # back (dbITerm::setAccessPoint) where the released ones were still in
+    # the database; with them taken off first it writes its own
+    foreach point [$block getAccessPoints] {
+      odb::dbAccessPoint_destroy $point
+    }
+    dict for {name net} $nets {
+      grt::add_net_to_route $net
+    }
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+    global_route -allow_congestion -congestion_report_file $report_dir/congestion_eco_$round.rpt
+    puts "Round $round: routing [dict size $nets] nets, $destroyed of them with wires taken off"
+    set failed [catch {
+      detailed_route -output_drc $report_dir/eco_drc_$round.rpt -droute_end_iter $passes -verbose 1
+    } message]
+
+    # The held nets get their own wires back
+    foreach {net swire} $held {
+      if {$swire ne ""} {
+        odb::dbSWire_destroy $swire
+      }
+      $net clearSpecial
+    }
+    if {$failed} {
+      error "the router stopped in round $round: $message"
+    }
+    return $nets
+  }
+
+  # Route in rounds: the changed nets first, then every net in the markers
+  # with the changed nets on cells beside them. A held net that a marker
+  # names is in a new pin's way (the six shorts of the first held round
+  # on tm-eco-rlast-15's placement were each between a patch net and a
+  # held one, at a new cell), and is routed again with the rest held.
+  # Stop when a round leaves the markers as they were.
+  set changed $nets
   set rounds 3
-  set passes 30
+  set passes 12
   set previous ""
   for {set round 1} {$round <= $rounds} {incr round} {
-    set nets [route_round $nets $round $passes]
+    set nets [route_held $nets $round $passes]
     lassign [read_markers $report_dir/eco_drc_$round.rpt] markers marked
     puts "Round $round: $markers router violations on [dict size $marked] nets"
     set handle [open $report_dir/eco_drc_$round.rpt]
@@ -92,7 +180,12 @@ if {$step eq "route"} {
       break
     }
     set previous $text
-    set nets [dict merge $marked [nets_near_markers $report_dir/eco_drc_$round.rpt]]
+    set nets $marked
+    dict for {name net} [nets_near_markers $report_dir/eco_drc_$round.rpt] {
+      if {[dict exists $changed $name]} {
+        dict set nets $name $net
+      }
+    }
   }
   global_connect
 
@@ -424,7 +517,11 @@ foreach entry $new_flops {
   puts [format "Clocked %s from %s, %.1f um away" [$inst getName] [$sibling getName] [expr {[lindex $best 0] / double($dbu)}]]
 }
 
-# Stitch each new register into the chain ahead of the nearest scan register
+# Stitch each new register into a chain between two scan registers, the
+# one ahead of it on its own gated clock where a chain has such a pair, so
+# that the new scan link into its SI is a hop within one clock branch (a
+# hop from the free clock into the later beat clock missed hold at FF in
+# tm-eco-rlast-4 and -15). Among those places the nearest is taken.
 set chains {}
 if {[llength $new_flops]} {
   set handle [open $base_dir/reports/scan_chains.txt]
@@ -437,11 +534,20 @@ if {[llength $new_flops]} {
   close $handle
 }
 foreach entry $new_flops {
-  set inst [lindex $entry 0]
+  lassign $entry inst siblings
+  set sibling_clocks {}
+  foreach name $siblings {
+    set sibling [$block findInst [db_name $name]]
+    if {$sibling ne "NULL"} {
+      dict set sibling_clocks [[[$sibling findITerm CLK] getNet] getName] 1
+    }
+  }
   lassign [$inst getLocation] x y
   set best ""
+  set best_any ""
   dict for {chain names} $chains {
     set position 0
+    set previous ""
     foreach name $names {
       set flop [$block findInst $name]
       if {$flop eq "NULL"} {
@@ -449,11 +555,23 @@ foreach entry $new_flops {
       }
       lassign [$flop getLocation] fx fy
       set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $chain $position $flop]
+      if {$best_any eq "" || $distance < [lindex $best_any 0]} {
+        set best_any [list $distance $chain $position $flop]
       }
+      if {$previous ne "" && [dict exists $sibling_clocks [[[$previous findITerm CLK] getNet] getName]]} {
+        lassign [$previous getLocation] px py
+        set distance [expr {$distance + abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $chain $position $flop]
+        }
+      }
+      set previous $flop
       incr position
     }
+  }
+  if {$best eq ""} {
+    puts "No chain has two registers in a row on the clock of [$inst getName]: stitching it ahead of the nearest"
+    set best $best_any
   }
   lassign $best distance chain position flop
   set si [$flop findITerm SI]
