@@ -124,10 +124,17 @@ if {$step eq "route"} {
           }
         }
       }
+      # The router takes the wires off every net that it does not route,
+      # special ones too (round 2 of tm-eco-rlast-17's first try found 1,652
+      # shapes left on the held nets), so each held wire is kept apart from
+      # its net for the router's session
+      if {$wire ne "NULL"} {
+        $wire detach
+      }
       $net setSpecial
-      lappend held $net $swire
+      lappend held $net $swire $wire
     }
-    puts "Round $round: held [expr {[llength $held] / 2}] nets as $boxes special shapes"
+    puts "Round $round: held [expr {[llength $held] / 3}] nets as $boxes special shapes"
 
     # The router stopped with signal 11 while it wrote the access points
     # back (dbITerm::setAccessPoint) where the released ones were still in
@@ -147,11 +154,24 @@ if {$step eq "route"} {
     } message]
 
     # The held nets get their own wires back
-    foreach {net swire} $held {
+    set lost 0
+    foreach {net swire wire} $held {
       if {$swire ne ""} {
         odb::dbSWire_destroy $swire
       }
       $net clearSpecial
+      if {[$net getWire] ne "NULL"} {
+        error "the router wired the held net [$net getName]"
+      }
+      if {$wire ne "NULL"} {
+        $wire attach $net
+        if {[$net getWire] ne $wire} {
+          incr lost
+        }
+      }
+    }
+    if {$lost} {
+      error "$lost held nets did not get their wires back"
     }
     if {$failed} {
       error "the router stopped in round $round: $message"
