@@ -276,8 +276,16 @@ flat run (tolerance 2 ps)::
 
 The FF setup miss was expected from clean-13's trial (the flat run picks
 its reference register again at each corner, while a stand-alone file
-names one). The SS hold miss is new; that it has the same cause was not
-traced. The manifest, views, GDS and SDC parts passed.
+names one). The SS hold miss has the same cause, read from the two runs'
+path reports on 2026-12-30. The stand-alone ``psc_top_func.sdc`` gives the
+input ports their delays from ``u_dn_mgr0/skid_data[83]$_DFF_P_/CLK``,
+whose early clock arrives at 569.9 ps at SS; the flat run at SS took
+``status_late[13]$_DFF_P_/CLK``, at 588.8 ps. The hand-off's worst hold
+path at SS starts at an input port (``scan_in[20]`` into
+``u_bcast3/bc_data[58]$_DFF_P_/SI``, 19.49 ps), where the flat run's worst
+is between two registers (``u_slice1/u_tile_buffer.up_data[34]`` into
+``u_up_slice1/skid_data[34]``, 31.5 ps). The manifest, views, GDS and SDC
+parts passed.
 
 Release 1.1's ECO on release 1.0.1
 ----------------------------------

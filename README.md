@@ -85,8 +85,12 @@ record is `runs/signoff.csv` (`0c25a8e`):
   The binding figures agree: setup at SS 11.83 against 11.8 ps, hold at FF
   9.12 against 9.1 ps. The FF setup miss is the one expected below (the
   flat run picks its reference register again at each corner, while a
-  stand-alone file names one); that the SS hold miss has the same cause was
-  not traced. Manifest, views, GDS and SDC parts pass.
+  stand-alone file names one). The SS hold miss has the same cause: the
+  stand-alone file's reference clock pin (`u_dn_mgr0/skid_data[83]`) has its
+  early clock at 569.9 ps at SS, the flat run's (`status_late[13]`) at
+  588.8 ps, so an input port's hold path (`scan_in[20]`, 19.49 ps) reads
+  worse there than any path of the flat run (`runs/release-1.0.1.rst`,
+  Hand-off views). Manifest, views, GDS and SDC parts pass.
 
 ## Release 1.1 (waiting, not signed off)
 
