@@ -124,12 +124,15 @@ if {$step eq "route"} {
           }
         }
       }
-      # The router takes the wires off every net that it does not route,
-      # special ones too (round 2 of tm-eco-rlast-17's first try found 1,652
-      # shapes left on the held nets), so each held wire is kept apart from
-      # its net for the router's session
+      # The router takes the wires off the special nets when it writes its
+      # result (round 2 of tm-eco-rlast-17's first try found 1,652 shapes
+      # left on the held nets), so each held wire is kept apart from its net
+      # for the router's session, and the net carries a copy. With the
+      # special shapes alone, the router ran its wires through the held ones
+      # (37 markers after the first round against 5 with the copies).
       if {$wire ne "NULL"} {
         $wire detach
+        [odb::dbWire_create $net] append $wire
       }
       $net setSpecial
       lappend held $net $swire $wire
@@ -161,7 +164,7 @@ if {$step eq "route"} {
       }
       $net clearSpecial
       if {[$net getWire] ne "NULL"} {
-        error "the router wired the held net [$net getName]"
+        odb::dbWire_destroy [$net getWire]
       }
       if {$wire ne "NULL"} {
         $wire attach $net
