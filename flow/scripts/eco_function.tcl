@@ -80,13 +80,17 @@ if {$step eq "route"} {
   # which neither rips nor moves them, and come back as they were after it.
   proc route_held {nets round passes} {
     global block report_dir signal_layers clock_layers layer_adjustment
-    set destroyed 0
+    # The routed nets' wires come off, kept apart until the round has
+    # passed, so that a failed round leaves the database as it was
+    set kept {}
     dict for {name net} $nets {
       if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
+        set wire [$net getWire]
+        $wire detach
+        dict set kept $name $wire
       }
     }
+    set destroyed [dict size $kept]
     grt::clear_route_guides
     foreach net [$block getNets] {
       if {![$net isSpecial]} {
@@ -177,7 +181,20 @@ if {$step eq "route"} {
       error "$lost held nets did not get their wires back"
     }
     if {$failed} {
+      dict for {name wire} $kept {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        $wire attach $net
+      }
       error "the router stopped in round $round: $message"
+    }
+    # A wire without a net is destroyed through a scratch net
+    dict for {name wire} $kept {
+      set scratch [odb::dbNet_create $block eco_route_scratch]
+      $wire attach $scratch
+      odb::dbNet_destroy $scratch
     }
     return $nets
   }
@@ -203,7 +220,22 @@ if {$step eq "route"} {
       break
     }
     set previous $text
-    set nets $marked
+    # A held net on a macro's pin or a port stays held: its new guide
+    # did not reach the SRAM's pin (DRT-0218 on
+    # u_stage_buf.u_write_bank.rd_out[122], tm-eco-rlast-17's third try),
+    # and the patch's net beside it is routed again instead
+    set nets {}
+    dict for {name net} $marked {
+      set fixed [llength [$net getBTerms]]
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set fixed 1
+        }
+      }
+      if {!$fixed || [dict exists $changed $name]} {
+        dict set nets $name $net
+      }
+    }
     dict for {name net} [nets_near_markers $report_dir/eco_drc_$round.rpt] {
       if {[dict exists $changed $name]} {
         dict set nets $name $net
