@@ -55,3 +55,55 @@ The static entry, which ``psc_top`` and ``psc_top-rlast`` share, lists the
 configurations (psc_top_full at clean-15 read the same 80 and 2). Only the
 crossing check ran: ``psc_top-rlast`` is not signed off, because the tile
 manager's ECO under it is not clean (below).
+
+The tile manager's ECO: holding the released wires
+--------------------------------------------------
+
+**Cause of tm-eco-rlast-15's markers.** Its route rounds gave the router
+the 70 nets whose pins changed, with every other net's wires in place. The
+router's later passes rip up whatever lies in a marker's way, released
+wires too: the final DEF differs from tm-clean-14's in the wires of 371
+released nets besides the 70, and 10 of its 12 markers lie between two
+released nets, each beside a new cell. The goal of the ``-rlast``
+configuration allows 90 rerouted nets.
+
+**Cause of the setup miss.** ``eco_rlast_net15008`` (the patch's
+``OAI21x1`` at 32.5, 90.7 um driving the ``AO21x1`` at 72.5, 75.9 um) was
+routed 157 um long for pins 55 um apart (8.1 um on M2, 23.2 on M3, 51.6 on
+M4, 74.4 on M5), and extracted at 25.5 fF of wire against 9.5 fF
+estimated at placement. The released net that it reads from
+``beat_slice_q[0]`` (``net3764``, after the buffer ``wire3769``) went from
+9.7 to 28.2 fF. The path ``beat_slice_q[0]`` to ``status_axi_error`` reads
++32.9 ps with ideal clocks on the extracted wires, and about +280 ps on
+the placement estimate, so the placement step's repair, even to a 250 ps
+margin, never saw it.
+
+**Cause of the hold miss.** ``beat_last_q`` was stitched ahead of
+``u_axi_writer.write_tile[134]``, so its ``SI`` came from a register on the
+free clock, while it sits on the later beat clock (-7.3 ps at FF).
+
+**Fixes** (``f582a38`` to ``f3b5938``, ``flow/scripts/eco_function.tcl``):
+
+- Each route round holds every net but the ones it routes: their wires
+  become special wires for the router's session, which the router neither
+  rips nor moves, and the nets carry a copy of their own wires, which the
+  originals replace after the round. Four tries were needed to get there:
+  the router crashed writing its access points while the released ones
+  stood (signal 11 in ``dbITerm::setAccessPoint``: they now come off
+  first); it dropped the held nets' wires when it wrote its result (the
+  originals are now kept apart); with the special shapes alone it ran
+  wires through the held ones (37 markers after the first round, against
+  5 with the copies); and a second round that took a marked net on an
+  SRAM pin stopped on DRT-0218 with that net's wires already gone (a round
+  now puts its nets' wires back if it fails, and nets on a macro pin or a
+  port stay held).
+- A later round routes the nets that the markers name, held ones too, with
+  the changed nets beside them, at 12 passes a round (the marker count did
+  not move after the eleventh pass in the trials).
+- ``beat_last_q`` goes into chain 3 ahead of a register whose predecessor
+  is on its own gated clock (``u_axi_reader.beat_data_q[8]``, position 598),
+  so its scan input is a hop within one clock branch and needs no delay
+  cell.
+- The placement step can read wires at ``ECO_WIRE_RC_SCALE`` times the
+  platform's resistance and capacitance for the patch's repair (not used
+  by ``make eco-function``; see below).
