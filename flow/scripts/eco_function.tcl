@@ -209,8 +209,21 @@ if {$step eq "route"} {
   set rounds 3
   set passes 12
   set previous ""
+  set last_report ""
   for {set round 1} {$round <= $rounds} {incr round} {
-    set nets [route_held $nets $round $passes]
+    # A later round that the router stops (DRT-0218: a held net's new guide
+    # missed its pins, on _20308_ in tm-eco-rlast-17's fourth try) has put
+    # its nets' wires back, and the rounds end with the last one's markers
+    if {[catch {route_held $nets $round $passes} result]} {
+      if {$round == 1} {
+        error $result
+      }
+      puts "WARNING: round $round stopped and was taken back: $result"
+      incr round -1
+      break
+    }
+    set nets $result
+    set last_report $report_dir/eco_drc_$round.rpt
     lassign [read_markers $report_dir/eco_drc_$round.rpt] markers marked
     puts "Round $round: $markers router violations on [dict size $marked] nets"
     set handle [open $report_dir/eco_drc_$round.rpt]
@@ -247,7 +260,7 @@ if {$step eq "route"} {
   # Markers that the rounds leave go to the report and the log, and the
   # sign-off DRC and LVS judge the final layout
   if {$markers} {
-    puts "WARNING: the ECO route ended with $markers router violations ($report_dir/eco_drc_[expr {min($round, $rounds)}].rpt)"
+    puts "WARNING: the ECO route ended with $markers router violations ($last_report)"
   }
   set out [open $report_dir/eco_function_route.rpt w]
   puts $out "router_violations $markers"
