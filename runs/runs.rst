@@ -1131,3 +1131,25 @@ blank until the run reaches the clock tree and routing.
      - 12 router violations
      - -
      - :doc:`release-1.0.1`
+   * - top-eco-rlast-17
+     - ``psc_top``
+     - ``ddb81e4``, on top-clean-15 with tm-eco-rlast-15's views
+     - GDS; 3 delay cells added on ``u_tile_mgr/m_axi_rlast``, none moved, 4 nets routed again; not signed off; ``psc_top_rlast.toml --only crossings`` (psc_top_rlast_cross17) PASS, 80 static and 2 reset crossings
+     - +28.5 (flow, SS)
+     - 0
+     - +13.1 (flow, FF)
+     - 0
+     - 0 router violations
+     - 15,470 cells
+     - :doc:`eco-rlast-17`
+   * - tm-eco-rlast-17a to -17d
+     - ``psc_tile_mgr``
+     - ``f582a38`` to ``f3b5938``, on tm-clean-14
+     - route step stopped or killed in each try: the router dropped the held wires (a), ran through special shapes alone (b, 37 markers after round 1), stopped on DRT-0218 in round 2 (c: ``rd_out[122]``, d: ``_20308_``); round 1 with the held wires' copies left 5 markers in c and d
+     -
+     -
+     -
+     -
+     - 5 router violations after round 1
+     - 37 cells added
+     - :doc:`eco-rlast-17`

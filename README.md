@@ -63,7 +63,9 @@ record is `runs/signoff.csv` (`0c25a8e`):
   up). The IR share sums to 1.98% at most (slice VDD with the top's, limit
   2.5%).
 - The top's crossing check passes with its static entry naming the 80
-  tied AXI bits one by one (80 crossings, `psc_top_full`).
+  tied AXI bits one by one (80 crossings, `psc_top_full`), and so does
+  `psc_top-rlast`'s, which shares the entry, on release 1.1's top ECO
+  layout (psc_top_rlast_cross17, that check alone).
 - Every step of clean-15's `make signoff` passed but one, the slice's
   sign-off: its only miss was the pending row for the IR drop that the
   grid fix above removed, which the command asked to take out. The row was
@@ -135,8 +137,15 @@ On release 1.0.1's tile manager (tm-clean-14) the same ECO
 12 router violations, and the flow's timing misses setup by 6.7 ps at SS
 (into `status_axi_error`) and hold by 7.3 ps at FF (into `beat_last_q`);
 it was not signed off. The top's ECO on top-clean-15 crashed in its
-place step (signal 11 inside OpenROAD's `repair_timing`) and was not run
-again.
+place step (signal 11 inside OpenROAD's `repair_timing`, which ran with
+every cell held). The step now repairs only a level with patch cells
+(`ddb81e4`), and `make eco-top` on tm-eco-rlast-15's views ran through
+(top-eco-rlast-17: three delay cells on `u_tile_mgr/m_axi_rlast`, 0 router
+violations, flow timing +28.5 ps setup at SS and +13.1 ps hold at FF).
+On that layout the crossing check of `psc_top-rlast` alone
+(`--only crossings`, psc_top_rlast_cross17) passes with the same 80 static
+and 2 reset crossings as `psc_top`; the rest of `psc_top-rlast` has not run,
+since the tile manager under it is not clean (`runs/eco-rlast-17.rst`).
 
 **Function of release 1.1.** The tile manager's twelve bench runs (the ten
 released ones and `rlast_early`, `rlast_mixed`) pass on release 1.1's RTL,
