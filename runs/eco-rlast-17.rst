@@ -107,3 +107,57 @@ free clock, while it sits on the later beat clock (-7.3 ps at FF).
 - The placement step can read wires at ``ECO_WIRE_RC_SCALE`` times the
   platform's resistance and capacitance for the patch's repair (not used
   by ``make eco-function``; see below).
+
+**Run tm-eco-rlast-17** (``make eco-function`` at ``4e8762e``,
+ROUTE_THREADS=8, from 05:18; timed and its views written by 05:40): the
+placement is tm-eco-rlast-15's apart from the stitch, 37 cells
+added, 4 swept, none moved::
+
+    Stitched u_axi_reader.beat_last_q$_DFF_P_ into chain 3 ahead of u_axi_reader.beat_data_q\[8\]$_DFF_P_ (position 598)
+    Round 1: held 31692 nets as 638960 special shapes
+    Round 1: routing 70 nets, 32 of them with wires taken off
+    Round 1: 5 router violations on 10 nets
+    WARNING: round 2 stopped and was taken back: the router stopped in round 2: DRT-0218
+    func ss wns_ps -37.1 tns_ps -37.1 hold_wns_ps 28.3 hold_tns_ps 0.0
+    func ff wns_ps 221.8 tns_ps 0.0 hold_wns_ps 10.5 hold_tns_ps 0.0
+
+Against tm-clean-14's final DEF, 33 released nets have new wires and 37
+nets are new: exactly the 70 nets whose pins changed, against the goal's
+90 (tm-eco-rlast-15: 371 released and 37 new). Hold at FF now passes
+(+10.5 ps). Setup does not: the same path as before,
+``beat_slice_q[0]`` through ``wire3769``, ``eco_rlast_30293`` (201 ps with
+the released net's far branch) and ``eco_rlast_30295`` (``OAI21x1`` into
+28.8 fF of wire), misses by 37.1 ps at SS. Holding the released wires
+does not shorten the patch's long net: the global router routes it around
+them just as far.
+
+The five markers are shorts between a patch net or a changed net and a
+held net, each at a new cell's pin: at ``eco_rlast_38325`` (88.0,
+78.7 um, ``_08925_``), beside ``eco_rlast_30300`` (72.6 to 73.1, 76.0 um,
+``_20308_`` and ``rd_out[122]``), at 73.8, 76.2 um (``_09926_`` and
+``net3656``) and at 31.9, 91.2 um (``_15052_``). The second round, which
+would route the held nets in them again, stopped each time on DRT-0218:
+the new guide of such a net missed its pins (``rd_out[122]`` in the third
+try, ``_20308_`` in the fourth).
+
+**Trial with the scaled repair** (tm-eco-rlast-17b, a scratch build under
+``/var/cache``, the same route scripts, four threads): the placement step
+with ``ECO_WIRE_RC_SCALE=3``, ``ECO_SETUP_MARGIN=50`` and ``repair_timing``
+alone (``repair_design`` at that scale put 9 buffers on 4 nets, over the
+goal of 42 cells) added 38 cells (one buffer, 30 cells resized), read
+``status_axi_error/D`` at -573.4 ps scaled before the repair and -193.8
+after, and routed to the same five markers. Extracted and timed at SS with
+the flow's constraints in a probe session, it misses by 15.3 ps on the same
+path (``eco_rlast_30293`` 201 ps, ``eco_rlast_30295`` now
+``OAI21x1_ASAP7_75t_SL`` into 30.5 fF).
+
+**What is left.** The cone places ``eco_rlast_30293`` and
+``eco_rlast_30295`` in the west column among their loads, so that both the
+released net from ``wire3769`` and the patch's ``OAI21x1`` output cross
+the block, and no size of those cells makes up for it; the fix at the
+cause is a placement of the cone that leaves the long crossing to a cell
+that can drive it, within the goal of 42 cells. The five pin shorts need
+the new cells placed where the held wires leave their pins free, or the
+held nets in the way routed again with guides that reach their pins. Until
+both are done, ``psc_tile_mgr-rlast`` and ``psc_top-rlast`` are not signed
+off; neither ran whole.

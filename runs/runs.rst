@@ -1153,3 +1153,25 @@ blank until the run reaches the clock tree and routing.
      - 5 router violations after round 1
      - 37 cells added
      - :doc:`eco-rlast-17`
+   * - tm-eco-rlast-17
+     - ``psc_tile_mgr``
+     - ``4e8762e``, on tm-clean-14
+     - GDS, views; not signed off; 37 cells added, 4 swept, none moved; exactly the 70 nets whose pins changed routed again (33 released, 37 new); 5 router violations (pin shorts at new cells) after round 1, round 2 stopped on DRT-0218 and was taken back; setup misses at SS on ``beat_slice_q[0]`` to ``status_axi_error``
+     - -37.1 (flow, SS)
+     - -37.1
+     - +10.5 (flow, FF)
+     - 0
+     - 5 router violations
+     - 37 cells added
+     - :doc:`eco-rlast-17`
+   * - tm-eco-rlast-17b
+     - ``psc_tile_mgr``
+     - ``4e8762e``'s route step, placement with ``ECO_WIRE_RC_SCALE=3``, ``ECO_SETUP_MARGIN=50`` and no ``repair_design``, in a scratch build
+     - routed, not streamed; 38 cells added; 5 router violations; setup at SS timed in a probe session on extracted wires
+     - -15.3 (probe, SS)
+     -
+     -
+     - 0
+     - 5 router violations
+     - 38 cells added
+     - :doc:`eco-rlast-17`
