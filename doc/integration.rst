@@ -59,16 +59,17 @@ order, the supplies and the clock are release 1.0's, and you need change
 nothing in your integration. If your interconnect truncates or extends
 bursts, ``status_axi_error`` now shows it.
 
-The change was put into release 1.0's tile manager layout by a functional
-ECO (``make eco-function``): released cells locked and none moved, the new
+The change is put into the released tile manager layout (release
+1.0.1's, tm-clean-14) by a functional ECO (``make eco-function``): released cells locked and none moved, the new
 cells placed in the gaps and only the nets whose pins changed routed again.
 The top's layout takes the new tile manager and delays the new timed input
 ``m_axi_rlast`` on its way to it (``make eco-top``). Release 1.1 is not
-signed off yet and its views are not handed off: the ECO's layout of the
-tile manager (tm-eco-rlast-4) adds 39 cells, sweeps 4 and moves none, with
-72 nets routed again; it meets setup at SS in the flow's timing but misses
-hold at FF by 1.3 ps on the new scan link, and the top's ECO has not run (``runs/tm-eco-rlast.rst``). Integrate release 1.0 until
-release 1.1's views are handed off.
+signed off yet and its views are not handed off: the ECO's latest layout of
+the tile manager (tm-eco-rlast-17) adds 37 cells, sweeps 4, moves none and
+routes exactly the 70 nets whose pins changed, but it leaves five pin
+shorts at new cells and misses setup at SS by 37.1 ps on the RLAST check's
+path (``runs/eco-rlast-17.rst``). Integrate release 1.0.1 until release
+1.1's views are handed off.
 
 Views
 -----

@@ -299,15 +299,17 @@ at SS (``u_axi_reader.beat_slice_q[0]`` to ``status_axi_error``) and hold by
 eco-top``, four threads, at ``06cccc6``) on top-clean-15 and these views
 crashed in its place step: OpenROAD stopped with signal 11 inside
 ``repair_timing`` (``rsz::UnbufferMove::doMove``, from
-``estimateSlewsAfterBufferRemoval``), and was not run again. Neither
-``-rlast`` configuration was signed off, so the crossing check of
-``psc_top-rlast``, which shares the top's static entry, has not run.
+``estimateSlewsAfterBufferRemoval``). Neither ``-rlast`` configuration
+was signed off. The crash's cause and fix, the top's ECO run after it and
+the crossing check of ``psc_top-rlast`` (which passes) are in
+:doc:`eco-rlast-17`.
 
 What was not run
 ----------------
 
 - The ``psc_top-rlast`` configuration, which shares the top's static
   crossing entry, was not signed off: it needs release 1.1's ECO layouts of
-  the tile manager and the top, and those are not clean (above).
+  the tile manager and the top, and those are not clean (above). Its
+  crossing check alone passes on top-eco-rlast-17 (:doc:`eco-rlast-17`).
 - Clean-14's CI (``.ci/run`` in a fresh clone of ``7dd18f4`` with an empty
   ``HOME``) passed, 28 steps in 1,246 s, beside the flow runs.

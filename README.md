@@ -119,33 +119,28 @@ result to equal `rtl/`). The released sign-off configurations
 configurations read release 1.1's.
 
 **The ECO** (`make eco-function`, then `make eco-top`; `mk/eco.mk`,
-`flow/scripts/eco_patch.py`, `flow/scripts/eco_function.tcl`) runs at
-`da9c3de`, where `make signoff` still includes it, on clean-13's layouts
-(tm-eco-rlast-4 ran it at `457d628`). It synthesizes release 1.1, takes the
-fan-in cones of `status_axi_error` and of the new `beat_last_q` (35 cells),
-places them in the tile manager's final database with every released cell
-locked, stitches `beat_last_q` into chain 3, routes only the nets whose pins
-changed, and then fills, streams and writes the views. In tm-eco-rlast-4
-(`runs/tm-eco-rlast.rst`) it added 39 cells, swept 4 and moved none, with 72
-nets rerouted. Five router markers beside the new register stayed in every
-route round, and the flow's timing of the final database met setup at SS
-(+9.5 ps) but missed hold at FF by 1.3 ps on the new scan link into
-`beat_last_q/SI`. The top's ECO has not run. Neither `-rlast`
-configuration has been signed off, and release 1.1 has no hand-off views.
-On release 1.0.1's tile manager (tm-clean-14) the same ECO
-(tm-eco-rlast-15, `runs/release-1.0.1.rst`) added 37 cells and ended with
-12 router violations, and the flow's timing misses setup by 6.7 ps at SS
-(into `status_axi_error`) and hold by 7.3 ps at FF (into `beat_last_q`);
-it was not signed off. The top's ECO on top-clean-15 crashed in its
-place step (signal 11 inside OpenROAD's `repair_timing`, which ran with
-every cell held). The step now repairs only a level with patch cells
-(`ddb81e4`), and `make eco-top` on tm-eco-rlast-15's views ran through
-(top-eco-rlast-17: three delay cells on `u_tile_mgr/m_axi_rlast`, 0 router
-violations, flow timing +28.5 ps setup at SS and +13.1 ps hold at FF).
-On that layout the crossing check of `psc_top-rlast` alone
+`flow/scripts/eco_patch.py`, `flow/scripts/eco_function.tcl`) is not part
+of `make signoff` or CI. It synthesizes release 1.1, takes the fan-in cones
+of `status_axi_error` and of the new `beat_last_q` (35 cells), places them
+in the tile manager's final database with every released cell locked,
+stitches `beat_last_q` into chain 3 behind a register on its own gated
+clock, and routes only the nets whose pins changed, with every other net's
+wires held, before it fills, streams and writes the views. On release
+1.0.1's tile manager (tm-clean-14) the latest run, tm-eco-rlast-17 at
+`4e8762e` (`runs/eco-rlast-17.rst`), added 37 cells, swept 4, moved none
+and routed exactly the 70 changed nets again (goal: at most 90). Its hold
+at FF passes (+10.5 ps, flow timing), but it is not clean: five pin shorts
+at new cells are left, and setup misses by 37.1 ps at SS on
+`beat_slice_q[0]` to `status_axi_error`, whose cone crosses the block twice
+through an `INVx1` and an `OAI21x1` (a trial that repairs the patch on
+wires read at three times their estimate misses by 15.3 ps). The top's ECO
+(`make eco-top`) runs: on tm-eco-rlast-15's views it delayed
+`u_tile_mgr/m_axi_rlast` by three cells with no router violation
+(top-eco-rlast-17, +28.5 ps setup at SS and +13.1 ps hold at FF, flow
+timing), and on that layout the crossing check of `psc_top-rlast` alone
 (`--only crossings`, psc_top_rlast_cross17) passes with the same 80 static
-and 2 reset crossings as `psc_top`; the rest of `psc_top-rlast` has not run,
-since the tile manager under it is not clean (`runs/eco-rlast-17.rst`).
+and 2 reset crossings as `psc_top`. Neither `-rlast` configuration has
+been signed off, and release 1.1 has no hand-off views.
 
 **Function of release 1.1.** The tile manager's twelve bench runs (the ten
 released ones and `rlast_early`, `rlast_mixed`) pass on release 1.1's RTL,
