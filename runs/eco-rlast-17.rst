@@ -151,6 +151,12 @@ the flow's constraints in a probe session, it misses by 15.3 ps on the same
 path (``eco_rlast_30293`` 201 ps, ``eco_rlast_30295`` now
 ``OAI21x1_ASAP7_75t_SL`` into 30.5 fF).
 
+**Trial with the patch's input nets free** (tm-eco-rlast-17c, scratch,
+placement step only): the same scaled repair with the dont-touch taken off
+the released nets that the patch reads, so that it could buffer the long
+branch of ``net3764``, stopped at once: OpenROAD's ``repair_timing`` tried to
+move a held released cell's pin (``ODB-0370``, term B of ``_36305_``).
+
 **What is left.** The cone places ``eco_rlast_30293`` and
 ``eco_rlast_30295`` in the west column among their loads, so that both the
 released net from ``wire3769`` and the patch's ``OAI21x1`` output cross
