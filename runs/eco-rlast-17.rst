@@ -82,7 +82,7 @@ margin, never saw it.
 ``u_axi_writer.write_tile[134]``, so its ``SI`` came from a register on the
 free clock, while it sits on the later beat clock (-7.3 ps at FF).
 
-**Fixes** (``f582a38`` to ``f3b5938``, ``flow/scripts/eco_function.tcl``):
+**Fixes** (``f582a38`` to ``4e8762e``, ``flow/scripts/eco_function.tcl``):
 
 - Each route round holds every net but the ones it routes: their wires
   become special wires for the router's session, which the router neither
@@ -96,7 +96,8 @@ free clock, while it sits on the later beat clock (-7.3 ps at FF).
   5 with the copies); and a second round that took a marked net on an
   SRAM pin stopped on DRT-0218 with that net's wires already gone (a round
   now puts its nets' wires back if it fails, and nets on a macro pin or a
-  port stay held).
+  port stay held). A round that the router still stops is taken back, and
+  the rounds end with the one before.
 - A later round routes the nets that the markers name, held ones too, with
   the changed nets beside them, at 12 passes a round (the marker count did
   not move after the eleventh pass in the trials).
