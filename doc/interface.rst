@@ -480,8 +480,10 @@ rules:
   come burst by burst in AW order, but the W beats of a burst can come
   before, with or after its AW.
 * An AR to a tile address is not issued while a write burst to the same tile
-  address is outstanding. A write is outstanding from the cycle in which its
-  AW is offered until its B is accepted.
+  address is outstanding. A write is outstanding from the cycle after the one
+  in which its AW is first offered until its B is accepted. An AR offered in
+  the same cycle as that AW is not held. While an AR waits for such a write,
+  no other AR is issued.
 * A response other than OKAY on B or R sets ``status_axi_error``. The tile
   is still processed with the data as it came, and nothing is retried.
 * The R beats of each ID are counted, and every 16 beats make a burst. An
@@ -787,10 +789,12 @@ a testbench must accept both.
      - The order is free. It changes only the timing of ``sN_up_ready`` and
        ``m_axi_wvalid``, because a half is written only when it is free and
        read out only when its 16 beats are staged.
-   * - A read of a tile whose write burst is outstanding, from the cycle in
-       which its AW is offered until its B is accepted
-     - The AR waits for the B. The read then returns the written pixels.
-   * - A read of a tile whose write is not issued yet (views whose frames
+   * - A read of a tile whose write burst is outstanding, from the cycle
+       after the one in which its AW is first offered until its B is accepted
+     - The AR waits for the B, and no other AR is issued meanwhile. The read
+       then returns the written pixels.
+   * - A read of a tile whose write is not issued yet, or whose AR is offered
+       in the same cycle as that write's first AW (views whose frames
        overlap)
      - Not ordered. The read can return the older pixels, and the later
        write wins.

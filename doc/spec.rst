@@ -378,7 +378,8 @@ are dealt no earlier than ``p * pace`` cycles after the sweep starts. A tile
 that is dealt at or after the next position's slot, ``(p + 1) * pace`` cycles
 after the start, counts in ``status_late``. The moment a tile is dealt is the
 moment it is assigned to a slice. Its first read request follows within a few
-cycles once a half of the slice's read region is free, which can be long after
+cycles once a half of the slice's read region is free and no earlier read waits
+for a write, which can be long after
 the dealing while the slice's previous tile still holds both halves.
 
 When pace is not 0, two sweeps start at ``t1`` and ``t2`` with the same pace,
@@ -416,8 +417,9 @@ Dealing
 Each slice has a read staging region and a write staging region of 1 KB, each
 two halves of 512 B. The manager deals the next tile to a slice whose read
 region is free, the lowest-numbered one on a tie. A read region is free for
-the next tile once every tile dealt to that slice has issued its four read
-bursts. It reads the tile's old
+the next tile once the manager has taken the four read bursts of every tile
+dealt to that slice. A taken burst waits for its AR while a write to its tile
+is outstanding, and every later read waits behind it. It reads the tile's old
 pixels with four 16-beat bursts, each into a half that is free, sends the
 header beat and the data beats down the slice's link as they arrive, takes the
 merged tile back into the write region, and writes it with four 16-beat
@@ -427,8 +429,9 @@ the tile is the byte at offset ``64 j + i``, little-endian within each 32-byte
 beat, so a tile word is 8 consecutive bytes and a beat 32. The address travels with
 the tile from read to write, as do its view's range scale, decay step and
 origin. Addresses are taken modulo ``2^32``. A read of a tile whose write is
-outstanding (from the cycle in which its AW is offered until its B is
-accepted) waits for the answer. Views
+outstanding waits for the answer. A write is outstanding from the cycle after
+the one in which its AW is first offered until its B is accepted. An AR offered
+in the same cycle as that AW is not held. Views
 must not share frame memory. If they do, their tiles are not ordered and the
 later write wins.
 
