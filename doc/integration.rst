@@ -103,9 +103,10 @@ for every corner.
      - ``spef/LEVEL_ss.spef``, ``spef/LEVEL_tt.spef``, ``spef/LEVEL_ff.spef``
      - every level at SS, TT and FF
    * - constraints
-     - ``sdc/psc_top_func.sdc`` and ``sdc/psc_top_shift.sdc``, and the same
-       two files for ``psc_slice`` and for ``psc_tile_mgr``
-     - one file per level and mode, stand-alone
+     - ``sdc/psc_top_func_CORNER.sdc`` and ``sdc/psc_top_shift_CORNER.sdc``
+       for ``ss``, ``tt`` and ``ff``, and the same six files for
+       ``psc_slice`` and for ``psc_tile_mgr``
+     - one file per level, mode and corner, stand-alone
 
 Each Liberty view is written by ``flow/scripts/abstract.tcl`` in a session
 with its one corner loaded, from the level's constraints without the input
@@ -129,10 +130,11 @@ each level's SPEF at its own corner. The constraint files are plain SDC
 with literal values, written by ``scripts/handoff_sdc.tcl`` from the
 project's constraints after they are applied (``write_sdc``), so you need
 no script of the project to read them. The port budgets' reference
-register, which the project's constraints choose from the clock arrivals,
-is written into each file by name, with its distance from the mean arrival
-in a comment (see Port budgets). ``make handoff-check`` reads each file back
-in OpenSTA with the hand-off netlist and Liberty, beside the project's
+register, which the project's constraints choose from the clock arrivals at
+each corner, is written into each file by name, with its distance from the
+mean arrival in a comment (see Port budgets); read each corner with its own
+file. ``make handoff-check`` reads each file back in OpenSTA with the
+hand-off netlist and that corner's Liberty, beside the project's
 constraints read the same way, and fails unless the clocks, case analysis,
 port delays and the port paths' slacks agree. Timing through the SRAMs in
 every view is an estimate (see SRAM timing).

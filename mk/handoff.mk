@@ -20,7 +20,8 @@ HANDOFF_LOGS = $(HANDOFF_WORK)/logs
 # Views that are written here rather than copied
 HANDOFF_TOP_VIEWS := $(HANDOFF_DIR)/lef/psc_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/psc_top_$(corner).lib)
 HANDOFF_SUPPLY_NETLISTS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/verilog/$(level)_pg.v)
-HANDOFF_CONSTRAINTS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(level)_$(mode).sdc))
+HANDOFF_CONSTRAINTS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_DIR)/sdc/$(level)_$(mode)_$(corner).sdc)))
 
 # The top's views are written by the partitions' abstract script, on the
 # partitions' handed-over views at the same corner
@@ -80,23 +81,26 @@ $(HANDOFF_DIR)/verilog/%_pg.v:
 	@$(call HANDOFF_SESSION,env LEVEL=$* HANDOFF_DB=$(HANDOFF_FROM)/$*/6_final.odb HANDOFF_NETLIST=$@ \
 	  $(HANDOFF_OPENROAD) scripts/handoff_netlist.tcl,$*_pg)
 
-# Write each mode's constraints as plain SDC with literal values, from the
-# project's constraints read on the handed-over netlist. The project's files
-# need the sign-off installation's Tcl for the port budgets, which a chip
-# integrator does not have.
-HANDOFF_SDC_SESSION = $(call HANDOFF_SESSION,env LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_DIR=$(HANDOFF_DIR) \
-  HANDOFF_SDC_WRITE=$(HANDOFF_DIR)/sdc/$(1)_$(2).sdc HANDOFF_SCRATCH=$(HANDOFF_WORK)/sdc/$(1)_$(2) \
-  sta -no_init -no_splash -exit scripts/handoff_sdc.tcl,$(1)_$(2)_sdc)
+# Write each mode's constraints at each corner as plain SDC with literal
+# values, from the project's constraints read on the handed-over netlist
+# with that corner alone loaded, since the port budgets' reference register
+# is picked at each corner. The project's files need the sign-off
+# installation's Tcl for the port budgets, which a chip integrator does not
+# have.
+HANDOFF_SDC_SESSION = $(call HANDOFF_SESSION,env LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DIR=$(HANDOFF_DIR) \
+  HANDOFF_SDC_WRITE=$(HANDOFF_DIR)/sdc/$(1)_$(2)_$(3).sdc HANDOFF_SCRATCH=$(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3) \
+  sta -no_init -no_splash -exit scripts/handoff_sdc.tcl,$(1)_$(2)_$(3)_sdc)
 
-$(HANDOFF_DIR)/sdc/%_func.sdc:
-	@$(call HANDOFF_SDC_SESSION,$*,func)
-
-$(HANDOFF_DIR)/sdc/%_shift.sdc:
-	@$(call HANDOFF_SDC_SESSION,$*,shift)
+define HANDOFF_SDC_RULE
+$(HANDOFF_DIR)/sdc/$(1)_$(2)_$(3).sdc:
+	@$$(call HANDOFF_SDC_SESSION,$(1),$(2),$(3))
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call HANDOFF_SDC_RULE,$(level),$(mode),$(corner))))))
 
 # Read every view back: checksums, the top's flat timing against the flat
 # runs' figures, each LEF and Liberty in openroad, each GDS in KLayout, and
-# each SDC in sta against the project's constraints
+# each SDC in sta against the project's constraints at its corner
 HANDOFF_FLAT ?= $(FLAT_ROOT)/$(SIGNOFF_FLAT_STAGE)
 HANDOFF_TOLERANCE ?= 2.0
 HANDOFF_CHECK = $(PYTHON_EXE) scripts/handoff_check.py --flat $(HANDOFF_FLAT) \
@@ -108,8 +112,9 @@ handoff-check:
 # Run the read-back on copies of the views with faults, every one of which
 # it must fail: a slice Liberty file cut in half, the tile manager's SS SPEF
 # replaced by the slice's, the slice's GDS replaced by the tile manager's,
-# and two SDC files, the slice's func file with its first input delay moved
-# and the tile manager's shift file sourcing the sign-off Tcl again. The
+# and two SDC files, the slice's func file at SS with its first input delay
+# moved and the tile manager's shift file at FF sourcing the sign-off Tcl
+# again. The
 # copy links to every file that is left unchanged.
 HANDOFF_FAULTS = $(HANDOFF_WORK)/selftest
 
@@ -125,12 +130,12 @@ handoff-selftest:
 	  > $(HANDOFF_FAULTS)/liberty/views/lib/psc_slice_ss.lib
 	ln -sf $(abspath $(HANDOFF_DIR))/spef/psc_slice_ss.spef $(HANDOFF_FAULTS)/spef/views/spef/psc_tile_mgr_ss.spef
 	ln -sf $(abspath $(HANDOFF_DIR))/gds/psc_tile_mgr.gds $(HANDOFF_FAULTS)/gds/views/gds/psc_slice.gds
-	rm $(HANDOFF_FAULTS)/sdc/views/sdc/psc_slice_func.sdc $(HANDOFF_FAULTS)/sdc/views/sdc/psc_tile_mgr_shift.sdc
-	sed '0,/^set_input_delay /s/^set_input_delay [-0-9.]*/set_input_delay 999.0000/' $(HANDOFF_DIR)/sdc/psc_slice_func.sdc \
-	  > $(HANDOFF_FAULTS)/sdc/views/sdc/psc_slice_func.sdc
-	! cmp -s $(HANDOFF_DIR)/sdc/psc_slice_func.sdc $(HANDOFF_FAULTS)/sdc/views/sdc/psc_slice_func.sdc
-	{ head -n 1 $(HANDOFF_DIR)/sdc/psc_tile_mgr_shift.sdc; echo "source /opt/signoff/sdc.tcl"; \
-	  tail -n +2 $(HANDOFF_DIR)/sdc/psc_tile_mgr_shift.sdc; } > $(HANDOFF_FAULTS)/sdc/views/sdc/psc_tile_mgr_shift.sdc
+	rm $(HANDOFF_FAULTS)/sdc/views/sdc/psc_slice_func_ss.sdc $(HANDOFF_FAULTS)/sdc/views/sdc/psc_tile_mgr_shift_ff.sdc
+	sed '0,/^set_input_delay /s/^set_input_delay [-0-9.]*/set_input_delay 999.0000/' $(HANDOFF_DIR)/sdc/psc_slice_func_ss.sdc \
+	  > $(HANDOFF_FAULTS)/sdc/views/sdc/psc_slice_func_ss.sdc
+	! cmp -s $(HANDOFF_DIR)/sdc/psc_slice_func_ss.sdc $(HANDOFF_FAULTS)/sdc/views/sdc/psc_slice_func_ss.sdc
+	{ head -n 1 $(HANDOFF_DIR)/sdc/psc_tile_mgr_shift_ff.sdc; echo "source /opt/signoff/sdc.tcl"; \
+	  tail -n +2 $(HANDOFF_DIR)/sdc/psc_tile_mgr_shift_ff.sdc; } > $(HANDOFF_FAULTS)/sdc/views/sdc/psc_tile_mgr_shift_ff.sdc
 	set -o pipefail; ! $(HANDOFF_CHECK) --dir $(HANDOFF_FAULTS)/liberty/views --work $(HANDOFF_FAULTS)/liberty \
 	  --parts manifest,views 2>&1 | tee $(HANDOFF_FAULTS)/liberty.log
 	grep -q "^FAIL manifest: lib/psc_slice_ss.lib" $(HANDOFF_FAULTS)/liberty.log
@@ -144,6 +149,6 @@ handoff-selftest:
 	grep -q "^FAIL gds psc_slice: top cell psc_tile_mgr" $(HANDOFF_FAULTS)/gds.log
 	set -o pipefail; ! $(HANDOFF_CHECK) --dir $(HANDOFF_FAULTS)/sdc/views --work $(HANDOFF_FAULTS)/sdc \
 	  --parts sdc --sdc-levels psc_slice,psc_tile_mgr 2>&1 | tee $(HANDOFF_FAULTS)/sdc.log
-	grep -q "^FAIL sdc psc_slice_func: 1 port delays differ: input delay of " $(HANDOFF_FAULTS)/sdc.log
-	grep -q "^FAIL sdc psc_tile_mgr_shift: line 2: source is not an SDC command" $(HANDOFF_FAULTS)/sdc.log
+	grep -q "^FAIL sdc psc_slice_func_ss: 1 port delays differ: input delay of " $(HANDOFF_FAULTS)/sdc.log
+	grep -q "^FAIL sdc psc_tile_mgr_shift_ff: line 2: source is not an SDC command" $(HANDOFF_FAULTS)/sdc.log
 	@echo "handoff-selftest: the read-back failed on the cut Liberty, the wrong SPEF, the wrong GDS and both faulty SDC files, as it must"

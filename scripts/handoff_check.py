@@ -91,7 +91,7 @@ def expected_files():
         names += [f"gds/{level}.gds", f"lef/{level}.lef", f"verilog/{level}.v", f"verilog/{level}_pg.v"]
         names += [f"lib/{level}_{corner}.lib" for corner in CORNERS]
         names += [f"spef/{level}_{corner}.spef" for corner in CORNERS]
-        names += [f"sdc/{level}_{mode}.sdc" for mode in MODES]
+        names += [f"sdc/{level}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
     return sorted(names)
 
 
@@ -362,8 +362,8 @@ def tell(name, kind, differences, show=3):
         fault(f"sdc {name}", f"{len(differences)} {kind} differ: {shown}{more}")
 
 
-def check_sdc(level, mode):
-    name = f"{level}_{mode}"
+def check_sdc(level, mode, corner):
+    name = f"{level}_{mode}_{corner}"
     handed = os.path.join(views, "sdc", f"{name}.sdc")
     if not os.path.isfile(handed):
         fault(f"sdc {name}", f"{handed} is missing")
@@ -382,7 +382,7 @@ def check_sdc(level, mode):
         for stale in (applied, applied[:-4] + ".sdc"):
             if os.path.exists(stale):
                 os.remove(stale)
-        env = {"LEVEL": level, "HANDOFF_MODE": mode, "HANDOFF_SDC_REPORT": applied,
+        env = {"LEVEL": level, "HANDOFF_MODE": mode, "HANDOFF_CORNER": corner, "HANDOFF_SDC_REPORT": applied,
                "HANDOFF_SCRATCH": os.path.join(out, f"{name}_{side}")}
         if side == "handoff":
             env["HANDOFF_SDC_READ"] = handed
@@ -432,7 +432,8 @@ if "views" in parts:
 if "gds" in parts:
     tasks += [(check_gds, level) for level in LEVELS]
 if "sdc" in parts:
-    tasks += [(check_sdc, level, mode) for level in args.sdc_levels.split(",") for mode in MODES]
+    tasks += [(check_sdc, level, mode, corner) for level in args.sdc_levels.split(",") for mode in MODES
+              for corner in CORNERS]
 with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
     for future in [pool.submit(*task) for task in tasks]:
         future.result()

@@ -2,6 +2,10 @@
 
 set level $::env(LEVEL)
 set mode $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
+if {$corner ni {ss tt ff}} {
+  error "HANDOFF_CORNER is $corner, expected ss, tt or ff"
+}
 set views $::env(HANDOFF_DIR)
 set scratch $::env(HANDOFF_SCRATCH)
 set project_dir [file dirname [file dirname [file normalize [info script]]]]
@@ -13,8 +17,9 @@ proc step {text} {
 }
 
 # Find every file before reading any. The project's mode constraints are
-# read unless a stand-alone file is given. Each level is read as the run
-# that closed its port budgets reads it. A partition gets its parasitics
+# read unless a stand-alone file is given. Each level is read at one corner,
+# as sign-off and the flat run read it, so that the budgets count from the
+# register that they pick at that corner. A partition gets its parasitics
 # before the constraints, as in its sign-off. The top is linked with both
 # partitions' netlists and no parasitics, as in the flat run, so that its
 # budgets count from the mean arrival over the registers of all levels.
@@ -23,17 +28,15 @@ set sdc_in $project_sdc
 if {[info exists ::env(HANDOFF_SDC_READ)]} {
   set sdc_in $::env(HANDOFF_SDC_READ)
 }
-set corners {ss ff}
+set tag [string toupper $corner]
 set levels [list $level]
 set spefs {}
 if {$level eq "psc_top"} {
   lappend levels psc_slice psc_tile_mgr
 } else {
-  foreach corner $corners {
-    dict set spefs $corner $views/spef/${level}_$corner.spef
-  }
+  lappend spefs $views/spef/${level}_$corner.spef
 }
-set inputs [list $sdc_in {*}[dict values $spefs]]
+set inputs [list $sdc_in {*}$spefs]
 foreach name $levels {
   lappend inputs $views/verilog/$name.v
 }
@@ -42,53 +45,46 @@ foreach file $inputs {
     error "missing input: $file"
   }
 }
-step "$level, mode $mode, netlists in $views"
+step "$level, mode $mode, corner $tag, netlists in $views"
 
-# Read the kit's cells and the SRAMs' typical views at SS and FF. With both
-# corners loaded, the constraints pick the reference register nearest the
-# mean arrival at both, which a file with one reference pin needs. Each FF
-# file is of the same release as its slow one, as in the flow.
-# The SRAMs' one view is read for both corners, which OpenSTA reports as a
-# library read twice (1140), and a few FF cells of the kit have an arc that
-# their SS cells lack (1111). Neither touches the clock tree.
+# Read the kit's cells at this corner only, each file of the same release
+# as its slow one, as in the flow, and the SRAMs' typical views. With
+# several corners loaded, the constraints would pick one reference register
+# for all of them, and OpenSTA would mix the corners' clock latencies.
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set liberty_dir $scratch/liberty
 file mkdir $liberty_dir
-suppress_msg 1212 1140 1111
-define_corners {*}$corners
-foreach corner $corners {
-  set tag [string toupper $corner]
-  foreach vt {LVT RVT SLVT} {
-    foreach family {AO INVBUF OA SEQ SIMPLE} {
-      foreach file [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_SS_nldm_*] {
-        set file [string map [list _SS_ _${tag}_] $file]
+suppress_msg 1212
+foreach vt {LVT RVT SLVT} {
+  foreach family {AO INVBUF OA SEQ SIMPLE} {
+    foreach file [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_SS_nldm_*] {
+      set file [string map [list _SS_ _${tag}_] $file]
 
-        # Drop the condition on the clock gates' falling arc, as sign-off and
-        # the flat run do. Left in, it stops the shift clock at every gate
-        # that scan_mode holds open, and the mean arrival would leave out the
-        # registers behind it.
-        if {$family eq "SEQ"} {
-          set stream [open $file]
-          set text [read $stream]
+      # Drop the condition on the clock gates' falling arc, as sign-off and
+      # the flat run do. Left in, it stops the shift clock at every gate
+      # that scan_mode holds open, and the mean arrival would leave out the
+      # registers behind it.
+      if {$family eq "SEQ"} {
+        set stream [open $file]
+        set text [read $stream]
+        close $stream
+        set pattern {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+        if {[regsub -all $pattern $text {\1} text]} {
+          set file $liberty_dir/[file tail $file]
+          set stream [open $file w]
+          puts -nonewline $stream $text
           close $stream
-          set pattern {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
-          if {[regsub -all $pattern $text {\1} text]} {
-            set file $liberty_dir/[file tail $file]
-            set stream [open $file w]
-            puts -nonewline $stream $text
-            close $stream
-          }
         }
-        read_liberty -corner $corner $file
       }
+      read_liberty $file
     }
   }
-  foreach sram {fakeram_256x64 fakeram_256x128} {
-    read_liberty -corner $corner $platform_dir/lib/NLDM/$sram.lib
-  }
+}
+foreach sram {fakeram_256x64 fakeram_256x128} {
+  read_liberty $platform_dir/lib/NLDM/$sram.lib
 }
 file delete -force $liberty_dir
-step "read the cells and the SRAM views at [join $corners {, }]"
+step "read the cells at $tag and the SRAMs' typical views"
 
 # Link the level
 foreach name $levels {
@@ -96,8 +92,8 @@ foreach name $levels {
 }
 link_design $level
 step "linked $level from [join $levels {, }]"
-dict for {corner spef} $spefs {
-  read_spef -corner $corner $spef
+foreach spef $spefs {
+  read_spef $spef
   step "read $spef"
 }
 
@@ -141,7 +137,7 @@ if {[info exists ::env(HANDOFF_SDC_WRITE)]} {
   set sdc_out $::env(HANDOFF_SDC_WRITE)
 
   # Find the reference pins of the port budgets and how far each arrives
-  # from the clock's mean at each corner
+  # from the clock's mean
   set references {}
   set offsets {}
   foreach line $lines {
@@ -153,18 +149,17 @@ if {[info exists ::env(HANDOFF_SDC_WRITE)]} {
   foreach pin $references {
     set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
     dict for {clock times} $arrivals {
-      dict for {corner time} $times {
-        set offset [expr {[sta::time_sta_ui $time] - [mean_clock_arrival $clock $corner]}]
-        lappend offsets [format "%+.2f ps at %s" $offset [string toupper $corner]]
+      dict for {name time} $times {
+        set offset [expr {[sta::time_sta_ui $time] - [mean_clock_arrival $clock]}]
+        lappend offsets [format "%+.2f ps" $offset]
       }
     }
   }
 
   # Title the file and relabel write_sdc's sections. The timer settings
   # that write_sdc puts among the design rules get a section of their own.
-  # A one-line command is written once, although the SRAM views read for
-  # both corners make write_sdc repeat their derates.
-  set body [list "# $level $mode constraints, written by scripts/handoff_sdc.tcl" ""]
+  # A one-line command is written once.
+  set body [list "# $level $mode constraints at $tag, written by scripts/handoff_sdc.tcl" ""]
   set settings {}
   set section ""
   set noted 0
@@ -193,11 +188,11 @@ if {[info exists ::env(HANDOFF_SDC_WRITE)]} {
       set section ""
     }
     if {!$noted && [string match *-reference_pin* $line]} {
-      set found [expr {[dict size $spefs] ? "the netlist and its parasitics" : "all three levels' netlists, linked flat without parasitics"}]
+      set found [expr {[llength $spefs] ? "the netlist and its parasitics" : "all three levels' netlists, linked flat without parasitics"}]
       lappend body "" \
         "# The port budgets count from the clock pin of the register nearest the" \
-        "# mean clock arrival at both SS and FF, as found on the hand-off's copy" \
-        "# of $found." \
+        "# mean clock arrival at $tag, as found on the hand-off's copy of" \
+        "# $found." \
         "# Its clock arrives [join $offsets { and }] from the mean."
       set noted 1
     }

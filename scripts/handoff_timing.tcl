@@ -14,7 +14,7 @@ proc step {text} {
 
 # Find every file before the long steps
 set levels {psc_top psc_slice psc_tile_mgr}
-set sdc $views/sdc/psc_top_$mode.sdc
+set sdc $views/sdc/psc_top_${mode}_$corner.sdc
 set inputs [list $sdc]
 foreach level $levels {
   lappend inputs $views/verilog/$level.v $views/spef/${level}_$corner.spef
