@@ -287,6 +287,32 @@ is between two registers (``u_slice1/u_tile_buffer.up_data[34]`` into
 ``u_up_slice1/skid_data[34]``, 31.5 ps). The manifest, views, GDS and SDC
 parts passed.
 
+Hand-off SDC per corner
+-----------------------
+
+The two timing items above come from one reference register for both
+corners. Since ``11f7ec8`` ``scripts/handoff_sdc.tcl`` writes each level
+and mode at SS, TT and FF, each in a session with that corner alone loaded
+(and a partition's SPEF of that corner), as sign-off and the flat run read
+the constraints; the read-back's timing part reads the top's func file of
+its corner, and its SDC part compares every file at its corner.
+
+On 2026-12-30 this machine held no build, and ``make`` at ``6a55fbd`` began
+rebuilding release 1.0.1 from an empty ``build/`` at 15:00. Its slice
+(slice-18) gives slice-clean-15's final figures (43,473 cells, +12.1 ps
+setup at SS). The six slice files written from slice-18's database and
+read back with ``handoff_check.py --parts sdc --sdc-levels psc_slice``
+pass::
+
+    wrote .../psc_slice_func_ss.sdc: 1043 lines, reference pins g_line[0].u_bank.rdata[26]$_DFFE_PP_/CLK (-0.07 ps from the mean)
+    wrote .../psc_slice_func_ff.sdc: 1043 lines, reference pins u_merge.queue[301]$_DFFE_PP_/CLK (+0.03 ps from the mean)
+    sdc psc_slice_func_ss: compared 1 clocks, 2 case values, 1364 port paths, 680 port delays and 352 other commands
+    HANDOFF CHECK PASS: sdc
+
+The top's files and the whole read-back need the top of the rebuild,
+which had not been built when this was written; until ``make handoff`` and
+``make handoff-check`` run on it, the two timing items stay open.
+
 Release 1.1's ECO on release 1.0.1
 ----------------------------------
 

@@ -1175,3 +1175,14 @@ blank until the run reaches the clock tree and routing.
      - 5 router violations
      - 38 cells added
      - :doc:`eco-rlast-17`
+   * - slice-18
+     - ``psc_slice``
+     - ``6a55fbd`` (the slice's sources are ``7003b76``'s), in ``make signoff`` from 15:00 on 2026-12-30 on another machine with an empty ``build/``
+     - GDS, views; the flow's final report gives slice-clean-15's figures (43,473 cells, +12.1 ps at SS, +6.3 ps flow hold at FF); the run went on to the tile manager and the top after this record was written
+     - +12.1
+     - 0
+     - +6.3 (flow, FF)
+     - 0
+     -
+     - 43,473 cells
+     - :doc:`release-1.0.1`

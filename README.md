@@ -93,6 +93,17 @@ record is `runs/signoff.csv` (`0c25a8e`):
   588.8 ps, so an input port's hold path (`scan_in[20]`, 19.49 ps) reads
   worse there than any path of the flat run (`runs/release-1.0.1.rst`,
   Hand-off views). Manifest, views, GDS and SDC parts pass.
+- The hand-off SDC is now written per corner (`11f7ec8`): every level
+  and mode has a file at SS, TT and FF (`sdc/LEVEL_MODE_CORNER.sdc`, 18
+  files), each written with that corner alone loaded, so that its port
+  budgets count from the register that sign-off and the flat run pick at
+  that corner. The read-back's SDC part passes on the six slice files
+  written from slice-18's database (a rebuild of the slice on another
+  machine on 2026-12-30, whose flow gives slice-clean-15's 43,473 cells
+  and +12.1 ps at SS); the reference register lies 0.07 ps from the mean
+  at SS and 0.03 ps at FF. The views of release 1.0.1 have not been
+  written again with these files, and the whole `make handoff-check`
+  has not run on them, so its two timing items stay open.
 
 ## Release 1.1 (waiting, not signed off)
 
@@ -168,8 +179,9 @@ tile manager's `tick_start` run of release 1.0.1 is not among release
   not hold at 0 ps; the fix at the cause (budget the inputs' hold from the
   capture registers' arrival, and let the ECO count the global route's
   cells) is planned, not applied.
-- The hand-off SDCs no longer need the sign-off installation: each level
-  and mode gets a plain SDC written by `scripts/handoff_sdc.tcl`, which the
+- The hand-off SDCs no longer need the sign-off installation: each level,
+  mode and (since `11f7ec8`) corner gets a plain SDC written by
+  `scripts/handoff_sdc.tcl`, which the
   read-back loads in OpenSTA beside the project's constraints and compares
   (clocks, case analysis, port delays, port paths' slacks). On clean-13's
   final netlists all six files pass that part. The full `make
