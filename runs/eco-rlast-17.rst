@@ -168,3 +168,34 @@ the new cells placed where the held wires leave their pins free, or the
 held nets in the way routed again with guides that reach their pins. Until
 both are done, ``psc_tile_mgr-rlast`` and ``psc_top-rlast`` are not signed
 off; neither ran whole.
+
+Trial: placing new cells by their input nets' drivers (2026-12-30)
+-------------------------------------------------------------------
+
+**Idea.** ``mean_place`` in ``flow/scripts/eco_function.tcl`` places a new
+cell at the mean of every pin of every net it joins. For an input net with
+many loads that is the mean of those loads, not of the driver whose branch
+the new cell adds; this is how ``eco_rlast_30293`` lands among the far
+loads of ``beat_slice_q[0]``'s net. The trial counted an input net at its
+driver and the output net at the mean of its loads, each net with the same
+weight.
+
+**Run tm-eco-rlast-18** (``make eco-function``, ROUTE_THREADS=8, in a
+scratch tree at ``43a16bf`` with that change, on tm-18, the tile manager
+of this machine's rebuild, from 19:37 beside the rebuild's top)::
+
+    Swept 4 cells that drove nothing
+    Joined 16 new inputs to buffered copies of their nets
+    status_axi_error$_SDFFE_PN0P_/D: setup 161.5 ps, hold 37.5 ps   (placed, before repair)
+    status_axi_error$_SDFFE_PN0P_/D: setup 229.6 ps, hold 37.8 ps   (legalized)
+    cells_added 37
+    cells_moved 0
+    Round 1: routing 69 nets, 31 of them with wires taken off
+
+Round 1 ended with 12 router violations on 19 nets (the passes read 377,
+86, 83, 65, 65, 26, 24, 24, 21, 20, 20 and 12), against 5 in
+tm-eco-rlast-17's round 1: the new places put more new pins under held
+wires. The session ended during round 2, so the trial has no extracted
+timing. The placement estimate of the patch's endpoint is no measure of the
+long net, which the route detours (see above). The change is not
+committed; the placement rule above is all it changes.

@@ -1186,3 +1186,25 @@ blank until the run reaches the clock tree and routing.
      -
      - 43,473 cells
      - :doc:`release-1.0.1`
+   * - tm-18
+     - ``psc_tile_mgr``
+     - ``6a55fbd`` (the tile manager's sources are ``7003b76``'s), in the same ``make signoff`` as slice-18
+     - GDS, views; the flow's final report gives tm-clean-14's figures (31,179 cells, +11.8 ps at SS, +8.0 ps flow hold at FF); not signed off before the session ended
+     - +11.8
+     - 0
+     - +8.0 (flow, FF)
+     - 0
+     -
+     - 31,179 cells
+     - :doc:`release-1.0.1`
+   * - tm-eco-rlast-18
+     - ``psc_tile_mgr``
+     - ``43a16bf`` with the placement trial of :doc:`eco-rlast-17` (not committed), on tm-18, in a scratch tree
+     - stopped in route round 2 when the session ended; 37 cells added, none moved, 69 nets routed in round 1, which ended with 12 router violations on 19 nets
+     -
+     -
+     -
+     - 0
+     - 12 router violations (round 1)
+     - 37 cells added
+     - :doc:`eco-rlast-17`
